@@ -262,41 +262,8 @@ renewed by a request and acknowledge handshake that repeats while
 6.4 Registers
 -------------
 
-Registers are 32 bits wide. The shadow registers have no reset. Bits not
-listed read as 0. Addresses are given in the following table.
-
-=============  ===============  ======  ======================================
-Address        Name             Access  Fields
-=============  ===============  ======  ======================================
-0x000          ``ID``           RO      0x52435701
-0x001          ``COMMIT``       RW      bit 0: write 1 to commit, reads 1
-                                        while a request is pending
-0x002          ``PICTURES``     RO      15:0 pictures done, 31:16 commits
-                                        taken
-0x003          ``ERRORS``       RO      0 ERR_ORDER, 1 ERR_REF_RESP,
-                                        2 ERR_DSP_RESP, 3 ERR_REF_STRAY,
-                                        4 ERR_DSP_STRAY, 15:8 commits dropped,
-                                        23:16 CTU rows complete of the oldest
-                                        picture in flight
-0x010          ``PIC_SIZE``     RW      12:0 width, 28:16 height
-0x011          ``TILE_SPLIT``   RW      6:0 first CTU column of tile column 1
-0x012, 0x013   ``REF_BASE``     RW      low word, then bits 39:32 in 7:0
-0x014          ``H_RATIO``      RW      16:0
-0x015          ``V_RATIO``      RW      16:0
-0x016, 0x017   ``OUT_SIZE``     RW      luma, chroma: 12:0 width, 28:16
-                                        height
-0x018, 0x019   ``V_OFFSET``     RW      luma, chroma: 16:0
-0x01A, 0x01B   ``H_POS_T0``     RW      luma, chroma: 26:0
-0x01C, 0x01D   ``H_POS_T1``     RW      luma, chroma: 26:0
-0x01E, 0x01F   ``H_COL_T1``     RW      luma, chroma: 12:0
-0x020..0x025   ``PLANE_BASE``   RW      Y, Cb, Cr: low word, then bits 39:32
-0x026..0x028   ``PLANE_STRIDE`` RW      Y, Cb, Cr: 15:0
-0x040 + p      ``H_COEF``       RW      phase p: tap 0 in 7:0 to tap 3 in
-                                        31:24
-0x060 + p      ``V_COEF``       RW      phase p, as ``H_COEF``
-=============  ===============  ======  ======================================
-
-The counters wrap. Sticky bits and counters clear only on ``rst_n``.
+The registers, with their addresses, fields and reset values, are listed in
+Monowai-RCW interface, section 3.
 
 6.5 Programming rules
 ---------------------
@@ -348,22 +315,31 @@ The reference copy takes every beat at full rate. The display copy paces
 the input by blocks. Output column k is produced by the beat of the input
 column ``clamp(floor(p_k) + 2, X_t, L_t)``, so outputs lag their input by two
 samples, and output line j by the block row of input line
-``clamp(floor(q_j) + 2, 0, Hc - 1)``. For a block b in input order, let
-``n_b`` be 4 plus, for each of its four beats that produces m > 4 output
-columns, ``ceil(m / 4) - 1``. Let ``v_b`` be the number of output lines of
-its block row times ``max(1, ceil(m_b / 4))``, where ``m_b`` is the largest
-number of output columns of one of its beats, and 0 for a block row without
-output lines. For the last block of a CTU, ``v_b`` is at least 1. With no
-back-pressure from memory, the first beats of consecutive blocks are
+``clamp(floor(q_j) + 2, 0, Hc - 1)``. A beat of a line below the picture
+(line ``Hc`` or more) produces no output columns (m = 0). For a block b in
+input order, let ``n_b`` be 4 plus, for each of its four beats that produces
+m > 4 output columns, ``ceil(m / 4) - 1``. Let ``v_b`` be the number of
+output lines of its block row times ``max(1, ceil(m_b / 4))``, where ``m_b``
+is the largest number of output columns of one of its beats, and 0 for a
+block row without output lines. A block whose row has output lines but whose
+beats produce no output columns therefore still takes ``v_b`` equal to its
+number of output lines. For the last block of a CTU, ``v_b`` is at least 1.
+With no back-pressure from memory, and with each picture's commit taken
+before its first beat is offered, the first beats of consecutive blocks are
 accepted at times ``T_b`` that follow
 
 ``E_b = max(T_b + n_b, E_{b-1}) + v_b`` and
 ``T_{b+1} = max(T_b + n_b, E_{b-1})``,
 
-over the whole input stream, across block rows, components, CTUs and tile
-columns. Beats within a block are accepted on consecutive cycles, except
-that a beat with m > 4 outputs is followed by ``ceil(m / 4) - 1`` idle
-cycles.
+over the whole input stream, across block rows, components, CTUs, tile
+columns and pictures. The recurrence runs on from the last block of a
+picture to the first block of the next with no gap. Beats within a block are
+accepted on consecutive cycles, except that a beat with m > 4 outputs is
+followed by ``ceil(m / 4) - 1`` idle cycles.
+
+The time of a CTU runs from the acceptance of its first beat to that of the
+first beat of the next CTU in input order. For the last CTU of the stream it
+runs to one cycle after its last beat.
 
 8.2 Edge costs
 --------------
@@ -371,9 +347,26 @@ cycles.
 At ratios of 1.5 and above no beat produces more than four outputs and no
 block row more than four lines, so every CTU takes 1,536 cycles. Below 1.5
 the right edge of each tile column and the bottom edge of the picture can
-exceed those numbers, and section 8.1 gives the exact cost. At ratio 1.0
-both ways, every block at a tile column's right edge gives 8 cycles of input
-and 8 of vertical work, and the block after it waits 4 more cycles, so a
-right-edge CTU takes ``1,536 + 32 * 8 = 1,792`` cycles. This is a known
+exceed those numbers, and section 8.1 gives the exact cost. This is a known
 limitation below ratio 1.5. Every 8K picture is scaled by at least 4 to fit
 1,920 columns, so it is not affected.
+
+At ratio 1.0 both ways and offset 0, every beat of a block at a tile
+column's right edge produces six output columns. Such a block takes 8 cycles
+of input and 8 of vertical work, and the block after it waits 4 more cycles,
+so a block row that ends at a right edge costs 8 cycles more. The top block
+row of the picture has two output lines, so its edge block takes 4 cycles of
+vertical work, the next block does not wait, and the row costs 4 cycles
+more. The wait after the last edge block of a CTU falls into the next CTU in
+input order. A right-edge CTU in the middle of a picture 64 wide and 192
+high has 32 block rows at 8 cycles each and passes on as much wait as it
+receives, so it takes ``1,536 + 32 * 8 = 1,792`` cycles. A CTU at the top
+right of a picture, after a CTU with no wait to pass on, takes
+``1,536 + (4 + 15 * 8) + 2 * (4 + 7 * 8) - 4 = 1,776`` cycles. The last
+block row of the picture in each component has six output lines, so the
+bottom CTU row costs more again.
+
+As an example, a picture of 192 by 128 luma samples with ``tile_split`` 2,
+whose CTUs arrive in the order (0, 0), (2, 0), (2, 1), (1, 0), (0, 1) and
+(1, 1) as (``ctu_x``, ``ctu_y``), takes 1,536, 1,776, 1,852, 1,784, 1,602
+and 1,849 cycles for its CTUs in input order.

@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of the reconstruction writer
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/rcw.toml
+PYTHON  ?= python3
+BUILD   := build
+
+.PHONY: ci test model-test cases bench model signoff clean
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+ci: test flow-ci early floorplan-check
+
+test: model-test bench
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+model:
+	bash model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff

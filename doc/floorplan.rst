@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. floorplan.rst  Floorplan, power grid and clocking of the block
+.. ===========================================================================
+
+====================================
+Monowai-RCW floorplan and clocking
+====================================
+
+1 Design
+========
+
+The block is hardened flat as one level, ``rcw``. The data enters on the
+north edge at the west end, passes the compressor and the reference master
+under the west half of that edge, and runs east through the scalers and the
+retile buffer to the display master under the east half. The nine SRAM
+macros lie in one row along the south edge, with the line-context banks in
+the west half and the retile banks in the east half, and the edge-context
+macro stands on the west edge above the row. The north strip holds no macro,
+because its 523 pins and the port registers behind them need the whole
+width. The register ring, scan, clocks and resets enter on the south edge in
+the channel at the centre of the macro row.
+
+The floorplan is built by the flow's floorplan script, which finds every
+macro and port by query. The sizes are derived in Monowai-RCW budgets,
+section 4.
+
+2 Outline
+=========
+
+The outline is a rectangle of 1.6:1 with the long edge north, as the
+following table gives.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         240 x 150 um
+Core margin                 2.16 um on every side, eight rows of 0.27 um
+Core                        235.68 x 145.68 um
+Site                        ``asap7sc7p5t``
+Tracks                      the platform's ``make_tracks.tcl``
+==========================  ==================================================
+
+The outline is held until RTL freeze and then fixed from the synthesized
+area.
+
+3 Macros
+========
+
+The macro row sits flush with the south edge of the core. Each 256x128 bank
+is 16.72 um wide and 84 um high, with all its pins on M4 along its west edge
+in R0. Banks are mirrored in pairs so that the pins of two banks face one
+channel 12 um wide. A channel 24 um wide at the centre of the core takes the
+south pins and the clock root. The row is laid from the centre channel
+outwards, and each bank is snapped to the site grid away from the centre.
+The following table lists the row from west to east.
+
+=====  ========================  ===========  ============  ==================
+Order  Instance                  Macro        Orientation   Pins face
+=====  ========================  ===========  ============  ==================
+1      line-context bank 0       256x128      MY            east
+2      line-context bank 1       256x128      R0            west
+3      line-context bank 2       256x128      MY            east
+4      line-context bank 3       256x128      R0            west
+5      retile bank 0             256x128      MY            east
+6      retile bank 1             256x128      R0            west
+7      retile bank 2             256x128      MY            east
+8      retile bank 3             256x128      R0            west
+=====  ========================  ===========  ============  ==================
+
+A pin channel lies between banks 0 and 1 and between banks 2 and 3 of each
+group, and the centre channel between line-context bank 3 and retile bank 0.
+Banks 1 and 2 of each group stand back to back. The row is 205.8 um long and
+leaves about 15 um of the core at each end. The line-context banks are found
+under ``u_vscale`` and the retile banks under ``u_retile``, each ordered by
+the bank index in its name.
+
+The 256x34 edge-context macro (8.93 x 42 um) sits against the west edge of
+the core directly above the row, mirrored (MY) so that its pins face east
+towards the horizontal scaler. Every macro is fixed before placement.
+
+A halo of 1.08 um keeps cells off every macro edge. A further soft blockage
+3 um wide runs along the pin edge of every macro. It keeps global placement
+out of that strip, so that the read data registers and the hold buffers on
+the macro inputs can be legalized next to the pins.
+
+4 Pins
+======
+
+Every signal pin is on M5, 0.024 um wide and 0.4 um deep, on the die edge
+and on an M5 track. The order of both edges is given in Monowai-RCW
+interface, section 2. The placement of the pins is given in the following
+table.
+
+=====  =====  ========================================  =======================
+Edge   Pins   Span                                      Pitch
+=====  =====  ========================================  =======================
+North  523    the core width, 235.68 um                 about 0.45 um
+South  42     the centre channel less 2 um each side,   about 0.48 um
+              20 um
+=====  =====  ========================================  =======================
+
+Clocks and resets are placed at the middle of the south group, at the centre
+of the die.
+
+5 Power grid
+============
+
+The grid runs from the M1 and M2 rails of the rows to the M9 straps, which
+are the block's supply pins. The layers of the grid are given in the
+following table.
+
+=====  =========================  =========  =========  ========  ============
+Layer  Use                        Width      Spacing    Pitch     Offset
+=====  =========================  =========  =========  ========  ============
+M1     rails, following rows      0.018 um              0.54 um   0
+M2     rails, following rows      0.018 um              0.54 um   0
+M5     straps                     0.12 um    0.072 um   5.4 um    0.3 um
+M6     straps                     0.288 um   0.096 um   5.4 um    0.513 um
+M8     straps                     1.6 um     10.4 um    24 um     6 um
+M9     straps, supply pins        1.6 um     10.4 um    24 um     6 um
+=====  =========================  =========  =========  ========  ============
+
+Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M6 and M8
+run in the same direction, so M8 is reached from M5 through stacked vias.
+The cuts of the M5 to M8 and M8 to M9 vias are spread to pitches of 0.078 um
+and 0.114 um, because the stock via arrays above M6 break the cut spacing
+rules of the deck.
+
+The supply pins of each macro are M4 bars across its width. A separate grid
+over the macros places M5 straps 0.12 um wide at a pitch of 2.7 um, which
+connect down to M4 and up to M6. Static drop is limited to 3% per rail. The
+drop has not yet been analysed.
+
+6 Routing layers
+================
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry
+only power. Before the clock tree exists, clock wires are estimated with the
+resistance and capacitance of M5, and signal wires with the platform's
+estimates.
+
+7 Clocks
+========
+
+The clock ``clk`` enters at the centre of the south edge, in the centre
+channel of the macro row, which is the root of its tree. The tree is planned
+as follows.
+
+* The SRAM clock pins are leaves of the register tree, with no tree of their
+  own, so that read data is launched and captured on balanced clocks.
+* The datapath units (compressor, scalers and retile buffer) run on one gated
+  clock from ``rcw_clock_gate``, which is enabled while a beat is waiting, a
+  picture is in progress or the core is in reset. The input stage, both
+  masters, the scoreboard and the configuration sets run on ``clk`` itself.
+* Every register on a port path is ungated and sits on the balanced tree,
+  within 30 ps of the mean clock arrival at every corner, because the port
+  budgets count from that mean.
+
+The ring clock ``ring_clk`` enters two pins east of ``clk`` and drives only
+the ring node, the shadow set and the status snapshot. Its tree is small and
+needs no balance with ``clk``, since the two clocks are asynchronous.
+
+The clock tree, routing and leakage recovery stages are not yet scripted, so
+none of the above has been built.
+
+8 Placement and scan
+====================
+
+The flip-flops of the synthesized netlist are swapped for scan flip-flops of
+the same drive and Vt before placement. The flip-flops of the two reset
+synchronizers stay plain, because ``test_mode`` takes both resets from their
+pins. Tap cells are placed every 25 um and at the row ends.
+
+Global placement is timing-driven and routability-driven, with a target
+density of 60%. No unit is held in a region, so each unit is drawn towards
+its pins and macros by the placer alone. After global placement the scan
+flops are stitched into eight chains by location. The clk flops are sorted
+from west to east and cut into seven strips of equal flop count, and each
+chain runs north through the west half of its strip and back south through
+its east half, so both ends lie near the south pins. Chain 7 holds every
+ring_clk flop. The first stage of each synchronizer is stitched directly
+before its second stage, so that it never ends a chain. Electrical repair
+and detailed placement follow.
+
+9 Vt strategy
+=============
+
+Synthesis reads the RVT, LVT and SLVT libraries of the SS corner, RVT first,
+so that flops and tie cells are RVT. LVT and SLVT cells are allowed wherever
+timing needs them. After timing closes on the routed database, leakage
+recovery swaps cells back to RVT where slack allows, until SLVT is at most
+25% of the cells and RVT at least 35%. The count covers the placed standard
+cells without fill, decap and tap cells.
+
+Synthesis does not use the fractional drive strengths of the kit, the scan
+flip-flops (they are swapped in later), the clock gate cells (they enter
+only through ``rcw_clock_gate``) or ``DFFHQx4``, which has no scan
+equivalent.
