@@ -13,8 +13,10 @@
     "rtl/rcw_compress.sv",
     "rtl/rcw_axi_master.sv",
     "rtl/rcw_ref_wr.sv",
+    "rtl/rcw_filter_lane.sv",
     "rtl/rcw_hscale.sv",
     "rtl/rcw_vscale.sv",
+    "rtl/rcw_retile_fifo.sv",
     "rtl/rcw_retile.sv",
     "rtl/rcw_dsp_wr.sv",
     "rtl/rcw_track.sv",
@@ -22,24 +24,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rcw_tb",
-    "files": ["tb/rcw_tb.sv"],
+    "files": [
+      "tb/rcw_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rcw_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_ctu_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ctu_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
