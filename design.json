@@ -50,6 +50,9 @@
   "bench": {
     "top": "rcw_tb",
     "files": [
+      "tb/rcw_tb_axi_slave.sv",
+      "tb/rcw_tb_backend.sv",
+      "tb/rcw_tb_ring.sv",
       "tb/rcw_tb.sv"
     ],
     "inc": [],

@@ -287,6 +287,13 @@ edge with ``rst_n`` low, and the rest of the core enters reset one edge
 later, so no beat is accepted by logic in reset. The AXI4 valid and ready
 outputs and ``ring_o_valid`` fall as soon as their reset is asserted.
 
+Each domain leaves reset three edges of its own clock after its reset input
+rises: two in the reset synchronizer and one in the core reset register.
+``rec_ready`` can rise at the next edge. The ring node acts on bytes that
+arrive at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises and later,
+and drops earlier ones, so the ring master waits three ``ring_clk`` cycles
+before it sends a frame.
+
 A ``rst_n`` alone aborts the pictures in flight and clears both active sets,
 the scoreboard, the counters and the sticky bits. The shadow set is kept. The
 SoC must reset each master's fabric port together with ``rst_n``. A commit
