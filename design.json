@@ -7,16 +7,17 @@
     "rtl/rcw_clock_gate.sv",
     "rtl/rcw_sram_256x128.sv",
     "rtl/rcw_sram_256x34.sv",
+    "rtl/rcw_retile_fifo.sv",
+    "rtl/rcw_filter_lane.sv",
+    "rtl/rcw_vscale_lines.sv",
     "rtl/rcw_ring.sv",
     "rtl/rcw_config.sv",
     "rtl/rcw_input.sv",
     "rtl/rcw_compress.sv",
     "rtl/rcw_axi_master.sv",
     "rtl/rcw_ref_wr.sv",
-    "rtl/rcw_filter_lane.sv",
     "rtl/rcw_hscale.sv",
     "rtl/rcw_vscale.sv",
-    "rtl/rcw_retile_fifo.sv",
     "rtl/rcw_retile.sv",
     "rtl/rcw_dsp_wr.sv",
     "rtl/rcw_track.sv",

@@ -8,7 +8,7 @@ package rcw_pkg;
   // Sizing
   // --------------------------------------------------------------------------
 
-  localparam int PHASES      = 16;
+  localparam int PHASES      = 8;
   localparam int PHASE_BITS  = $clog2(PHASES);
   localparam int CTU_ROWS    = 68;
   localparam int ADDR_W      = 40;
