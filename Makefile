@@ -27,6 +27,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/murphi/run.sh
 
 # ----------------------------------------------------------------------------

@@ -207,6 +207,12 @@ cycle after every CTU of the picture is complete in both copies. Pictures
 complete in order, and the pulse of picture N comes after its last write
 response and before any pulse of picture N+1.
 
+``pic_done`` rises five cycles after the completion of the picture's last
+CTU reaches the scoreboard, or six when the previous picture's pulse came
+one cycle earlier, so two pulses are always separated by at least one low
+cycle. The picture size in CTUs is taken from the picture's set when its
+first beat is accepted.
+
 A response with BRESP other than OKAY, or with BID other than 0, sets the
 sticky bit ``ERR_REF_RESP`` or ``ERR_DSP_RESP`` and still counts. A response
 that arrives with no burst outstanding sets ``ERR_REF_STRAY`` or
@@ -297,7 +303,8 @@ before it sends a frame.
 A ``rst_n`` alone aborts the pictures in flight and clears both active sets,
 the scoreboard, the counters and the sticky bits. The shadow set is kept. The
 SoC must reset each master's fabric port together with ``rst_n``. A commit
-request that the core sees in the first four cycles after ``rst_n`` ends is
+request that the core's synchronizer presents in the first four cycles after
+the core leaves reset is
 acknowledged without being copied and counted as dropped, because it may
 have been made for a picture that the reset aborted. Software reads
 ``PICTURES`` and ``ERRORS`` after a reset and commits again.
