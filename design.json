@@ -62,7 +62,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ratio1",
+      "+test=phases",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=two_pictures",
+      "+test=reset",
+      "+test=ring_reset",
+      "+test=errors",
+      "+test=packer",
+      "+test=empty_flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,11 +2,7 @@
 // rcw_tb.sv  Self-checking top-level testbench of the writer
 // ============================================================================
 
-module rcw_tb #(
-  // Ring edges between the release of ring_rst_n and the first byte of the
-  // next frame. Zero puts that byte on the first edge that sees the release.
-  parameter int RING_RECOVERY_EDGES = 0
-);
+module rcw_tb;
 
   import rcw_pkg::ADDR_W;
 
@@ -16,6 +12,12 @@ module rcw_tb #(
   localparam int  RUN_CYCLES      = 4000000;
   localparam real RING_HALF_NS    = 5.013;
   localparam real RING_PHASE_NS   = 3.71;
+
+  // Ring edges between the release of ring_rst_n and the first byte of the
+  // next frame. The node acts on bytes from the fourth edge after the
+  // release (specification, section 7), so the first byte of the frame falls
+  // on exactly that edge.
+  localparam int  RING_RECOVERY_EDGES = 3;
 
   // Ring register addresses
   localparam logic [13:0] ID        = 14'h000;
@@ -1032,8 +1034,9 @@ module rcw_tb #(
     repeat (RING_RECOVERY_EDGES) @(posedge ring_clk);
   endtask
 
-  // Error responses, a stray response on each master, refused writes while a
-  // commit is pending, and a ring reset that clears that commit
+  // Error responses, a stray response on each master, a beat with a wrong
+  // block column, refused writes while a commit is pending, and a ring reset
+  // that clears that commit
   task automatic run_errors();
     logic [31:0] data;
     logic [31:0] refused;
@@ -1045,6 +1048,8 @@ module rcw_tb #(
     u_dsp.error_kind   = 1;
     u_dsp.error_first  = 2;
     u_dsp.error_period = 5;
+    u_backend.corrupt_beat = CTU_BEATS + 777;
+    u_backend.corrupt_mask = 68'h1 << 46;
 
     // Commits 1 and 2 are for pictures that never come. Commit 2 needs set 0,
     // which stays busy until picture 0 is done.
@@ -1086,12 +1091,12 @@ module rcw_tb #(
       end
     end
     #(1100.0);
-    u_ring.expect_read(ERRORS, 32'h0000_001F, 32'h0000_0006);
+    u_ring.expect_read(ERRORS, 32'h0000_0006, 32'h0000_0006);
     wait_pictures();
     wait_cycles(200);
     u_ref.send_stray(1000);
     u_dsp.send_stray(1000);
-    finish_run(1, 3, 32'h0000_001E);
+    finish_run(1, 3, 32'h0000_001F);
     $display("errors: %0d bad reference and %0d bad display responses", u_ref.bad_responses, u_dsp.bad_responses);
   endtask
 

@@ -92,10 +92,8 @@ module rcw_tb_axi_slave (
   int          aw_length    [$];
   longint      b_due        [$];
   int          b_completes  [$];
-  int          aw_count      = 0;
   int          w_beat        = 0;
   int          w_completes   = 0;
-  int          w_bursts      = 0;
   int          responses     = 0;
   int          bad_responses = 0;
   int          most_waiting  = 0;
@@ -103,7 +101,6 @@ module rcw_tb_axi_slave (
   bit          stray_pending = 1'b0;
   bit          b_drive       = 1'b0;
   longint      hold_until    = 0;
-  longint      last_activity = 0;
   logic [39:0] burst_first   = '0;
   logic [39:0] burst_next    = '0;
   bit          burst_started = 1'b0;
@@ -111,7 +108,7 @@ module rcw_tb_axi_slave (
 
   // Payload seen with valid high and ready low at the last edge
   bit          aw_waiting = 1'b0;
-  logic [66:0] aw_saved   = '0;
+  logic [68:0] aw_saved   = '0;
   bit          w_waiting  = 1'b0;
   logic [144:0] w_saved   = '0;
 
@@ -292,8 +289,6 @@ module rcw_tb_axi_slave (
     w_waiting     = 1'b0;
     burst_started = 1'b0;
     b_drive       = 1'b0;
-    aw_count      = 0;
-    w_bursts      = 0;
     if (aborted_open && armed) begin
       aborted_open = 1'b0;
       oldest_open  = first_expected;
@@ -363,7 +358,6 @@ module rcw_tb_axi_slave (
 
     aw_address.push_back(awaddr);
     aw_length.push_back(32'(awlen) + 1);
-    aw_count = aw_count + 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -521,7 +515,6 @@ module rcw_tb_axi_slave (
       end
       w_beat      = 0;
       w_completes = 0;
-      w_bursts    = w_bursts + 1;
     end
   endtask
 
@@ -578,15 +571,12 @@ module rcw_tb_axi_slave (
 
       if (awvalid && awready) begin
         take_address();
-        last_activity = cycle;
       end
       if (wvalid && wready) begin
         take_data();
-        last_activity = cycle;
       end
       if (bvalid && bready) begin
         take_response();
-        last_activity = cycle;
       end
 
       aw_waiting = awvalid && !awready;
@@ -619,7 +609,8 @@ module rcw_tb_axi_slave (
           bad_responses = bad_responses + 1;
           if (error_kind == ERROR_SLVERR) begin
             b_resp = 2'b10;
-          end else begin
+          end
+          if (error_kind == ERROR_BID) begin
             b_id = 4'h1;
           end
         end

@@ -32,6 +32,11 @@ module rcw_tb_backend (
   int          limit       = 0;
   int          gap_percent = 0;
   int          gap         = 0;
+  logic [67:0] beat        = '0;
+
+  // One beat can be sent with sideband bits inverted
+  int          corrupt_beat = -1;
+  logic [67:0] corrupt_mask = '0;
 
   initial begin
     rec_valid     = 1'b0;
@@ -52,7 +57,7 @@ module rcw_tb_backend (
     $finish;
   endtask
 
-  // The array is filled with a marker first, so that a short file shows
+  // Unused entries keep a marker, so a file of the wrong length is caught
   task automatic load(input string path, input int expected);
     for (int index = 0; index < CAPACITY; index++) begin
       beats[index] = UNUSED;
@@ -88,16 +93,20 @@ module rcw_tb_backend (
       gap = gap - 1;
       rec_valid <= 1'b0;
     end else if (next < limit && next < count) begin
+      beat = beats[next];
+      if (next == corrupt_beat) begin
+        beat = beat ^ corrupt_mask;
+      end
       rec_valid     <= 1'b1;
-      rec_pic_start <= beats[next][67];
-      rec_tile      <= beats[next][66];
-      rec_ctu_x     <= beats[next][65:59];
-      rec_ctu_y     <= beats[next][58:52];
-      rec_comp      <= beats[next][51:50];
-      rec_blk_x     <= beats[next][49:46];
-      rec_blk_y     <= beats[next][45:42];
-      rec_row       <= beats[next][41:40];
-      rec_data      <= beats[next][39:0];
+      rec_pic_start <= beat[67];
+      rec_tile      <= beat[66];
+      rec_ctu_x     <= beat[65:59];
+      rec_ctu_y     <= beat[58:52];
+      rec_comp      <= beat[51:50];
+      rec_blk_x     <= beat[49:46];
+      rec_blk_y     <= beat[45:42];
+      rec_row       <= beat[41:40];
+      rec_data      <= beat[39:0];
     end else begin
       rec_valid <= 1'b0;
     end

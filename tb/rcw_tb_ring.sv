@@ -13,15 +13,7 @@ module rcw_tb_ring (
   input  logic       ring_o_frame
 );
 
-  // --------------------------------------------------------------------------
-  // Register map
-  // --------------------------------------------------------------------------
-
-  localparam logic [13:0] ID       = 14'h000;
-  localparam logic [13:0] COMMIT   = 14'h001;
-  localparam logic [13:0] PICTURES = 14'h002;
-  localparam logic [13:0] ERRORS   = 14'h003;
-  localparam logic [31:0] ID_VALUE = 32'h5243_5701;
+  localparam logic [13:0] COMMIT = 14'h001;
 
   // --------------------------------------------------------------------------
   // State
