@@ -87,9 +87,11 @@ the first of a picture or missing from that beat, set the sticky status bit
 ``ERR_ORDER``. The beat is still processed at the expected position.
 
 The first beat of a picture is not accepted until a commit for that picture
-has been taken (section 6.2). After ``rst_n``, the writer accepts and
-discards beats until it sees a beat with ``rec_pic_start`` high. That beat
-starts picture 0.
+has been taken (section 6.2), so ``rec_ready`` stays low with that beat
+offered. After ``rst_n``, the writer accepts and discards beats, at most one
+every two cycles because it looks at each beat before it takes it, until it
+sees a beat with ``rec_pic_start`` high. That beat starts picture 0. A
+discarded beat never sets ``ERR_ORDER``.
 
 Samples of a CTU that lie outside the picture (right of ``width - 1`` or
 below ``height - 1``) are stored in the reference copy as received. The
@@ -340,7 +342,7 @@ beats produce no output columns therefore still takes ``v_b`` equal to its
 number of output lines. For the last block of a CTU, ``v_b`` is at least 1.
 With no back-pressure from memory, and with each picture's commit taken
 before its first beat is offered, the first beats of consecutive blocks are
-accepted at times ``T_b`` that follow
+handed from the input stage to both copies at times ``T_b`` that follow
 
 ``E_b = max(T_b + n_b, E_{b-1}) + v_b`` and
 ``T_{b+1} = max(T_b + n_b, E_{b-1})``,
@@ -351,7 +353,13 @@ picture to the first block of the next with no gap. Beats within a block are
 accepted on consecutive cycles, except that a beat with m > 4 outputs is
 followed by ``ceil(m / 4) - 1`` idle cycles.
 
-The time of a CTU runs from the acceptance of its first beat to that of the
+The input stage holds up to three beats behind the registered ``rec_ready``.
+With the back end offering a beat in every cycle, beat i of a picture is
+accepted at the port at ``P_i = max(P_{i-1} + 1, F_{i-3} + 1)``, where
+``F_i`` is the cycle at which beat i is handed on, so the port runs up to
+three beats ahead of the scalers when they idle.
+
+The time of a CTU runs from the acceptance at the port of its first beat to that of the
 first beat of the next CTU in input order. For the last CTU of the stream it
 runs to one cycle after its last beat.
 

@@ -572,7 +572,7 @@ def write_case(name, directory):
 
     # Summary
     ctus = sum(len(picture.ctu_order) for picture in pictures)
-    times = model.pacing(pictures)
+    times = model.port_times(model.pacing(pictures))
     meta = [f"pictures {len(pictures)}", f"beats {len(beats)}", f"ctus {ctus}",
             f"ref_words {len(reference)}", f"dsp_bytes {len(display)}",
             f"ctu_cycles {model.ctu_cycles(times, ctus)}"]

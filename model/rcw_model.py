@@ -475,6 +475,25 @@ def pacing(pictures):
     return times
 
 
+INPUT_DEPTH = 3
+
+
+def port_times(times):
+    """Cycle at which the rec_ port accepts each beat, from the hand-off times.
+
+    The input stage holds up to three beats (two slots behind the registered
+    rec_ready and the beat register), so beat i is accepted one cycle after
+    beat i - 1 at the earliest, and not before the cycle after beat i - 3
+    has been handed to the scalers."""
+    accepted = []
+    for index, hand_off in enumerate(times):
+        earliest = hand_off - 2 if index == 0 else accepted[-1] + 1
+        if index >= INPUT_DEPTH:
+            earliest = max(earliest, times[index - INPUT_DEPTH] + 1)
+        accepted.append(earliest)
+    return accepted
+
+
 def ctu_times(times, ctus):
     """Cycles of each CTU, from its first beat to the next CTU's first beat."""
     beats_per_ctu = len(times) // ctus

@@ -71,7 +71,8 @@ module rcw_input
   rec_beat_t       head;
   logic            head_valid;
 
-  assign rec_in          = {rec_pic_start, rec_tile, rec_ctu_x, rec_ctu_y, rec_comp, rec_blk_x, rec_blk_y, rec_row, rec_data};
+  assign rec_in          = {rec_pic_start, rec_tile, rec_ctu_x, rec_ctu_y, rec_comp,
+                            rec_blk_x, rec_blk_y, rec_row, rec_data};
   assign accept          = rec_valid & rec_ready;
   assign push            = accept & ~discard;
   assign slot_count_next = slot_count + {1'b0, push} - {1'b0, pop};
@@ -101,13 +102,13 @@ module rcw_input
   // --------------------------------------------------------------------------
 
   // The geometry of the next picture is sampled on every cycle from the set
-  // of its parity. It is used once set_ready has been high for two cycles,
-  // and is copied for the picture at its first beat.
+  // of its parity and copied for the picture at its first beat. rec_ready
+  // is registered, so that beat arrives no earlier than the second edge
+  // after set_ready rises, when the sample already holds the new set.
   logic       port_next;
-  logic [1:0] commit_age;
   logic       commit_ok;
 
-  assign commit_ok = (commit_age == 2'd2) & set_ready[port_next];
+  assign commit_ok = set_ready[port_next];
 
   logic [12:0] cfg_width;
   logic [12:0] cfg_height;
@@ -196,21 +197,13 @@ module rcw_input
     if (rst) begin
       mode       <= PORT_DISCARD;
       port_next  <= 1'b0;
-      commit_age <= 2'd0;
       port_beat  <= '0;
       port_ctu   <= '0;
       port_row   <= '0;
     end else begin
       mode <= mode_next;
       if (first_accept) begin
-        port_next  <= ~port_next;
-        commit_age <= 2'd0;
-      end else if (set_ready[port_next]) begin
-        commit_age <= (commit_age == 2'd2) ? 2'd2 : commit_age + 2'd1;
-      end else begin
-        commit_age <= 2'd0;
-      end
-      if (first_accept) begin
+        port_next <= ~port_next;
         port_beat <= 11'd1;
         port_ctu  <= '0;
         port_row  <= '0;
@@ -259,19 +252,16 @@ module rcw_input
   end
 
   // --------------------------------------------------------------------------
-  // Running picture
-  // --------------------------------------------------------------------------
-
-  logic       at_start;
-  logic       parity;
-  logic [7:0] ctu_cols;
-  logic [7:0] ctu_rows;
-  logic [6:0] tile_split;
-  logic [7:0] tile0_end;
-
-  // --------------------------------------------------------------------------
   // Expected position
   // --------------------------------------------------------------------------
+
+  // Running picture
+  logic            at_start;
+  logic            parity;
+  logic [7:0]      ctu_cols;
+  logic [7:0]      ctu_rows;
+  logic [6:0]      tile_split;
+  logic [7:0]      tile0_end;
 
   logic [6:0]      tile_x   [2];
   logic [6:0]      tile_y   [2];
@@ -339,10 +329,9 @@ module rcw_input
   // --------------------------------------------------------------------------
 
   logic out_valid;
-  logic dp_live;
   logic take;
 
-  assign beat_fire = out_valid & dp_live & cmp_ready & hsc_ready;
+  assign beat_fire = out_valid & cmp_ready & hsc_ready;
   assign take      = head_valid & (~out_valid | beat_fire);
   assign pop       = take;
 
@@ -459,21 +448,19 @@ module rcw_input
   // Picture start and datapath clock enable
   // --------------------------------------------------------------------------
 
-  // The gated clock passes its first edge one cycle after dp_enable rises,
-  // so a beat is offered only once the enable has been high for a cycle.
-  // The enable rises on the port transfer itself, so an idle datapath wakes
-  // before the slice fills and rec_ready never drops at a picture start.
+  // The gated clock passes its first edge one cycle after dp_enable rises.
+  // The enable rises at the edge that takes a beat into the port slice, at
+  // least one edge before that beat can reach the beat register, so the
+  // datapath clock is already running when the beat is offered.
   always_ff @(posedge clk) begin
     if (rst) begin
       pic_start_valid  <= 1'b0;
       pic_start_parity <= 1'b0;
       dp_enable        <= 1'b1;
-      dp_live          <= 1'b0;
     end else begin
       pic_start_valid  <= beat_fire & beat.pic_first;
       pic_start_parity <= beat.parity;
       dp_enable        <= ~rst_port_n | busy | push | head_valid | out_valid | ~at_start;
-      dp_live          <= dp_enable;
     end
   end
 

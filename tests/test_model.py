@@ -556,3 +556,29 @@ def test_cases_match_generator(tmp_path):
         for file in CASE_FILES:
             assert ((tmp_path / name / file).read_text()
                     == (ROOT / "tests" / "cases" / name / file).read_text()), f"{name}/{file}"
+
+
+def simulated_port(hand_offs):
+    """Cycle simulation of the input stage: three beats of room behind a
+    registered ready, with a source that always offers the next beat."""
+    accepted = []
+    held = 0
+    ready = True
+    cycle = hand_offs[0] - 2
+    handed = 0
+    while len(accepted) < len(hand_offs):
+        take = ready
+        if take:
+            accepted.append(cycle)
+        give = handed < len(accepted) - (1 if take else 0) and handed < len(hand_offs) and hand_offs[handed] == cycle
+        held += int(take) - int(give)
+        handed += int(give)
+        ready = held < 3
+        cycle += 1
+    return accepted
+
+
+@pytest.mark.parametrize("gaps", [[1] * 40, [1, 1, 3, 1, 2, 5, 1, 1, 1, 4] * 4, [2, 6, 1, 1, 1, 1, 7, 1] * 5])
+def test_port_times_against_simulation(gaps):
+    hand_offs = list(np.cumsum([2] + gaps))
+    assert model.port_times(hand_offs) == simulated_port(hand_offs)
