@@ -141,7 +141,9 @@ Address      Name              Access  Reset       Fields
                                                    4 ``ERR_DSP_STRAY``,
                                                    15:8 commits dropped,
                                                    23:16 CTU rows complete of
-                                                   the oldest picture in flight
+                                                   the oldest picture not yet
+                                                   done, 0 after ``rst_n``
+                                                   until a row completes
 0x010        ``PIC_SIZE``      RW      none        12:0 width, 28:16 height
 0x011        ``TILE_SPLIT``    RW      none        6:0 first CTU column of tile
                                                    column 1

@@ -570,6 +570,11 @@ module rcw_tb;
       fail("a write to an unmapped address came back acknowledged");
     end
     u_ring.expect_read(COMMIT, 32'hFFFF_FFFF, 32'h0);
+
+    // Every status field, row progress included, reads 0 out of reset
+    #(1100.0);
+    u_ring.expect_read(PICTURES, 32'hFFFF_FFFF, 32'h0);
+    u_ring.expect_read(ERRORS, 32'hFFFF_FFFF, 32'h0);
   endtask
 
   // Status is a snapshot that can be 1 us old, so it is read after a wait
