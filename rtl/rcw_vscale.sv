@@ -185,17 +185,19 @@ module rcw_vscale
     .phase      (row_lines.phase)
   );
 
-  // The lines of a block row are ready two cycles after its first piece
-  logic [1:0] copy_delay;
-  logic [1:0] copy_slot;
+  // The lines of a block row are ready three cycles after its first piece.
+  // The block's last piece comes three cycles after its first at the
+  // earliest, so the copy is in place before the work of the block starts.
+  logic [2:0] copy_delay;
+  logic [2:0] copy_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      copy_delay <= 2'b00;
-      copy_slot  <= 2'b00;
+      copy_delay <= 3'b000;
+      copy_slot  <= 3'b000;
     end else begin
-      copy_delay <= {copy_delay[0], first_in};
-      copy_slot  <= {copy_slot[0], fill_slot};
+      copy_delay <= {copy_delay[1:0], first_in};
+      copy_slot  <= {copy_slot[1:0], fill_slot};
     end
   end
 
@@ -203,8 +205,8 @@ module rcw_vscale
     if (rst) begin
       line_info[0] <= '0;
       line_info[1] <= '0;
-    end else if (copy_delay[1]) begin
-      line_info[copy_slot[1]] <= row_lines;
+    end else if (copy_delay[2]) begin
+      line_info[copy_slot[2]] <= row_lines;
     end
   end
 

@@ -159,24 +159,76 @@ module rcw_vscale_lines
   end
 
   // --------------------------------------------------------------------------
-  // Stage B: lines of the block row and the next state
+  // Stage B: positions of the next six lines
+  // --------------------------------------------------------------------------
+
+  // Stages C and D read the stage A registers as well, because the next step
+  // comes at least four cycles later and leaves them unchanged until then.
+  // Each position is added in two halves, and the upper half is kept both
+  // with and without the carry of the lower one. A whole 20-bit ripple add
+  // does not fit in one cycle, so stage C picks the upper half.
+  logic [5:1][19:0] distance;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:1][9:0]  high_sum_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign distance[1] = {3'b000, a_ratio};
+  assign distance[2] = {2'b00, a_ratio, 1'b0};
+  assign distance[3] = {1'b0, a_ratio3};
+  assign distance[4] = {1'b0, a_ratio, 2'b00};
+  assign distance[5] = a_ratio5;
+
+  for (genvar index = 1; index < 6; index++) begin : g_high
+    assign high_sum_carry[index] = {a_state.position[19:11], 1'b1} + {distance[index][19:11], 1'b1};
+  end
+
+  logic             b_valid;
+  logic [5:1][11:0] b_low;
+  logic [5:1][8:0]  b_high;
+  logic [5:1][8:0]  b_high_carry;
+  logic [7:0]       b_done_low;
+  logic             b_flush;
+  logic             b_beyond;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid      <= 1'b0;
+      b_low        <= '0;
+      b_high       <= '0;
+      b_high_carry <= '0;
+      b_done_low   <= '0;
+      b_flush      <= 1'b0;
+      b_beyond     <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      if (a_valid) begin
+        for (int index = 1; index < 6; index++) begin
+          b_low[index]        <= {1'b0, a_state.position[10:0]} + {1'b0, distance[index][10:0]};
+          b_high[index]       <= a_state.position[19:11] + distance[index][19:11];
+          b_high_carry[index] <= high_sum_carry[index][9:1];
+        end
+        b_done_low <= {1'b0, a_out_height[6:0]} - {1'b0, a_state.left[6:0]};
+        b_flush    <= a_row + 11'd1 == a_rows_high;
+        b_beyond   <= a_row >= a_rows_high;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage C: lines of the block row
   // --------------------------------------------------------------------------
 
   logic [5:0][19:0] candidate;
   logic [3:0]       fits;
   logic [2:0]       fit_count;
-  logic             flush;
-  logic             beyond;
+  logic [2:0]       cap;
   logic [2:0]       lines;
-  logic [19:0]      after;
-  vstate_t          next_state;
 
   assign candidate[0] = a_state.position;
-  assign candidate[1] = a_state.position + {3'b000, a_ratio};
-  assign candidate[2] = a_state.position + {2'b00, a_ratio, 1'b0};
-  assign candidate[3] = a_state.position + {1'b0, a_ratio3};
-  assign candidate[4] = a_state.position + {1'b0, a_ratio, 2'b00};
-  assign candidate[5] = a_state.position + a_ratio5;
+
+  for (genvar index = 1; index < 6; index++) begin : g_candidate
+    assign candidate[index] = {b_low[index][11] ? b_high_carry[index] : b_high[index], b_low[index][10:0]};
+  end
 
   for (genvar index = 0; index < 4; index++) begin : g_fits
     assign fits[index] = candidate[index][19:16] == 4'd0;
@@ -193,24 +245,52 @@ module rcw_vscale_lines
     endcase
   end
 
-  // The block row of line Hc-1 also takes every line left
-  assign flush  = a_row + 11'd1 == a_rows_high;
-  assign beyond = a_row >= a_rows_high;
+  assign cap = (a_state.left > 13'd4) ? 3'd4 : a_state.left[2:0];
 
+  // The block row of line Hc-1 also takes every line left
   always_comb begin
-    if (beyond) begin
+    if (b_beyond) begin
       lines = 3'd0;
-    end else if (flush) begin
+    end else if (b_flush) begin
       lines = (a_state.left > 13'd6) ? 3'd6 : a_state.left[2:0];
-    end else if ({10'd0, fit_count} > a_state.left) begin
-      lines = a_state.left[2:0];
+    end else if (fit_count > cap) begin
+      lines = cap;
     end else begin
       lines = fit_count;
     end
   end
 
+  logic c_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid    <= 1'b0;
+      count      <= '0;
+      first_line <= '0;
+      offset     <= '0;
+      phase      <= '0;
+    end else begin
+      c_valid <= b_valid;
+      if (b_valid) begin
+        count      <= lines;
+        first_line <= {a_out_height[12:7] - a_state.left[12:7] - {5'd0, b_done_low[7]}, b_done_low[6:0]};
+        for (int index = 0; index < 6; index++) begin
+          offset[index] <= (candidate[index][19:14] > 6'd5) ? 3'd5 : candidate[index][16:14];
+          phase[index]  <= candidate[index][13 -: PHASE_BITS];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage D: state of the next block row
+  // --------------------------------------------------------------------------
+
+  logic [19:0] after;
+  vstate_t     next_state;
+
   always_comb begin
-    case (lines)
+    case (count)
       3'd0:    after = candidate[0];
       3'd1:    after = candidate[1];
       3'd2:    after = candidate[2];
@@ -220,35 +300,38 @@ module rcw_vscale_lines
   end
 
   assign next_state.position = after - 20'h10000;
-  assign next_state.left     = a_state.left - {10'd0, lines};
+  assign next_state.left     = a_state.left - {10'd0, count};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running    <= '0;
+      running <= '0;
       for (int tile_index = 0; tile_index < 2; tile_index++) begin
         for (int class_index = 0; class_index < 2; class_index++) begin
           row_start[tile_index][class_index] <= '0;
           row_next[tile_index][class_index]  <= '0;
         end
       end
-      count      <= '0;
-      first_line <= '0;
-      offset     <= '0;
-      phase      <= '0;
-    end else if (a_valid) begin
-      running    <= next_state;
-      count      <= lines;
-      first_line <= a_out_height - a_state.left;
-      for (int index = 0; index < 6; index++) begin
-        offset[index] <= (candidate[index][19:14] > 6'd5) ? 3'd5 : candidate[index][16:14];
-        phase[index]  <= candidate[index][13 -: PHASE_BITS];
-      end
-      if (a_store_start) begin
+    end else begin
+      if (a_valid && a_store_start) begin
         row_start[a_tile][a_chroma] <= a_state;
       end
-      if (a_save) begin
-        row_next[a_tile][a_chroma] <= next_state;
+      if (c_valid) begin
+        running <= next_state;
+        if (a_save) begin
+          row_next[a_tile][a_chroma] <= next_state;
+        end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(step && (a_valid || b_valid || c_valid)))
+        else $error("rcw_vscale_lines: step before the last block row is done");
     end
   end
 
