@@ -6,6 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/rcw.toml
 PYTHON  ?= python3
 BUILD   := build
+SIGNOFF_CORES ?= 8
 
 .PHONY: ci test model-test cases bench model signoff clean
 
@@ -24,7 +25,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)

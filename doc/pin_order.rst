@@ -7,8 +7,8 @@ from west to east. A bus runs from bit 0 in the west to its top bit in the
 east, so the pin numbers in the tables count single pins from the west end of
 the edge.
 
-North edge
-----------
+2.1 North edge
+--------------
 
 The north edge carries the reconstruction stream, the reference AXI4 master,
 the display AXI4 master and ``pic_done``, in the decoder back end's port
@@ -72,8 +72,8 @@ Order  Port                 Bits  Pins
 52     ``pic_done``         1     523
 =====  ===================  ====  =====
 
-South edge
-----------
+2.2 South edge
+--------------
 
 The south edge carries the register ring, scan, clocks and resets, in the
 order of the following table. Its 42 pins sit in the channel between the

@@ -40,7 +40,7 @@ model = ["tb/models/fakeram7_256x34.v"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.commit_req*", "u_config.commit_ack*", "u_ring.snap_req*", "u_config.snap_ack*"]
+from   = ["u_ring.commit_req", "u_config.commit_ack", "u_ring.snap_req", "u_config.snap_ack"]
 reason = "commit and snapshot handshakes between ring_clk and clk, each through an rcw_sync"
 
 [[crossing]]
@@ -50,7 +50,7 @@ reason = "shadow set, held while a commit is pending and copied on the synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_config.snap_status*"]
+from   = ["u_config.snap_hold*"]
 reason = "status snapshot, held while snap_ack is high and loaded on the synchronized snap_ack"
 
 [[crossing]]
@@ -63,7 +63,7 @@ reason = "asynchronous resets, released through rcw_reset_sync"
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses rcw_reset_sync, and the tester holds both resets still while it shifts"
+reason = "test_mode bypasses rcw_reset_sync, and shift times both reset pins as scan inputs"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -91,5 +91,116 @@ reason = "AXI4 attributes that the specification fixes (ID 0, 16-byte INCR, norm
 # Power
 # ----------------------------------------------------------------------------
 
+# The chip grid reaches the block only through its M9 supply pins. Feed
+# points stand every 48 um along each M9 strap of the current outline and
+# move with it until RTL freeze.
 [power]
-mode = "func"
+mode        = "func"
+sources.VDD = [
+  ["M9",   20.16,   26.0],
+  ["M9",   20.16,   74.0],
+  ["M9",   20.16,  122.0],
+  ["M9",   20.16,  170.0],
+  ["M9",   44.16,   26.0],
+  ["M9",   44.16,   74.0],
+  ["M9",   44.16,  122.0],
+  ["M9",   44.16,  170.0],
+  ["M9",   68.16,   26.0],
+  ["M9",   68.16,   74.0],
+  ["M9",   68.16,  122.0],
+  ["M9",   68.16,  170.0],
+  ["M9",   92.16,   26.0],
+  ["M9",   92.16,   74.0],
+  ["M9",   92.16,  122.0],
+  ["M9",   92.16,  170.0],
+  ["M9",  116.16,   26.0],
+  ["M9",  116.16,   74.0],
+  ["M9",  116.16,  122.0],
+  ["M9",  116.16,  170.0],
+  ["M9",  140.16,   26.0],
+  ["M9",  140.16,   74.0],
+  ["M9",  140.16,  122.0],
+  ["M9",  140.16,  170.0],
+  ["M9",  164.16,   26.0],
+  ["M9",  164.16,   74.0],
+  ["M9",  164.16,  122.0],
+  ["M9",  164.16,  170.0],
+  ["M9",  188.16,   26.0],
+  ["M9",  188.16,   74.0],
+  ["M9",  188.16,  122.0],
+  ["M9",  188.16,  170.0],
+  ["M9",  212.16,   26.0],
+  ["M9",  212.16,   74.0],
+  ["M9",  212.16,  122.0],
+  ["M9",  212.16,  170.0],
+  ["M9",  236.16,   26.0],
+  ["M9",  236.16,   74.0],
+  ["M9",  236.16,  122.0],
+  ["M9",  236.16,  170.0],
+  ["M9",  260.16,   26.0],
+  ["M9",  260.16,   74.0],
+  ["M9",  260.16,  122.0],
+  ["M9",  260.16,  170.0],
+  ["M9",  284.16,   26.0],
+  ["M9",  284.16,   74.0],
+  ["M9",  284.16,  122.0],
+  ["M9",  284.16,  170.0],
+  ["M9",  308.16,   26.0],
+  ["M9",  308.16,   74.0],
+  ["M9",  308.16,  122.0],
+  ["M9",  308.16,  170.0],
+]
+sources.VSS = [
+  ["M9",    8.16,   26.0],
+  ["M9",    8.16,   74.0],
+  ["M9",    8.16,  122.0],
+  ["M9",    8.16,  170.0],
+  ["M9",   32.16,   26.0],
+  ["M9",   32.16,   74.0],
+  ["M9",   32.16,  122.0],
+  ["M9",   32.16,  170.0],
+  ["M9",   56.16,   26.0],
+  ["M9",   56.16,   74.0],
+  ["M9",   56.16,  122.0],
+  ["M9",   56.16,  170.0],
+  ["M9",   80.16,   26.0],
+  ["M9",   80.16,   74.0],
+  ["M9",   80.16,  122.0],
+  ["M9",   80.16,  170.0],
+  ["M9",  104.16,   26.0],
+  ["M9",  104.16,   74.0],
+  ["M9",  104.16,  122.0],
+  ["M9",  104.16,  170.0],
+  ["M9",  128.16,   26.0],
+  ["M9",  128.16,   74.0],
+  ["M9",  128.16,  122.0],
+  ["M9",  128.16,  170.0],
+  ["M9",  152.16,   26.0],
+  ["M9",  152.16,   74.0],
+  ["M9",  152.16,  122.0],
+  ["M9",  152.16,  170.0],
+  ["M9",  176.16,   26.0],
+  ["M9",  176.16,   74.0],
+  ["M9",  176.16,  122.0],
+  ["M9",  176.16,  170.0],
+  ["M9",  200.16,   26.0],
+  ["M9",  200.16,   74.0],
+  ["M9",  200.16,  122.0],
+  ["M9",  200.16,  170.0],
+  ["M9",  224.16,   26.0],
+  ["M9",  224.16,   74.0],
+  ["M9",  224.16,  122.0],
+  ["M9",  224.16,  170.0],
+  ["M9",  248.16,   26.0],
+  ["M9",  248.16,   74.0],
+  ["M9",  248.16,  122.0],
+  ["M9",  248.16,  170.0],
+  ["M9",  272.16,   26.0],
+  ["M9",  272.16,   74.0],
+  ["M9",  272.16,  122.0],
+  ["M9",  272.16,  170.0],
+  ["M9",  296.16,   26.0],
+  ["M9",  296.16,   74.0],
+  ["M9",  296.16,  122.0],
+  ["M9",  296.16,  170.0],
+]

@@ -1,0 +1,14 @@
+# ============================================================================
+# mode.tcl  Constraints of one mode for the flow's own timing
+# ============================================================================
+
+read_sdc constraints/$mode.sdc
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every gated register untimed in shift. Here the scan flops' SE pins
+# are held instead and the gate's SE stays free. Sign-off reads the mode as
+# written and times those registers itself.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
