@@ -67,7 +67,7 @@ The following table gives each target against its measured figure.
 | Vt mix | SLVT at most 25%, RVT at least 35% | not run | | open |
 | Cells | about 50,000 planned, at most 150,000 logic cells | 157,852 (140,047 logic) | synthesis, `0596ba6` | over plan |
 | Mutants | 85% of 30, 70% of 20 control | 90%, 80% | `2ef6880` | met |
-| Coverage | 90% lines and branches | passes | `2ef6880` | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 98.8% | `0596ba6` | met |
 
 `PHASES` is 8: the first full synthesis gave 141,408 cells at 16 phases
 (`scripts/synth_check.sh`), and 8, the lowest allowed, comes nearest the
