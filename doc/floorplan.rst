@@ -33,15 +33,21 @@ following table gives.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Die                         240 x 150 um
+Die                         319.68 x 199.80 um (place-3)
 Core margin                 2.16 um on every side, eight rows of 0.27 um
-Core                        235.68 x 145.68 um
+Core                        315.36 x 195.48 um
 Site                        ``asap7sc7p5t``
 Tracks                      the platform's ``make_tracks.tcl``
 ==========================  ==================================================
 
-The outline is held until RTL freeze and then fixed from the synthesized
-area.
+The floorplan stage sizes the die from the synthesized area of cells and
+macros, for 53% utilization of the core at 1.6:1, with the height rounded
+to whole rail pairs. The planned 240 by 150 um would hold the synthesized
+design at about 93%, so the outline follows the netlist until RTL freeze
+and is then fixed. The two flops of the core reset synchronizer are fixed
+at the middle of the north edge, because they gate every north-edge
+handshake output, and the scan enable is buffered in bins of 10 um after
+placement.
 
 3 Macros
 ========
@@ -94,7 +100,7 @@ table.
 =====  =====  ========================================  =======================
 Edge   Pins   Span                                      Pitch
 =====  =====  ========================================  =======================
-North  523    the core width, 235.68 um                 about 0.45 um
+North  523    the core width, 315.36 um                 about 0.60 um
 South  42     the centre channel less 2 um each side,   about 0.48 um
               20 um
 =====  =====  ========================================  =======================
