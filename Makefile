@@ -25,7 +25,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)

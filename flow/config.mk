@@ -34,5 +34,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 
+export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 0

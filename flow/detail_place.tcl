@@ -12,9 +12,17 @@ source flow/parasitics.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
 # Buffers the scan enable, the resets and other wide nets
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Setup at SS with an ideal clock. Cells may move to LVT and SLVT here, and
+# leakage recovery after routing moves the ones with slack back.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -24,5 +32,8 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+report_worst_slack -max
+report_tns
 
 write_db build/flow/3_place.odb

@@ -185,12 +185,28 @@ foreach row [$block getRows] {
   if {$row_y == $y} { set row_orient [$row getOrient] }
 }
 
+# Taps in that row, which the flops step over
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match "TAPCELL*" [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] tap_x tap_y
+  if {$tap_y != $y} continue
+  lappend taps [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr {$tap_x + [[$inst getMaster] getWidth]}]]]
+}
+
 foreach inst [$block getInsts] {
   if {![string match "DFFASRHQN*" [[$inst getMaster] getName]]} continue
   if {![string match "u_core_reset.*" [$inst getName]]} continue
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  foreach tap $taps {
+    lassign $tap tap_lx tap_ux
+    if {$x < $tap_ux && $x + $width > $tap_lx} {
+      set x [expr {$core_lx + ceil(($tap_ux + $site_width - $core_lx) / $site_width) * $site_width}]
+    }
+  }
   place_inst -name [$inst getName] -location [list $x [ord::dbu_to_microns $y]] \
     -orientation $row_orient -status FIRM
-  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $site_width}]
+  set x [expr {$x + $width + $site_width}]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
 FLOW_THREADS ?= 6
+PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on the command
@@ -19,7 +20,32 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 OPENROAD := $(TIMED) openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place flow-ci early floorplan-check
+# A stage reruns when the content of its own inputs changes, not their dates.
+# Each stamp holds the checksums of a stage's inputs and is rewritten only
+# when one of them differs.
+STAMPS := $(FLOW_DIR)/stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
+$(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE ; $(stamp)
+$(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
+$(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place cts grt route final gds flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -27,7 +53,7 @@ OPENROAD := $(TIMED) openroad -no_init -exit -threads $(FLOW_THREADS)
 
 synth: $(ORFS_RESULTS)/1_2_yosys.v
 
-$(ORFS_RESULTS)/1_2_yosys.v: design.json flow/config.mk constraints/func.sdc $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+$(ORFS_RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	mkdir -p $(FLOW_DIR)/logs
 	$(TIMED) $(ORFS) $(abspath $@) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 
@@ -37,20 +63,71 @@ $(ORFS_RESULTS)/1_2_yosys.v: design.json flow/config.mk constraints/func.sdc $(s
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc
+$(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(STAMPS)/floorplan
 	$(OPENROAD) -log $(FLOW_DIR)/logs/2_floorplan.log flow/floorplan.tcl
 
-place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/func_setup.rpt $(FLOW_DIR)/reports/shift_setup.rpt
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/3_place_func_setup.rpt $(FLOW_DIR)/reports/3_place_shift_setup.rpt
 
-$(FLOW_DIR)/3_gplace.odb: $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_gplace.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/gplace
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_gplace.log flow/global_place.tcl
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_gplace.odb flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_gplace.odb $(STAMPS)/place
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_place.log flow/detail_place.tcl
 
-# Timing at SS in each mode, and the layout picture with func
-$(FLOW_DIR)/reports/%_setup.rpt: $(FLOW_DIR)/3_place.odb flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/%.sdc
-	MODE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/logs/3_report_$*.log flow/report.tcl
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_func_setup.rpt $(FLOW_DIR)/reports/4_cts_shift_setup.rpt
+grt: $(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/reports/5_grt_func_setup.rpt $(FLOW_DIR)/reports/5_grt_shift_setup.rpt
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_setup.rpt $(FLOW_DIR)/reports/6_final_shift_setup.rpt
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMPS)/cts
+	$(OPENROAD) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl
+
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/grt
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/global_route.tcl
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
+	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
+
+# The platform's layer map and KLayout technology, with the LEF paths taken
+# from the DEF's folder
+GDS_DIR := $(FLOW_DIR)/gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(GDS_DIR)
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(GDS_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(GDS_DIR)/klayout.lyt \
+	  --lef-files $(abspath $(GDS_DIR))/klayout_tech.lef \
+	    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
+	  --reference-dir $(abspath $(FLOW_DIR))
+	$(TIMED) klayout -zz -rd design_name=rcw \
+	  -rd in_def=$(abspath $(FLOW_DIR))/6_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" \
+	  -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(GDS_DIR))/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Timing of each stage in each mode (SS setup, FF hold after the tree), and
+# the layout picture with func
+.SECONDEXPANSION:
+$(FLOW_DIR)/reports/%_setup.rpt: $(FLOW_DIR)/$$(word 1,$$(subst _func, ,$$(subst _shift, ,$$*))).odb $(STAMPS)/report
+	STAGE=$(word 1,$(subst _func, ,$(subst _shift, ,$*))) MODE=$(lastword $(subst _, ,$*)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/report_$*.log flow/report.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -68,7 +145,7 @@ flow-ci: $(FLOW_DIR)/3_gplace.odb
 	done
 
 early: $(FLOW_DIR)/3_gplace.odb
-	signoff run signoff/rcw.toml --early $(FLOW_DIR)/3_gplace.odb
+	signoff run signoff/rcw.toml --early $(FLOW_DIR)/3_gplace.odb --out $(BUILD)/signoff/early
 
 floorplan-check: $(FLOW_DIR)/3_gplace.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_DIR)/3_gplace.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Layout picture of the placed block
+# picture.tcl  Layout picture of one stage
 # ============================================================================
 
 # Cells, macros, pins and blockages, without the grid and wires
@@ -16,4 +16,4 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -resolution 0.2 build/flow/reports/placed.png
+save_image -resolution 0.2 build/flow/reports/$::env(STAGE).png

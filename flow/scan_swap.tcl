@@ -53,3 +53,21 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $swapped flops swapped, $kept left plain in [llength $unscanned] reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the gates' test enable low. Joined to scan_en, every gate
+# passes the clock while the chains shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICGx*" [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+puts "scan: $gates clock gates opened by scan_en"

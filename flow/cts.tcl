@@ -1,0 +1,125 @@
+# ============================================================================
+# cts.tcl  Clock tree, SRAM clocks and repair after the tree
+# ============================================================================
+
+set corners {SS FF}
+source flow/setup.tcl
+
+read_db build/flow/3_place.odb
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+
+# Scan enable and test mode stay free in the flow, so that the shift paths
+# get hold repair too. Sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the nine SRAMs on a macro tree of their own and
+# clock them well before the registers. They are taken off the clock here
+# and hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match "fakeram*" [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  lappend srams [list $inst [$pin getNet]]
+  $pin disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM joins the leaf net of the nearest register that was on its
+# original clock net, so that both see one arrival.
+proc leaf_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [list $inst $net]
+      } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set leaves [dict create]
+foreach entry $srams {
+  lassign $entry inst root
+  set root_name [$root getName]
+  if {![dict exists $leaves $root_name]} {
+    dict set leaves $root_name [leaf_nets $root]
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best_net  NULL
+  set best_dist 0
+  foreach leaf [dict get $leaves $root_name] {
+    lassign $leaf flop net
+    lassign [$flop getLocation] fx fy
+    set dist [expr {abs($fx - $px) + abs($fy - $py)}]
+    if {$best_net eq "NULL" || $dist < $best_dist} {
+      set best_net  $net
+      set best_dist $dist
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "cts: no register leaf on [$root getName] for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $best_net
+  puts [format "cts: %s on %s, %.1f um from its register" [$inst getName] [$best_net getName] [ord::dbu_to_microns $best_dist]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The port delays count from the mean arrival at the registers, so the
+# constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+detailed_placement
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db build/flow/4_cts.odb

@@ -1,0 +1,42 @@
+# ============================================================================
+# detail_route.tcl  Detailed routing, antennas and fill
+# ============================================================================
+
+source flow/setup.tcl
+
+read_db build/flow/5_grt.odb
+set reports build/flow/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_args [list \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -droute_end_iter      64 \
+  -or_seed              1 \
+  -drc_report_iter_step 8 \
+  -verbose              1]
+
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+
+# Diodes for what the router left, and a route of the nets they touch
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+}
+check_antennas -report_file $reports/antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every gap in every row is filled, decap first where it fits. Taps stay.
+filler_placement {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+report_design_area
+write_db build/flow/5_route.odb
