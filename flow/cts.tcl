@@ -11,7 +11,10 @@ source flow/parasitics.tcl
 
 # Scan enable and test mode stay free in the flow, so that the shift paths
 # get hold repair too. Sign-off holds them by case analysis in each mode.
+# Both are static in functional operation, and their setup is timed at the
+# shift period by sign-off, so setup from them is not repaired here.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set block [ord::get_db_block]
 
@@ -107,6 +110,7 @@ foreach entry $srams {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # Shift paths stay timed for hold repair, as in the clock tree stage
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 

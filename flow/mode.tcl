@@ -11,4 +11,6 @@ read_sdc constraints/$mode.sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  # The enable itself is constant in this mode, as sign-off reads it
+  set_false_path -from [get_ports scan_en]
 }
