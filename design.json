@@ -72,7 +72,8 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=packer",
-      "+test=empty_flush"
+      "+test=empty_flush",
+      "+test=tall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,6 +70,9 @@ CATMULL_ROM = coefficient_table(cubic_kernel(0.0, 0.5), PHASES)
 MITCHELL    = coefficient_table(cubic_kernel(1 / 3, 1 / 3), PHASES)
 LANCZOS     = coefficient_table(lanczos2, PHASES)
 
+# Every phase takes tap 0 alone, so each output repeats the input before it
+TAP_ZERO    = tuple((64, 0, 0, 0) for _ in range(PHASES))
+
 
 # ----------------------------------------------------------------------------
 # Configuration from the programming rules
@@ -248,6 +251,23 @@ def natural_samples(rng, config):
     return [natural_plane(rng, config, component) for component in range(3)]
 
 
+def random_samples(rng, config):
+    """Independent uniform samples, so no line or column is a flat bar."""
+    return [rng.integers(0, 1024, (model.ctu_rows(config) * model.ctu_component_size(component),
+                                   model.ctu_columns(config) * model.ctu_component_size(component)))
+            for component in range(3)]
+
+
+def flat_outside_samples(rng, config):
+    """Natural samples in the picture and mid-grey outside, which packs small."""
+    samples = natural_samples(rng, config)
+    for component, plane in enumerate(samples):
+        width, height = model.plane_size(config, model.class_of(component))
+        plane[height:, :] = 512
+        plane[:, width:] = 512
+    return samples
+
+
 def block_of_width(rng, width):
     """A 4x4 block whose width code is exactly the given width."""
     while True:
@@ -334,6 +354,9 @@ def sequence_order(config, tiles):
 # Cases
 # ----------------------------------------------------------------------------
 
+# Room of the testbench's back end model, 192 CTUs
+MAX_BEATS = 192 * 1536
+
 REF_AREA = 0x3A_0000_0000
 DSP_AREA = 0xC5_0000_0000
 
@@ -346,13 +369,14 @@ def bases(picture, offsets=(0x230, 0x4F0, 0x010)):
 
 
 def natural_picture(rng, picture, width, height, tile_split, h_ratio, v_ratio,
-                    h_offset, v_offset, h_coef, v_coef, order=None, stride=padded_stride(48)):
+                    h_offset, v_offset, h_coef, v_coef, order=None, stride=padded_stride(48),
+                    samples=natural_samples):
     ref_base, plane_base = bases(picture)
     config = make_config(width, height, tile_split, h_ratio, v_ratio, h_offset, v_offset,
                          ref_base, plane_base, stride, h_coef, v_coef)
     check_rules(config)
     ctu_order = order(config) if order else raster_order(config)
-    return model.Picture(config, natural_samples(rng, config), ctu_order)
+    return model.Picture(config, samples(rng, config), ctu_order)
 
 
 def centred(ratio):
@@ -398,8 +422,9 @@ def case_edges(rng):
 
 
 def case_backpressure(rng):
-    return [natural_picture(rng, 0, 128, 128, 2, ONE, ONE, 0, 0, CATMULL_ROM,
-                            MITCHELL)], {}
+    # Random samples, so that a wrong horizontal tap shows in the outputs
+    return [natural_picture(rng, 0, 128, 256, 2, ONE, ONE, 0, 0, CATMULL_ROM,
+                            MITCHELL, samples=random_samples)], {}
 
 
 def case_two_pictures(rng):
@@ -470,6 +495,30 @@ def case_empty_flush(rng):
     return [picture], {}
 
 
+def case_tall(rng):
+    # Pictures alternate between the two active sets. Set 0 gets 48 CTU rows
+    # and set 1 gets 48 and then 38, so the row counters of both sets see
+    # pictures of up to 3,072 lines, and those of set 1 are used twice. The
+    # short picture between them weights tap 0 alone at ratio 1.0, so each
+    # output line repeats the input line above it.
+    quarter = 4 * ONE
+    pictures = [
+        natural_picture(rng, 0, 8, 3064, 1, quarter, quarter, centred(quarter),
+                        centred(quarter), CATMULL_ROM, MITCHELL, samples=flat_outside_samples),
+        natural_picture(rng, 1, 8, 3072, 1, quarter, quarter, centred(quarter),
+                        centred(quarter), MITCHELL, CATMULL_ROM, samples=flat_outside_samples),
+        natural_picture(rng, 2, 64, 64, 1, ONE, ONE, 0, 0, CATMULL_ROM, TAP_ZERO,
+                        samples=random_samples),
+        natural_picture(rng, 3, 8, 2432, 1, quarter, quarter, centred(quarter),
+                        centred(quarter), LANCZOS, CATMULL_ROM, samples=flat_outside_samples),
+    ]
+    rows = [model.ctu_rows(picture.config) for picture in pictures]
+    columns = [model.ctu_columns(picture.config) for picture in pictures]
+    if rows != [48, 48, 1, 38] or columns != [1, 1, 1, 1]:
+        sys.exit("tall case has the wrong picture sizes")
+    return pictures, {}
+
+
 CASES = {
     "workload":     (case_workload,     101),
     "ratio1":       (case_ratio1,       102),
@@ -482,6 +531,7 @@ CASES = {
     "errors":       (case_errors,       109),
     "packer":       (case_packer,       110),
     "empty_flush":  (case_empty_flush,  111),
+    "tall":         (case_tall,         112),
 }
 
 
@@ -557,7 +607,7 @@ def write_case(name, directory):
 
     # Input beats
     beats = [beat for picture in pictures for beat in model.picture_beats(picture)]
-    if len(beats) >= 60000:
+    if len(beats) > MAX_BEATS:
         sys.exit(f"{name} has {len(beats)} beats")
     write_lines(directory / "beats.hex", "//", [f"{beat_word(beat):017x}" for beat in beats])
 

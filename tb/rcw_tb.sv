@@ -855,6 +855,16 @@ module rcw_tb;
     for (int picture = 1; picture < pictures; picture++) begin
       program_picture(picture, 1'b0, 1'b1);
     end
+
+    // Each master in turn meets its limit of bursts without a response. The
+    // display master is held long enough, three times, for the stall to
+    // reach the input.
+    u_ref.hold_at_limit(20000, 400);
+    for (int round = 0; round < 3; round++) begin
+      u_dsp.hold_at_limit(20000, 3000);
+      wait_cycles(200);
+    end
+
     finish_run(pictures, pictures, 32'h0);
     $display("backpressure: at most %0d reference and %0d display bursts waited for a response",
              u_ref.most_waiting, u_dsp.most_waiting);
@@ -1120,7 +1130,7 @@ module rcw_tb;
         check_tile_order();
         run_full_rate(1'b1);
       end
-      "ratio1", "phases", "edges", "packer", "empty_flush": begin
+      "ratio1", "phases", "edges", "packer", "empty_flush", "tall": begin
         run_full_rate(1'b0);
       end
       "backpressure": begin

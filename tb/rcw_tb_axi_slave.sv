@@ -28,8 +28,9 @@ module rcw_tb_axi_slave (
   input  logic         bready
 );
 
-  localparam int MAX_PICTURES = 4;
-  localparam int MAX_REGIONS  = 3;
+  localparam int MAX_PICTURES    = 4;
+  localparam int MAX_REGIONS     = 3;
+  localparam int MAX_OUTSTANDING = 32;
 
   // --------------------------------------------------------------------------
   // Settings, written by the testbench before traffic starts
@@ -105,6 +106,12 @@ module rcw_tb_axi_slave (
   logic [39:0] burst_next    = '0;
   bit          burst_started = 1'b0;
   bit          burst_gap     = 1'b0;
+
+  // Bursts issued without a response
+  int          issued          = 0;
+  int          outstanding     = 0;
+  bit          responses_held  = 1'b0;
+  bit          let_one_through = 1'b0;
 
   // Payload seen with valid high and ready low at the last edge
   bit          aw_waiting = 1'b0;
@@ -285,6 +292,7 @@ module rcw_tb_axi_slave (
     b_completes.delete();
     w_beat        = 0;
     w_completes   = 0;
+    outstanding   = 0;
     aw_waiting    = 1'b0;
     w_waiting     = 1'b0;
     burst_started = 1'b0;
@@ -355,6 +363,13 @@ module rcw_tb_axi_slave (
         slot_end = slot_end + 13'(16 * (32'(awlen) + 1));
       end
     end
+
+    // Bursts issued and not yet answered
+    if (outstanding >= MAX_OUTSTANDING) begin
+      fail($sformatf("burst at %010h issued with %0d bursts already waiting for a response", awaddr, outstanding));
+    end
+    issued      = issued + 1;
+    outstanding = outstanding + 1;
 
     aw_address.push_back(awaddr);
     aw_length.push_back(32'(awlen) + 1);
@@ -536,7 +551,8 @@ module rcw_tb_axi_slave (
           ack_cycle[picture]    = cycle;
         end
       end
-      responses = responses + 1;
+      responses   = responses + 1;
+      outstanding = outstanding - 1;
     end
     b_drive = 1'b0;
   endtask
@@ -601,7 +617,8 @@ module rcw_tb_axi_slave (
     if (!rst_n || !armed) begin
       b_drive = 1'b0;
     end else if (!b_drive) begin
-      if (b_due.size() > 0 && cycle >= b_due[0] && cycle >= hold_until) begin
+      if (b_due.size() > 0 && cycle >= b_due[0] && cycle >= hold_until && (!responses_held || let_one_through)) begin
+        let_one_through = 1'b0;
         b_drive = 1'b1;
         b_id    = 4'h0;
         b_resp  = 2'b00;
@@ -658,6 +675,40 @@ module rcw_tb_axi_slave (
     if (!display && slot_index != slot_base.size()) begin
       fail($sformatf("headers written for %0d of %0d CTUs", slot_index, slot_base.size()));
     end
+  endtask
+
+  // Holds every response back until the master has the most bursts allowed
+  // without a response, and then for a while longer, in which it must issue
+  // no further burst
+  task automatic hold_at_limit(input int limit, input int extra);
+    int waited;
+    int quiet;
+    int seen;
+    responses_held = 1'b1;
+    waited = 0;
+    quiet  = 0;
+    seen   = issued;
+    while (outstanding < MAX_OUTSTANDING) begin
+      @(posedge clk);
+      waited = waited + 1;
+      quiet  = (issued == seen) ? quiet + 1 : 0;
+      seen   = issued;
+
+      // A master may stop short of the limit, which the specification allows,
+      // so one response is let through after every 100 cycles without a burst
+      if (quiet == 100) begin
+        let_one_through = 1'b1;
+        quiet           = 0;
+      end
+
+      if (waited > limit) begin
+        fail($sformatf("%0d bursts waiting for a response after %0d cycles of held responses", outstanding, limit));
+      end
+    end
+    repeat (extra) @(posedge clk);
+    responses_held  = 1'b0;
+    let_one_through = 1'b0;
+    $display("%s master: stopped at %0d bursts without a response", name, outstanding);
   endtask
 
   // Offers one response with nothing outstanding

@@ -18,7 +18,7 @@ module rcw_tb_backend (
   output logic [39:0] rec_data
 );
 
-  localparam int          CAPACITY = 131072;
+  localparam int          CAPACITY = 192 * 1536;
   localparam logic [67:0] UNUSED   = '1;
 
   // --------------------------------------------------------------------------

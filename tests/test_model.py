@@ -522,7 +522,7 @@ def test_case_files_agree_with_meta():
             else:
                 meta[fields[0]] = int(fields[1])
         beats = [int(fields[0], 16) for fields in read_body(case / "beats.hex")]
-        assert len(beats) == meta["beats"] == 1536 * meta["ctus"] < 60000
+        assert len(beats) == meta["beats"] == 1536 * meta["ctus"] <= 192 * 1536
         assert len(ctu_time) == meta["ctus"]
         assert meta["ctu_cycles"] == ceil(sum(ctu_time) / meta["ctus"])
         starts = [index for index, beat in enumerate(beats) if beat >> 67]
