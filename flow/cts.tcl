@@ -9,12 +9,13 @@ read_db build/flow/3_place.odb
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 
-# Scan enable and test mode stay free in the flow, so that the shift paths
-# get hold repair too. Sign-off holds them by case analysis in each mode.
-# Both are static in functional operation, and their setup is timed at the
-# shift period by sign-off, so setup from them is not repaired here.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# The scan enable stays free in the flow, so that the scan flops' shift
+# paths get hold repair too. The port itself is static in every mode, and
+# sign-off holds it by case analysis, so no path from it is repaired here.
+# test_mode stays low, because with it free the reset bypass puts the reset
+# pins' crossing bound on every reset-gated output.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 
@@ -109,13 +110,17 @@ foreach entry $srams {
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Placement kept scan_en constant, so its net is buffered only now that it
+# is free
 estimate_parasitics -placement
+repair_design
 detailed_placement
 
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement

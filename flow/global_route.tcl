@@ -8,9 +8,9 @@ source flow/setup.tcl
 read_db build/flow/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-# Shift paths stay timed for hold repair, as in the clock tree stage
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# The scan enable stays free for hold repair, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 

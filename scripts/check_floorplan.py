@@ -281,10 +281,14 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    for shape in wire.getShapes():
-        layer = shape.getTechLayer().getName()
-        if layer.startswith("M"):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer().getName()
             check(layer in SIGNAL_LAYERS, f"layers: {net.getName()} is routed on {layer}")
+        operation = decoder.next()
 
 settings = (ROOT / "flow" / "parasitics.tcl").read_text()
 for kind, top in re.findall(r"set_routing_layers.*?-(signal|clock)\s+M\d+-M(\d+)", settings):
