@@ -92,7 +92,7 @@ sed -E 's/\b(\w+_ASAP7_75t_)(L|SL)\b/\1R/g' "$netlist" > "$out/netlist.v"
 # The kit's sequential models draw warnings on their timing checks and
 # specify paths, which Icarus ignores without -gspecify
 echo "four-state: $design"
-if ! iverilog -g2012 -s rcw_reset_tb -o "$out/reset.vvp" \
+if ! iverilog -g2012 -I tb/checks -s rcw_reset_tb -o "$out/reset.vvp" \
        tb/checks/rcw_reset_tb.sv "$out/netlist.v" \
        "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
        "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/empty.v" \

@@ -263,7 +263,7 @@ def simulate(folder, cycles, inputs):
     sources = [str(BENCH), str(folder / "netlist.v")] + [str(CELLS / name) for name in CELL_FILES] + [str(path) for path in SRAMS]
     log = folder / "compile.log"
     with log.open("w") as handle:
-        result = subprocess.run(["iverilog", "-g2012", "-s", "rcw_scan_tb", "-o", str(program)] + sources,
+        result = subprocess.run(["iverilog", "-g2012", "-I", str(BENCH.parent), "-s", "rcw_scan_tb", "-o", str(program)] + sources,
                                 stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         fail(f"iverilog failed, see {log}")
