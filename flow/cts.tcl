@@ -51,8 +51,9 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM joins the leaf net of the nearest register that was on its
-# original clock net, so that both see one arrival.
+# Each SRAM gets a clock buffer of its own, driven from the input of the leaf
+# buffer that clocks the nearest register of its original clock net. Its
+# arrival then matches that leaf's, and its 25 fF pin loads no leaf.
 proc leaf_nets {root} {
   set found {}
   set nets [list $root]
@@ -74,7 +75,17 @@ proc leaf_nets {root} {
   return $found
 }
 
-set leaves [dict create]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set db          [ord::get_db]
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_R]
+set leaves      [dict create]
+set index       0
 foreach entry $srams {
   lassign $entry inst root
   set root_name [$root getName]
@@ -96,10 +107,30 @@ foreach entry $srams {
     }
   }
   if {$best_net eq "NULL"} {
-    error "cts: no register leaf on [$root getName] for [$inst getName]"
+    error "cts: no register leaf on $root_name for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best_net
-  puts [format "cts: %s on %s, %.1f um from its register" [$inst getName] [$best_net getName] [ord::dbu_to_microns $best_dist]]
+  set leaf_buffer [driver_of $best_net]
+  if {$leaf_buffer eq "NULL" || ![string match "BUF*" [[$leaf_buffer getMaster] getName]]} {
+    error "cts: leaf [$best_net getName] of [$inst getName] has no clock buffer"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clkbuf_$index"]
+  set net    [odb::dbNet_create $block "sram_clk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  set macro_box [$inst getBBox]
+  if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
+    set bx [expr {[$macro_box xMin] - [ord::microns_to_dbu 2.0]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+  }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on its own buffer from %s" [$inst getName] [$feed getName]]
+  incr index
 }
 
 # ----------------------------------------------------------------------------

@@ -54,10 +54,6 @@ check_setup -verbose > $reports/${stage}_${mode}_check_setup.rpt
 
 puts "$stage $mode: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts "$stage $mode: hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-foreach corner [expr {$stage eq "3_place" ? {} : $corners}] {
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
 if {$stage ne "3_place"} {
   report_clock_skew
 }
