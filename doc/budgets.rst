@@ -241,7 +241,22 @@ Macro row                           8 x 16.72 + 4 x 12 + 24 = 205.8 um
 Height above the macro row          145.68 - 84 = 61.7 um
 ==================================  ==========================================
 
-The macro row leaves 29.9 um of the core width for the row ends. The
-standard cell area has not yet been measured, because the RTL has not yet
-been synthesized. The outline is fixed at RTL freeze from the synthesized
-area.
+The macro row leaves 29.9 um of the core width for the row ends.
+
+The synthesized design is larger than the estimate. At RTL freeze the flow
+synthesizes 116,330 cells, and the cells and macros take 28,960.7 um2 at the
+floorplan. The frozen outline follows from that area as the following table
+gives.
+
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+Core for 53%                        28,960.7 / 0.53 = 54,643 um2
+Core height at 1.6:1                sqrt(54,643 / 1.6) = 184.80 um
+Die height, whole rail pairs        184.80 + 2 x 2.16, rounded up to 0.54 um
+                                    = 189.540 um
+Die width                           1.6 x 189.540 = 303.264 um
+Die area                            57,480.7 um2
+Core                                298.944 x 185.220 um = 55,370.4 um2
+Utilization of this core            28,960.7 / 55,370.4 = 52.3%
+==================================  ==========================================

@@ -33,21 +33,21 @@ following table gives.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Die                         319.68 x 199.80 um (place-3)
+Die                         303.264 x 189.540 um, 57,480.7 um2
 Core margin                 2.16 um on every side, eight rows of 0.27 um
-Core                        315.36 x 195.48 um
+Core                        298.944 x 185.220 um, 55,370.4 um2
 Site                        ``asap7sc7p5t``
 Tracks                      the platform's ``make_tracks.tcl``
 ==========================  ==================================================
 
 The floorplan stage sizes the die from the synthesized area of cells and
 macros, for 53% utilization of the core at 1.6:1, with the height rounded
-to whole rail pairs. The planned 240 by 150 um would hold the synthesized
-design at about 93%, so the outline follows the netlist until RTL freeze
-and is then fixed. The two flops of the core reset synchronizer are fixed
-at the middle of the north edge, because they gate every north-edge
-handshake output, and the scan enable is buffered in bins of 10 um after
-placement.
+to whole rail pairs. The outline above was fixed at RTL freeze from the
+synthesized netlist of 116,330 cells, whose cells and macros take
+28,960.7 um2 at the floorplan, and the layout check holds every later
+database to it. The two flops of the core reset synchronizer are fixed at
+the middle of the north edge, because they gate every north-edge handshake
+output, and the scan enable is buffered in bins of 10 um after placement.
 
 3 Macros
 ========

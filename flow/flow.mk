@@ -45,7 +45,7 @@ $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.t
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts grt route final gds flow-ci early floorplan-check
+.PHONY: synth floorplan place congestion cts grt route final gds flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -73,6 +73,11 @@ $(FLOW_DIR)/3_gplace.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/gplace
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_gplace.odb $(STAMPS)/place
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_place.log flow/detail_place.tcl
+
+# Overflow of a quick global route on the placed database, by location
+congestion: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/3_congestion.log flow/congestion.tcl
+	python3 scripts/congestion_map.py $(FLOW_DIR)/reports/3_place_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final views

@@ -20,17 +20,148 @@ synth-1  ``a6e06cb``  synthesis  n/a       n/a       n/a        n/a       n/a  2
 place-1  ``b38ec35``  placement  -1,465.1  -1,407.1  -4.16      n/a       n/a  32,310
 place-2  ``b38ec35``  placement  -1,382.9  not kept  -3.35      n/a       n/a  32,310
 place-3  ``0596ba6``  placement  -1,172.6  -937.9    -2.96      n/a       n/a  32,507
+synth-2  ``1a390bd``  synthesis  n/a       n/a       n/a        n/a       n/a  27,044
+place-4  ``1a390bd``  placement  +6.6      0.0       -4.42      n/a       n/a  29,602
+cts-1    ``4af0f0f``  tree       -139.3    -27.8     -155.3     n/a       n/a  31,918
+grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  29,602
+grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
-Area is cells and macros at synthesis (synth-1) or at the floorplan. The
-hold figure is the worst hold slack in ``func`` at SS with an ideal clock,
-since no run has built a clock tree yet. synth-1 is the quick synthesis of
+Area is cells and macros at synthesis (synth-1), at the floorplan, or after
+the stage (cts-1). From cts-1 on, setup is at SS and hold at FF, with
+propagated clocks and placement parasitics. Before it, the hold figure is
+the worst hold slack in ``func`` at SS with an ideal clock. synth-1 is the quick synthesis of
 ``scripts/synth_check.sh`` at 16 phases with typical libraries. place-1 and
 place-2 ran on the working tree on top of ``b38ec35``, whose units were then
 being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+grt-0 and grt-1: overflow at the line-context banks
+---------------------------------------------------
+
+grt-1 ran the global route stage on cts-1. Its first pass left overflow,
+and after 19 of 50 extra iterations, about an hour, it had not cleared, so
+it was stopped. grt-0 routed the placed database of place-4 globally with
+the same layer adjustments, three congestion iterations and congestion
+allowed (``make congestion``), to see where::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        883906   365731     41.38%       3 /  0 /  1685
+    M4       1231547   534298     43.38%       7 /  0 / 18853
+    M6       1055964   334358     31.66%       4 /  0 /  6984
+    Total    6890363  1973217     28.64%      16 /  3 / 27533
+
+The congestion report lists 10,002 gcells with 21,361 of that overflow.
+Summed by 20 um bins (``scripts/congestion_map.py``), every one lies between x = 40 and
+140 um and below y = 100 um, which is the west half of the macro row: the
+four line-context banks and their two pin channels. The retile banks, laid
+the same way on the east half, show none. Each shared channel 12 um wide
+takes the read data, write data and mask pins of two 256x128 banks, and the
+nets leave it towards the scalers spread above.
+
+Fix under trial: each line-context bank in R0 with a pin channel of its
+own, which halves the pins in each channel for 24 um more of row width.
+
+cts-1: clock tree and repair at two corners
+-------------------------------------------
+
+The first tree was built on place-4 with the SRAM clock pins taken off and
+hung on the register tree afterwards, then repaired at SS and FF. The first
+two tries were stopped. With ``scan_en`` and ``test_mode`` free, setup
+repair saw 31,001 misses from the scan enable's input delay into every SE
+pin, and the reset bypass put the reset pins' 1 ns crossing bound on every
+reset-gated output (``ring_o_valid`` at -4,395 ps). The stage now keeps
+``test_mode`` low and frees only ``scan_en``, with no path from the port
+itself repaired, and buffers its net after the tree::
+
+    repair_timing -setup:  0* | ... | -267.977 | ... | 1283 | u_vscale.g_lane[1].u_lane.tap_q[26]
+                        final | ... | -138.847 | ... | 1158 | u_vscale.g_lane[3].u_lane.tap_q[3]
+    repair_timing -hold:   0  | ... | -180.567 | -160506.141 | u_config.cfg_set1[218]/SI
+                        final | ... | -156.215 |  -48518.695 | u_config.cfg_set1[218]/SI
+    [INFO RSZ-0032] Inserted 15097 hold buffers.
+
+The worst setup path shows the cause::
+
+    u_dp_gate.u_icg/GCLK ... delaybuf_50_clk ... delaybuf_53_clk     482.97
+    clkbuf_5_16__f_dp_clk_regs/Y  (9 loads, 54.87 fF)                  751.92
+    u_vscale.pass_index/CLK       (slew 336.06)                         861.71
+    ... pass_index to the tap window multiplexer ...
+    u_vscale.g_lane[3].u_lane.tap_q[3]/D                              1726.11
+    capture clock through u_dp_gate and a synthesized gate            1599.83
+    slack                                                              -139.25
+
+The launching register sits on the net where the flow had hung a 25 fF
+SRAM clock pin, and the tree added four delay buffers to that branch, so it
+is clocked 262 ps after the register it feeds. Register arrivals of ``clk``
+spread from 640 to 857 ps at SS (mean 768 ps), and those of ``ring_clk``
+from 318 to 343 ps. With balanced clocks the data path of 864 ps would
+meet. ``report_clock_skew`` gives 639 ps for ``clk``, but that figure pairs
+a register with the clock pin of the datapath gate and is not a register
+spread. A second tree with ``-balance_levels`` gave the same figures to the
+picosecond, so level balancing is not the cause.
+
+The hold misses are on scan inputs between neighbours on different gated
+branches, for example a ``tile_data`` flop clocked at 378 ps and
+``pass_index`` at 521 ps at FF.
+
+Fix for the next tree: each SRAM gets a clock buffer of its own, driven from
+the input of the leaf buffer of its nearest register, so that no leaf
+carries an SRAM pin. Not done: a check of the tree's delay buffers on the
+ungated branch, and a fanout copy of ``pass_index``.
+
+The XOR, XNOR and half-adder cells of the platform's fast SIMPLE library
+have arcs that the slow library lacks (STA-1111), so those arcs are read at
+one corner only.
+
+synth-2 and place-4: clock gating, carry map and timing repair
+--------------------------------------------------------------
+
+Three causes made place-3 large and slow. The platform's adder map built
+every addition as a ripple chain of FAx1 and HAxp5 cells. ASAP7 has no flop
+with a load enable, so each of the 22,300 enabled flops carried its own
+hold multiplexer. The placement stages ran no timing repair.
+
+The flow now runs its own Yosys script. Adders go through the Kogge-Stone
+carry map, and each bank of four or more flops with one enable gets an
+ICGx1 (``clockgate``), after ``dfflegalize`` has moved a synchronous clear
+under the enable. The scan swap joins every gate's test enable to
+``scan_en``. Placement repairs timing at SS after ``repair_design``, and may
+use LVT and SLVT cells there::
+
+    synth_stat:  116330 cells, 23030 DFFHQNx1, 271 ICGx1, chip area 27044.0
+    repair_timing:  0* | ... | -697.970 | ... | 1477 | u_vscale.g_lane[0].u_lane.tap_q[18]
+                final | ... |    3.669 | ... |   83 | u_vscale.g_bank[3].lc_bank.u_macro/wd_in[101]
+    3_place func: setup WNS 6.6 ps, TNS 0.0 ps
+    3_place shift: setup WNS 304.8 ps, TNS 0.0 ps
+
+The shift figure was reported again on the same database with the report
+scripts of commit ``a8e2b64``, which leave the constant scan enable untimed
+as sign-off does. Before that, a path from ``scan_en`` to a ``ring_clk``
+gate's test enable read -6,137.4 ps under the crossing bound.
+
+The effect is given in the following table.
+
+=======================  =========  =========
+Figure                   place-3    place-4
+=======================  =========  =========
+Synthesized cells        157,852    116,330
+Cells and macros (um2)   30,342     27,044
+Placed WNS (ps)          -1,172.6   +6.6
+Placed TNS (ns)          -937.9     0.0
+Die (um)                 319.68 x   303.264 x
+                         199.80     189.540
+=======================  =========  =========
+
+The first try of place-4 used timing-driven global placement. Its virtual
+repair took about ten minutes for each of its passes at this size, so it
+was stopped and the placement is routability-driven only. A second try
+failed the legality check, because a reset synchronizer flop fixed at the
+north edge overlapped a tap cell of the new outline (DPL-0033). The flop now
+steps over the taps of its row. With the scan enable held at 0, its net
+still drove 692 clock-gate pins unbuffered in placement, which the tree
+stage repairs.
 
 synth-1: cell count and phase count
 -----------------------------------

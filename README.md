@@ -9,43 +9,49 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Placed layout, place-4](runs/placed.png)
 
 ## Status
 
-The RTL is complete at full size: every unit and all nine macros, with
-`PHASES` = 8. The design is placed but not routed, and it is not signed off.
-Figures below come from commit `0596ba6` (flow run place-3) and, for the
-testbench, commit `2ef6880`, unless a row says otherwise.
+The RTL is complete at full size, with every unit and all nine macros and
+`PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
+design has been placed and its clock tree built. Global routing is the next
+stage, and the design has not been routed, streamed to GDS or signed off.
+Each figure below names the run and the commit that produced it.
 
 Closed so far:
 
-- All eleven testbench runs pass on the RTL under `signoff`, including the
-  exact pacing of the specification at ratio 1.0 and the throughput figure
-  `ctu_cycles` of 1,536 at the 8K operating point.
-- The mutants check passes (27 of 30 over all modules, 16 of 20 in control
-  logic), and the coverage check passes.
-- `signoff run --early` on the placed database passes lock, placement (taps),
-  sdc, constrained and exceptions in both modes.
-- The Murphi models of completion pass, and each fails on its planted faults.
+- All twelve testbench runs pass on the RTL under `signoff`. They include
+  the exact pacing of the specification at ratio 1.0 and the throughput
+  figure `ctu_cycles` of 1,536 at the 8K operating point.
+- The mutants check passes with 28 of 30 caught over all modules (93.3%) and
+  19 of 20 in control logic (95%). The coverage check passes.
+- Synthesis gives 116,330 cells, within the size check's 150,000.
+- Placed setup slack at SS in `func` is +6.6 ps with TNS 0 (ideal clock).
+- `signoff run --early` on the placed database passes lock, placement, sdc,
+  constrained and exceptions in both modes.
+- The project's own scan shift, four-state and layout scripts pass on the
+  placed database, and each fails on its planted fault.
+- The Murphi models of completion pass, and each fails on its planted
+  faults.
 
 Open:
 
-- Placed setup slack at SS in `func` is -1,172.6 ps (TNS -937.9 ns) before any
-  timing repair. The worst paths are now 40-bit address adds in the retile
-  unit, built as ripple chains by the synthesis adder map. Timing repair,
-  the adder mapping and further RTL pipelining are the next work.
-- Synthesis gives 157,852 cells (140,047 without buffers and ties), 2.8 times
-  the planned 50,000, even at the lowest allowed `PHASES`. Flops with load
-  enables in the configuration sets, the shadow registers and the scoreboard
-  counters are the largest share; clock gating of those register banks is
-  planned.
-- Clock tree, routing, GDS, power, IR drop, Vt mix, DRC and LVS have not run.
-- Mutant survivors, each still to be answered by a test: the scoreboard
-  counters of CTU rows 28 to 47, which no short picture reaches; bit 51 of
-  the vertical tile buffer in lane 1's tap window; `ec_ram` write enable
-  stuck at 1, whose extra writes are overwritten before they are read; and
-  the display master's queue-full condition.
+- After the clock tree, setup at SS is -139.3 ps (TNS -27.8 ns) and hold at
+  FF is -155.3 ps, after 15,097 hold buffers. The register clock arrivals
+  of `clk` spread from 640 to 857 ps at SS, because the branches behind the
+  top-level datapath gate and the 270 synthesized gates are balanced only
+  coarsely. The worst setup paths are the vertical scaler's tap selection
+  (`u_vscale.g_lane[*].u_lane.tap_q`), a 9-way window multiplexer whose
+  select comes from the line walker in the same cycle.
+- Global and detailed routing, GDS, the full sign-off run (timing with
+  extraction, power, IR drop, DRC, LVS, equivalence, gate-level runs) and
+  the Vt mix after routing have not run.
+- Two mutants cannot be caught at the ports (a window entry that no top
+  block row uses, and an edge-context write enable stuck at 1 whose extra
+  writes are rewritten before they are read). A third, in a scoreboard
+  counter, moves `pic_done` by at most a cycle except in a 29-row picture
+  that no run holds.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
@@ -56,22 +62,31 @@ The following table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | WNS -1,172.6 ps, TNS -937.9 ns, placed, ideal clock, no repair | place-3, `0596ba6` | open |
-| Hold | closed at FF | worst -2.96 ps (func), -29.9 ps (shift) at SS, placed, ideal clock | place-3, `0596ba6` | open |
-| Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `0596ba6` | constraints pass |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `2ef6880` | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `0596ba6` | constraints pass |
-| Outline | 1.6:1 at 53% | die 319.68 by 199.80 um, 53% of core at floorplan | place-3, `0596ba6` | before RTL freeze |
-| Signal layers | M1 to M7 | not routed | | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -139.3 ps, TNS -27.8 ns after the tree, placement parasitics | cts-1, `4af0f0f` | open |
+| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0, ideal clock | place-4, `1a390bd` | met |
+| Hold | closed at FF | -155.3 ps after the tree | cts-1, `4af0f0f` | open |
+| Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
+| Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 53.1% of the core after placement | place-4, `1a390bd` | frozen |
+| Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | not run | | open |
-| Cells | about 50,000 planned, at most 150,000 logic cells | 157,852 (140,047 logic) | synthesis, `0596ba6` | over plan |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 80% | `2ef6880` | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 98.8% | `0596ba6` | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 86.5%, LVT 1.9%, SLVT 11.6% of placed cells | place-4, `1a390bd` | met at placement |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
+| Coverage | 90% lines and branches | passes | `863d901` | met |
 
-`PHASES` is 8: the first full synthesis gave 141,408 cells at 16 phases
-(`scripts/synth_check.sh`), and 8, the lowest allowed, comes nearest the
-planned 50,000.
+## RTL freeze
+
+The RTL was frozen at commit `6426048`: no file of `rtl/` has changed since.
+The flow of commit `1a390bd` synthesizes it to 116,330 cells, whose cells
+and macros take 28,960.7 um2 at the floorplan. At 53% utilization and 1.6:1
+with the long edge north, that gives a die of 303.264 by 189.540 um, a
+die_area_um2 of 57,480.7, and a core of 298.944 by 185.220 um. The
+derivation is in the budgets document, section 4, and `scripts/check_layout.py`
+holds every later database to this outline. A later change to the RTL needs a
+reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -84,7 +99,7 @@ planned 50,000.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | lint, synthesis and floorplan checks |
+| `scripts/` | lint, synthesis check, scan shift, four-state and layout checks |
 | `doc/` | specification, interface, budgets, floorplan, integration, verification, design review |
 | `runs/` | run table and run records |
 
@@ -103,5 +118,7 @@ sign-off.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place` | the flow stages, each saving a database in `build/flow/` |
+| `make synth floorplan place cts grt route final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes |
+| `make checks` | the project's own scan shift, four-state and layout scripts on the final database |
+| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/rcw.toml` with every check and `make checks` |
 | `make cases` | regenerates `tests/cases/` from the model |
