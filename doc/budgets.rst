@@ -237,11 +237,13 @@ Core                                235.68 x 145.68 um = 34,334 um2
 Utilization at 7,000 um2 of cells   (7,000 + 11,611) / 34,334 = 54.2%
 Cells at 53% of this core           0.53 x 34,334 - 11,611 = 6,586 um2
 Die for 53% at 7,000 um2            about 242.7 x 151.7 um
-Macro row                           8 x 16.72 + 4 x 12 + 24 = 205.8 um
+Macro row                           8 x 16.72 + 6 x 12 + 24 = 229.8 um
 Height above the macro row          145.68 - 84 = 61.7 um
 ==================================  ==========================================
 
-The macro row leaves 29.9 um of the core width for the row ends.
+The macro row, with a pin channel of its own for each line-context bank,
+leaves 5.9 um of the planned core width for the row ends, and 69.1 um of the
+frozen core width given below.
 
 The synthesized design is larger than the estimate. At RTL freeze the flow
 synthesizes 116,330 cells, and the cells and macros take 28,960.7 um2 at the

@@ -54,18 +54,22 @@ output, and the scan enable is buffered in bins of 10 um after placement.
 
 The macro row sits flush with the south edge of the core. Each 256x128 bank
 is 16.72 um wide and 84 um high, with all its pins on M4 along its west edge
-in R0. Banks are mirrored in pairs so that the pins of two banks face one
-channel 12 um wide. A channel 24 um wide at the centre of the core takes the
-south pins and the clock root. The row is laid from the centre channel
+in R0. The four line-context banks are all in R0, each with a channel 12 um
+wide on its west side. Their read data, write data and masks go to the
+scalers spread above the row, and two banks sharing one channel overflowed
+M4 and M6 at global routing (run records grt-0 and place-5). The retile
+banks, whose nets stay near the drain, are mirrored in pairs so that the
+pins of two banks face one channel 12 um wide. A channel 24 um wide at the
+centre of the core takes the south pins and the clock root. The row is laid from the centre channel
 outwards, and each bank is snapped to the site grid away from the centre.
 The following table lists the row from west to east.
 
 =====  ========================  ===========  ============  ==================
 Order  Instance                  Macro        Orientation   Pins face
 =====  ========================  ===========  ============  ==================
-1      line-context bank 0       256x128      MY            east
+1      line-context bank 0       256x128      R0            west
 2      line-context bank 1       256x128      R0            west
-3      line-context bank 2       256x128      MY            east
+3      line-context bank 2       256x128      R0            west
 4      line-context bank 3       256x128      R0            west
 5      retile bank 0             256x128      MY            east
 6      retile bank 1             256x128      R0            west

@@ -92,8 +92,8 @@ if {[llength $edge_rams] != 1} {
   error "expected one fakeram7_256x34, found [llength $edge_rams]"
 }
 
-# Widths from the macro row: two pairs of 16.72 um banks each side of the
-# centre channel, each pair facing its own pin channel
+# Widths from the macro row: four 16.72 um banks each side of the centre
+# channel
 set site_width     0.054
 set bank_width     [ord::dbu_to_microns [[[lindex $line_banks 0] getMaster] getWidth]]
 set pin_channel    12.0
@@ -109,9 +109,11 @@ proc snap {x direction} {
   return [expr {$core_lx + $sites * $site_width}]
 }
 
-# West half, line context, laid from the centre channel outwards
+# West half, line context, laid from the centre channel outwards. Each bank
+# faces a channel of its own, since two banks' read, write and mask pins in
+# one channel overflowed M4 and M6 at global routing.
 set x [expr {$centre_x - $centre_channel / 2.0}]
-foreach index {3 2 1 0} orient {R0 MY R0 MY} gap [list $pin_channel 0 $pin_channel 0] {
+foreach index {3 2 1 0} orient {R0 R0 R0 R0} gap [list $pin_channel $pin_channel $pin_channel $pin_channel] {
   set x [snap [expr {$x - $bank_width}] west]
   place_macro -macro_name [[lindex $line_banks $index] getName] \
     -location [list $x $core_ly] -orientation $orient

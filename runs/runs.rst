@@ -25,6 +25,8 @@ place-4  ``1a390bd``  placement  +6.6      0.0       -4.42      n/a       n/a  2
 cts-1    ``4af0f0f``  tree       -139.3    -27.8     -155.3     n/a       n/a  31,918
 grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  29,602
 grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
+cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
+place-5  this         placement  -98.1     -28.4     n/a        6,800     n/a  n/a
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -61,11 +63,29 @@ the same way on the east half, show none. Each shared channel 12 um wide
 takes the read data, write data and mask pins of two 256x128 banks, and the
 nets leave it towards the scalers spread above.
 
-Fix under trial: each line-context bank in R0 with a pin channel of its
-own, which halves the pins in each channel for 24 um more of row width.
+place-5 placed the design with each line-context bank in R0 and a pin
+channel of its own, which halves the pins in each channel for 24 um more of
+row width. ``make congestion`` then gave::
 
-cts-1: clock tree and repair at two corners
--------------------------------------------
+    M2   398    M4   5047    M6   1326    Total   6800
+
+a quarter of grt-0's overflow, still all over the line-context banks::
+
+      60     0    46   305   743   190     3     0
+      40     0    83   267   304    93    42     0
+      20     0   314   957   408    75    16     0
+       0     0   332  1056  1216   154    36     0
+             0    20    40    60    80   100   120
+
+The placed setup slack at SS fell from +6.6 ps to -98.1 ps (TNS -28.4 ns),
+again at the vertical scaler's tap registers, whose logic now spreads
+further west. Not done: wider channels or a soft blockage over them, and
+the fanout of ``pass_index`` and the tap window select, which also lead
+cts-1 and cts-2. place-5's figures are from the stage log, and its
+reports, hold and area were not run.
+
+cts-1 and cts-2: clock tree and repair at two corners
+-----------------------------------------------------
 
 The first tree was built on place-4 with the SRAM clock pins taken off and
 hung on the register tree afterwards, then repaired at SS and FF. The first
@@ -106,10 +126,25 @@ The hold misses are on scan inputs between neighbours on different gated
 branches, for example a ``tile_data`` flop clocked at 378 ps and
 ``pass_index`` at 521 ps at FF.
 
-Fix for the next tree: each SRAM gets a clock buffer of its own, driven from
-the input of the leaf buffer of its nearest register, so that no leaf
-carries an SRAM pin. Not done: a check of the tree's delay buffers on the
-ungated branch, and a fanout copy of ``pass_index``.
+cts-2 gave each SRAM a clock buffer of its own, driven from the input of
+the leaf buffer of its nearest register, so that no leaf carries an SRAM
+pin. The effect, from both stage logs, is given in the following table.
+
+=================================  =========  =========
+Figure                             cts-1      cts-2
+=================================  =========  =========
+Setup before repair (ps)           -268.0     -176.2
+Endpoints failing setup            1,283      751
+Setup after repair (ps)            -138.8     -111.1
+Setup TNS after repair (ns)        -26.8      -20.8
+Hold before repair (ps)            -180.6     -180.6
+Hold buffers                       15,097     14,111
+Hold after repair (ps)             -156.2     -156.2
+=================================  =========  =========
+
+cts-2's figures are from the stage log, since its database was replaced
+by place-5 before a report was run. Not done: a check of the tree's delay
+buffers on the ungated branch, and a fanout copy of ``pass_index``.
 
 The XOR, XNOR and half-adder cells of the platform's fast SIMPLE library
 have arcs that the slow library lacks (STA-1111), so those arcs are read at

@@ -134,16 +134,17 @@ for index, inst in enumerate(macros):
         overlap = min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
         check(not overlap, f"macros: {inst.getName()} overlaps {other.getName()}")
 
-# West to east: line-context pairs, centre channel, retile pairs
+# West to east: line-context banks each facing a channel of its own, centre
+# channel, retile pairs
 row = line_banks + retile_banks
 if len(row) == 8:
-    for inst, orient in zip(row, ["MY", "R0"] * 4):
+    for inst, orient in zip(row, ["R0"] * 4 + ["MY", "R0"] * 2):
         check(inst.getOrient() == orient,
               f"macros: {inst.getName()} is {inst.getOrient()}, expected {orient}")
         check(abs(box(inst)[1] - core_ly) < 1e-6,
               f"macros: {inst.getName()} is not flush with the south core edge")
     gaps = [box(east)[0] - box(west)[2] for west, east in zip(row, row[1:])]
-    planned = [PIN_CHANNEL_UM, 0, PIN_CHANNEL_UM, CENTRE_CHANNEL_UM,
+    planned = [PIN_CHANNEL_UM, PIN_CHANNEL_UM, PIN_CHANNEL_UM, CENTRE_CHANNEL_UM,
                PIN_CHANNEL_UM, 0, PIN_CHANNEL_UM]
     for (west, east), gap, plan in zip(zip(row, row[1:]), gaps, planned):
         check(plan <= gap <= plan + CHANNEL_SLACK_UM,

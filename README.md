@@ -9,15 +9,15 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Placed layout, place-4](runs/placed.png)
+![Placed layout, place-5](runs/placed.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit and all nine macros and
 `PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
-design has been placed and its clock tree built. Global routing is the next
-stage, and the design has not been routed, streamed to GDS or signed off.
-Each figure below names the run and the commit that produced it.
+design has been placed and its clock tree built, and global routing has
+been tried. It has not been routed in detail, streamed to GDS or signed
+off. Each figure below names the run and the commit that produced it.
 
 Closed so far:
 
@@ -27,7 +27,8 @@ Closed so far:
 - The mutants check passes with 28 of 30 caught over all modules (93.3%) and
   19 of 20 in control logic (95%). The coverage check passes.
 - Synthesis gives 116,330 cells, within the size check's 150,000.
-- Placed setup slack at SS in `func` is +6.6 ps with TNS 0 (ideal clock).
+- Placed setup slack at SS in `func` reached +6.6 ps with TNS 0 (ideal
+  clock) on the first floorplan (place-4).
 - `signoff run --early` on the placed database passes lock, placement, sdc,
   constrained and exceptions in both modes.
 - The project's own scan shift, four-state and layout scripts pass on the
@@ -37,16 +38,24 @@ Closed so far:
 
 Open:
 
-- After the clock tree, setup at SS is -139.3 ps (TNS -27.8 ns) and hold at
-  FF is -155.3 ps, after 15,097 hold buffers. The register clock arrivals
-  of `clk` spread from 640 to 857 ps at SS, because the branches behind the
-  top-level datapath gate and the 270 synthesized gates are balanced only
-  coarsely. The worst setup paths are the vertical scaler's tap selection
-  (`u_vscale.g_lane[*].u_lane.tap_q`), a 9-way window multiplexer whose
-  select comes from the line walker in the same cycle.
-- Global and detailed routing, GDS, the full sign-off run (timing with
-  extraction, power, IR drop, DRC, LVS, equivalence, gate-level runs) and
-  the Vt mix after routing have not run.
+- Global routing overflows over the line-context banks. On the first
+  floorplan (place-4) a quick global route left 27,533 overflow there and
+  none elsewhere, and the global route stage had not converged after an
+  hour. With each line-context bank facing a pin channel of its own
+  (place-5, the current floorplan) the overflow fell to 6,800, still over
+  those banks.
+- Placed setup slack on the current floorplan is -98.1 ps (place-5). It was
+  +6.6 ps on the first floorplan (place-4). After the clock tree, setup at
+  SS was -111.1 ps and hold at FF -156.2 ps after 14,111 hold buffers
+  (cts-2, on place-4). The worst paths in every run end at the vertical
+  scaler's tap registers (`u_vscale.g_lane[*].u_lane.tap_q`), behind a
+  9-way window multiplexer whose select fans out from `pass_index` and the
+  line walker in the same cycle. Register clock arrivals of `clk` spread
+  from 640 to 857 ps at SS (cts-1), because the synthesized clock gates are
+  balanced only coarsely and the tree delays the ungated branch.
+- Detailed routing, GDS, the full sign-off run (timing with extraction,
+  power, IR drop, DRC, LVS, equivalence, gate-level runs) and the Vt mix
+  after routing have not run, so `make signoff` has not run either.
 - Two mutants cannot be caught at the ports (a window entry that no top
   block row uses, and an edge-context write enable stuck at 1 whose extra
   writes are rewritten before they are read). A third, in a scoreboard
@@ -62,9 +71,10 @@ The following table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -139.3 ps, TNS -27.8 ns after the tree, placement parasitics | cts-1, `4af0f0f` | open |
-| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0, ideal clock | place-4, `1a390bd` | met |
-| Hold | closed at FF | -155.3 ps after the tree | cts-1, `4af0f0f` | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
+| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -98.1 ps, TNS -28.4 ns on the current floorplan | place-5, this commit | met once, open now |
+| Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
+| Routability | no overflow at global routing | 6,800 overflow, all over the line-context banks | place-5, this commit | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
