@@ -26,7 +26,7 @@ cts-1    ``4af0f0f``  tree       -139.3    -27.8     -155.3     n/a       n/a  3
 grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  29,602
 grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
 cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
-place-5  this         placement  -98.1     -28.4     n/a        6,800     n/a  n/a
+place-5  ``3048649``  placement  -98.1     -28.4     n/a        6,800     n/a  n/a
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after

@@ -72,9 +72,9 @@ The following table gives each target against its measured figure.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
-| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -98.1 ps, TNS -28.4 ns on the current floorplan | place-5, this commit | met once, open now |
+| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -98.1 ps, TNS -28.4 ns on the current floorplan | place-5, `3048649` | met once, open now |
 | Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
-| Routability | no overflow at global routing | 6,800 overflow, all over the line-context banks | place-5, this commit | open |
+| Routability | no overflow at global routing | 6,800 overflow, all over the line-context banks | place-5, `3048649` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
