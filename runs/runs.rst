@@ -26,7 +26,7 @@ cts-1    ``4af0f0f``  tree       -139.3    -27.8     -155.3     n/a       n/a  3
 grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  29,602
 grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
 cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
-place-5  ``3048649``  placement  -98.1     -28.4     n/a        6,800     n/a  n/a
+place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  29,491
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -77,12 +77,11 @@ a quarter of grt-0's overflow, still all over the line-context banks::
        0     0   332  1056  1216   154    36     0
              0    20    40    60    80   100   120
 
-The placed setup slack at SS fell from +6.6 ps to -98.1 ps (TNS -28.4 ns),
+The placed setup slack at SS fell from +6.6 ps to -94.0 ps (TNS -26.7 ns),
 again at the vertical scaler's tap registers, whose logic now spreads
 further west. Not done: wider channels or a soft blockage over them, and
 the fanout of ``pass_index`` and the tap window select, which also lead
-cts-1 and cts-2. place-5's figures are from the stage log, and its
-reports, hold and area were not run.
+cts-1 and cts-2.
 
 cts-1 and cts-2: clock tree and repair at two corners
 -----------------------------------------------------

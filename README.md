@@ -44,7 +44,7 @@ Open:
   hour. With each line-context bank facing a pin channel of its own
   (place-5, the current floorplan) the overflow fell to 6,800, still over
   those banks.
-- Placed setup slack on the current floorplan is -98.1 ps (place-5). It was
+- Placed setup slack on the current floorplan is -94.0 ps (place-5). It was
   +6.6 ps on the first floorplan (place-4). After the clock tree, setup at
   SS was -111.1 ps and hold at FF -156.2 ps after 14,111 hold buffers
   (cts-2, on place-4). The worst paths in every run end at the vertical
@@ -72,7 +72,7 @@ The following table gives each target against its measured figure.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
-| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -98.1 ps, TNS -28.4 ns on the current floorplan | place-5, `3048649` | met once, open now |
+| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -94.0 ps, TNS -26.7 ns on the current floorplan | place-5, `3048649` | met once, open now |
 | Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
 | Routability | no overflow at global routing | 6,800 overflow, all over the line-context banks | place-5, `3048649` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
