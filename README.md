@@ -25,7 +25,8 @@ Closed so far:
   the exact pacing of the specification at ratio 1.0 and the throughput
   figure `ctu_cycles` of 1,536 at the 8K operating point.
 - The mutants check passes with 28 of 30 caught over all modules (93.3%) and
-  19 of 20 in control logic (95%). The coverage check passes.
+  19 of 20 in control logic (95%). The coverage check passes with 99.6%
+  of lines and 99.0% of branches.
 - Synthesis gives 116,330 cells, within the size check's 150,000.
 - Placed setup slack at SS in `func` reached +6.6 ps with TNS 0 (ideal
   clock) on the first floorplan (place-4).
@@ -85,7 +86,7 @@ The following table gives each target against its measured figure.
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 86.5%, LVT 1.9%, SLVT 11.6% of placed cells | place-4, `1a390bd` | met at placement |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
-| Coverage | 90% lines and branches | passes | `863d901` | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
 
 ## RTL freeze
 
