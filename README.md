@@ -80,10 +80,10 @@ The following table gives each target against its measured figure.
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 53.1% of the core after placement | place-4, `1a390bd` | frozen |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.8% of the core after placement | place-5, `3048649` | frozen |
 | Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 86.5%, LVT 1.9%, SLVT 11.6% of placed cells | place-4, `1a390bd` | met at placement |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 85.8%, LVT 1.5%, SLVT 12.7% of placed cells | place-5, `3048649` | met at placement |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
