@@ -57,7 +57,7 @@ is 16.72 um wide and 84 um high, with all its pins on M4 along its west edge
 in R0. The four line-context banks are all in R0, each with a channel 12 um
 wide on its west side. Their read data, write data and masks go to the
 scalers spread above the row, and two banks sharing one channel overflowed
-M4 and M6 at global routing (run records grt-0 and place-5). The retile
+M4 and M6 at global routing (run records grt-0, place-5 and place-6). The retile
 banks, whose nets stay near the drain, are mirrored in pairs so that the
 pins of two banks face one channel 12 um wide. A channel 24 um wide at the
 centre of the core takes the south pins and the clock root. The row is laid from the centre channel
@@ -91,7 +91,10 @@ towards the horizontal scaler. Every macro is fixed before placement.
 A halo of 1.08 um keeps cells off every macro edge. A further soft blockage
 3 um wide runs along the pin edge of every macro. It keeps global placement
 out of that strip, so that the read data registers and the hold buffers on
-the macro inputs can be legalized next to the pins.
+the macro inputs can be legalized next to the pins. Each line-context
+channel is covered whole by a soft blockage, because the placer otherwise
+fills it with logic and the pins then cannot leave it (run record place-6).
+Repair and legalization may still put cells there.
 
 4 Pins
 ======

@@ -159,6 +159,16 @@ tapcell \
 # legalized right next to the pins later
 set hold_strip 3.0
 
+# The line-context channels carry more pins than their tracks can take out
+# once the placer fills them, so global placement keeps out of them
+foreach inst $line_banks {
+  set box [$inst getBBox]
+  set lx  [ord::dbu_to_microns [$box xMin]]
+  set ly  [ord::dbu_to_microns [$box yMin]]
+  set uy  [ord::dbu_to_microns [$box yMax]]
+  create_blockage -region [list [expr {$lx - $pin_channel}] $ly $lx $uy] -soft
+}
+
 foreach inst [concat $line_banks $retile_banks $edge_rams] {
   set box [$inst getBBox]
   set lx  [ord::dbu_to_microns [$box xMin]]

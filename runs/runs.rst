@@ -27,6 +27,7 @@ grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  2
 grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
 cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
 place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  29,491
+place-6  this         placement  -4.2      -0.005    -4.9       530       n/a  29,521
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -79,9 +80,25 @@ a quarter of grt-0's overflow, still all over the line-context banks::
 
 The placed setup slack at SS fell from +6.6 ps to -94.0 ps (TNS -26.7 ns),
 again at the vertical scaler's tap registers, whose logic now spreads
-further west. Not done: wider channels or a soft blockage over them, and
-the fanout of ``pass_index`` and the tap window select, which also lead
-cts-1 and cts-2.
+further west. The picture of place-5 shows every line-context channel
+filled with cells.
+
+place-6 keeps global placement out of the line-context channels with a
+soft blockage over each, so that only repair and legalization put cells
+there. The same quick global route gave::
+
+    M2   2    M4   322    M6   204    Total   530
+
+      40     0     0     0     0     8     0   203     0     5
+      20     0     0     0     0     0     0   114     0     0
+       0     0     0     0     0     0     0   142     0     0
+             0    20    40    60    80   100   120   140   160
+
+The rest lies at x = 120 to 140 um, between line-context bank 3 and the
+centre channel. The placed setup slack came back to -4.2 ps (TNS -4.7 ps),
+with hold at -4.9 ps. Not done: the global route stage with all its
+congestion iterations on this placement, and the fanout of ``pass_index``
+and the tap window select, which lead cts-1 and cts-2.
 
 cts-1 and cts-2: clock tree and repair at two corners
 -----------------------------------------------------

@@ -9,7 +9,7 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Placed layout, place-5](runs/placed.png)
+![Placed layout, place-6](runs/placed.png)
 
 ## Status
 
@@ -28,8 +28,9 @@ Closed so far:
   19 of 20 in control logic (95%). The coverage check passes with 99.6%
   of lines and 99.0% of branches.
 - Synthesis gives 116,330 cells, within the size check's 150,000.
-- Placed setup slack at SS in `func` reached +6.6 ps with TNS 0 (ideal
-  clock) on the first floorplan (place-4).
+- Placed setup slack at SS in `func` is -4.2 ps with TNS -4.7 ps (ideal
+  clock) on the current floorplan (place-6), within 50 ps. It was +6.6 ps
+  on the first floorplan (place-4).
 - `signoff run --early` on the placed database passes lock, placement, sdc,
   constrained and exceptions in both modes.
 - The project's own scan shift, four-state and layout scripts pass on the
@@ -39,14 +40,16 @@ Closed so far:
 
 Open:
 
-- Global routing overflows over the line-context banks. On the first
-  floorplan (place-4) a quick global route left 27,533 overflow there and
-  none elsewhere, and the global route stage had not converged after an
-  hour. With each line-context bank facing a pin channel of its own
-  (place-5, the current floorplan) the overflow fell to 6,800, still over
-  those banks.
-- Placed setup slack on the current floorplan is -94.0 ps (place-5). It was
-  +6.6 ps on the first floorplan (place-4). After the clock tree, setup at
+- Global routing has not been run to the end on the current floorplan. On
+  the first floorplan (place-4) a quick global route left 27,533 overflow,
+  all over the line-context banks, and the global route stage had not
+  converged after an hour. With each line-context bank facing a pin channel
+  of its own (place-5) it fell to 6,800, and with those channels kept free
+  of global placement (place-6, the current floorplan) to 530, between the
+  last line-context bank and the centre channel.
+- Placed setup slack on the current floorplan is -4.2 ps, TNS -4.7 ps
+  (place-6). No clock tree has been built on it yet. After the clock tree
+  on the first floorplan, setup at
   SS was -111.1 ps and hold at FF -156.2 ps after 14,111 hold buffers
   (cts-2, on place-4). The worst paths in every run end at the vertical
   scaler's tap registers (`u_vscale.g_lane[*].u_lane.tap_q`), behind a
@@ -73,17 +76,17 @@ The following table gives each target against its measured figure.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
-| Core clock, placed | WNS within 50 ps at SS | +6.6 ps, TNS 0 (place-4, `1a390bd`); -94.0 ps, TNS -26.7 ns on the current floorplan | place-5, `3048649` | met once, open now |
+| Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, PLACE6 | met |
 | Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
-| Routability | no overflow at global routing | 6,800 overflow, all over the line-context banks | place-5, `3048649` | open |
+| Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, PLACE6 | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.8% of the core after placement | place-5, `3048649` | frozen |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, PLACE6 | frozen |
 | Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 85.8%, LVT 1.5%, SLVT 12.7% of placed cells | place-5, `3048649` | met at placement |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 87.6%, LVT 2.1%, SLVT 10.3% of placed cells | place-6, PLACE6 | met at placement |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
