@@ -76,17 +76,17 @@ The following table gives each target against its measured figure.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
-| Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, PLACE6 | met |
+| Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
 | Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
-| Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, PLACE6 | open |
+| Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, `e60edae` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +304.8 ps, hold -4.4 ps at SS, ideal clock | place-4, `1a390bd`, reported at `a8e2b64` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, PLACE6 | frozen |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, `e60edae` | frozen |
 | Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 87.6%, LVT 2.1%, SLVT 10.3% of placed cells | place-6, PLACE6 | met at placement |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 87.6%, LVT 2.1%, SLVT 10.3% of placed cells | place-6, `e60edae` | met at placement |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
