@@ -27,7 +27,7 @@ grt-0    ``4af0f0f``  global     n/a       n/a       n/a        27,533    n/a  2
 grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  31,918
 cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
 place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  29,491
-place-6  ``e60edae`` placement  -4.2      -0.005    -4.9       530       n/a  29,521
+place-6  ``e60edae``  placement  -4.2      -0.005    -4.9       530       n/a  29,521
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
