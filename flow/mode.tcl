@@ -11,6 +11,9 @@ read_sdc constraints/$mode.sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  # The enable itself is constant in this mode, as sign-off reads it
-  set_false_path -from [get_ports scan_en]
+  # The enable reaches the gates of both clocks with the same 40% of the
+  # period on each, and neither copy of it is a crossing
+  set_input_delay 4000 -clock ring_clk -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }

@@ -96,7 +96,10 @@ there. The same quick global route gave::
 
 The rest lies at x = 120 to 140 um, between line-context bank 3 and the
 centre channel. The placed setup slack came back to -4.2 ps (TNS -4.7 ps),
-with hold at -4.9 ps. Not done: the global route stage with all its
+with hold at -4.9 ps. In ``shift`` setup is +283.3 ps and hold -3.1 ps.
+That report gives the scan enable a 40% budget on both clocks and takes
+neither copy as a crossing: with a false path from the port instead, the
+flow's constraint check found the 271 clock-gate test enables unconstrained. Not done: the global route stage with all its
 congestion iterations on this placement, and the fanout of ``pass_index``
 and the tap window select, which lead cts-1 and cts-2.
 
