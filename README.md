@@ -79,7 +79,7 @@ The following table gives each target against its measured figure.
 | Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
 | Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
 | Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, `e60edae` | open |
-| Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at MODEFIX | timed |
+| Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at `2009cbd` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
