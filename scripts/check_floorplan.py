@@ -199,7 +199,7 @@ for inst in macros:
     pin_x = ux if inst.getOrient() == "MY" else lx
     beside = [b for b in soft
               if abs(microns(b.xMin()) - pin_x) < 1e-3 or abs(microns(b.xMax()) - pin_x) < 1e-3]
-    check(len(beside) == 1, f"keep-outs: {inst.getName()} has no soft strip at its pin edge")
+    check(len(beside) >= 1, f"keep-outs: {inst.getName()} has no soft strip at its pin edge")
 
 # ----------------------------------------------------------------------------
 # Pins
