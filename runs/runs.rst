@@ -28,6 +28,7 @@ grt-1    ``4af0f0f``  global     stopped   stopped   stopped    stopped   n/a  3
 cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n/a
 place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  29,491
 place-6  ``e60edae``  placement  -4.2      -0.005    -4.9       530       n/a  29,521
+cts-3    ``e60edae``  tree       -15.2     -0.089    -155.3     n/a       n/a  n/a
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -97,6 +98,20 @@ there. The same quick global route gave::
 The rest lies at x = 120 to 140 um, between line-context bank 3 and the
 centre channel. The placed setup slack came back to -4.2 ps (TNS -4.7 ps),
 with hold at -4.9 ps. In ``shift`` setup is +283.3 ps and hold -3.1 ps.
+
+cts-3 built the tree on place-6 with the stage of ``a8e2b64``. From its
+stage log::
+
+    repair_timing -setup:  0* | ... | -239.053 | ... | 1371 | _204182_/ENA
+                        final | ... |  -15.175 | ... |   65 | u_vscale.g_bank[2].lc_bank.u_macro/wd_in[97]
+    repair_timing -hold:   0  | ... | -180.641 | -190486.203 | u_config.cfg_set0[462]/SI
+                        final | ... | -155.345 |  -55489.691 | u_config.cfg_set0[462]/SI
+    [INFO RSZ-0032] Inserted 7843 hold buffers.
+    worst slack max -15.17, tns max -89.10
+
+Setup after the tree is 96 ps better than cts-2's on place-4. Hold is
+still left at -155 ps on scan inputs between gated branches, and no report
+or picture of cts-3 was run.
 That report gives the scan enable a 40% budget on both clocks and takes
 neither copy as a crossing: with a false path from the port instead, the
 flow's constraint check found the 271 clock-gate test enables unconstrained. Not done: the global route stage with all its

@@ -47,11 +47,11 @@ Open:
   of its own (place-5) it fell to 6,800, and with those channels kept free
   of global placement (place-6, the current floorplan) to 530, between the
   last line-context bank and the centre channel.
-- Placed setup slack on the current floorplan is -4.2 ps, TNS -4.7 ps
-  (place-6). No clock tree has been built on it yet. After the clock tree
-  on the first floorplan, setup at
-  SS was -111.1 ps and hold at FF -156.2 ps after 14,111 hold buffers
-  (cts-2, on place-4). The worst paths in every run end at the vertical
+- After the clock tree on the current floorplan (cts-3), setup at SS is
+  -15.2 ps (TNS -89 ps) and hold at FF -155.3 ps after 7,843 hold buffers,
+  with placement parasitics. The hold misses are on scan inputs between
+  registers of different gated branches. On the first floorplan (cts-2)
+  setup was -111.1 ps. The worst paths in the earlier runs end at the vertical
   scaler's tap registers (`u_vscale.g_lane[*].u_lane.tap_q`), behind a
   9-way window multiplexer whose select fans out from `pass_index` and the
   line walker in the same cycle. Register clock arrivals of `clk` spread
@@ -75,14 +75,14 @@ The following table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -111.1 ps, TNS -20.8 ns after the tree, placement parasitics | cts-2, `a8e2b64` | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -15.2 ps, TNS -89 ps after the tree, placement parasitics | cts-3, `e60edae` | open |
 | Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
-| Hold | closed at FF | -156.2 ps after the tree | cts-2, `a8e2b64` | open |
+| Hold | closed at FF | -155.3 ps after the tree, 7,843 hold buffers | cts-3, `e60edae` | open |
 | Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, `e60edae` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at `2009cbd` | timed |
-| Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `1a390bd` | constraints pass |
+| Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `e60edae` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `1a390bd` | constraints pass |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `e60edae` | constraints pass |
 | Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, `e60edae` | frozen |
 | Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
