@@ -134,6 +134,34 @@ foreach entry $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves gated and ungated branches up to 180 ps apart at
+# SS. Early branches get delay buffers ahead of them, up to the latest sink
+# of their clock (flow/clock_balance.tcl). The first pass counts 25 ps for
+# each buffer, more than one gives, so that no branch overshoots; the second
+# measures again and fills the rest at 20 ps.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source flow/clock_balance.tcl
+clock_balance::pass clk 25.0
+estimate_parasitics -placement
+clock_balance::pass clk 20.0
+clock_balance::pass ring_clk 20.0
+estimate_parasitics -placement
+clock_balance::measure
+foreach port {clk ring_clk} {
+  clock_balance::report $port
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
@@ -158,6 +186,7 @@ detailed_placement
 check_placement -verbose
 
 report_clock_skew
+report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1
 report_worst_slack -max
 report_worst_slack -min
 report_tns

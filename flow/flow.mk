@@ -6,7 +6,9 @@ BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
+# Detailed routing runs alone and takes most of the cores
+ROUTE_THREADS ?= 14
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
 
@@ -36,8 +38,8 @@ $(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
 $(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
 $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_balance.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl flow/hold_fix.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE ; $(stamp)
 $(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
 $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
@@ -96,7 +98,7 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/grt
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/global_route.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
-	$(OPENROAD) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
+	$(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
