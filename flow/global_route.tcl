@@ -35,20 +35,31 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # Repair
 # ----------------------------------------------------------------------------
 
+# Each repair runs inside an incremental global route, which records the
+# changed nets and routes them again at its end
 estimate_parasitics -global_routing
-repair_design
-
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
-
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# What the resizer leaves on hold gets delay buffers at the failing pins
+# themselves (flow/hold_fix.tcl), in two rounds on fresh estimates
+source flow/hold_fix.tcl
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  hold_fix::round 15 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold_fix_$round.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

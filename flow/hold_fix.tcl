@@ -1,0 +1,103 @@
+# ============================================================================
+# hold_fix.tcl  Delay buffers right at the pins that miss hold
+# ============================================================================
+#
+# repair_timing -hold puts its buffers at the driver and takes one back
+# whenever the driver's setup slack falls, which it does on any driver
+# whose other loads are near-critical. Scan inputs and port paths then keep
+# their hold misses (cts-4: -85 ps at SS on scan_in[3] to a scan input).
+#
+# This script puts a chain of buffers in front of each pin that misses
+# hold, at that pin alone, so that no other load of the driver is touched.
+# The chain is sized from each corner's miss and the buffer's delay there,
+# and is cut short where the endpoint's own setup slack at SS would not
+# cover it with margin.
+#
+# Expects: constraints, propagated clocks and parasitics loaded, the
+# corners SS and FF defined.
+
+namespace eval hold_fix {
+  variable block  [ord::get_db_block]
+  variable master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  variable count  0
+  # Delay of one BUFx2 that drives another, in ps, per corner
+  variable step   [dict create SS 24.0 FF 13.0]
+}
+
+# The number of buffers each endpoint needs, over both corners
+proc hold_fix::needs {margin} {
+  variable step
+  set need [dict create]
+  foreach corner {SS FF} {
+    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+      set pin   [$end pin]
+      set slack [$end slack]
+      set n [expr {int(ceil(($margin - $slack * 1e12) / [dict get $step $corner]))}]
+      set name [get_full_name $pin]
+      if {![dict exists $need $name] || [lindex [dict get $need $name] 1] < $n} {
+        dict set need $name [list $pin $n]
+      }
+    }
+  }
+  return $need
+}
+
+# A chain of n buffers between a net and one instance pin or port
+proc hold_fix::insert {pin n} {
+  variable block
+  variable master
+  variable count
+  if {[sta::Pin_is_top_level_port $pin]} {
+    set term [$block findBTerm [get_full_name $pin]]
+    if {$term eq "NULL"} { error "hold_fix: no port [get_full_name $pin]" }
+    set box  [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set term [sta::sta_to_db_pin $pin]
+    lassign [[$term getInst] getLocation] x y
+  }
+  set net [$term getNet]
+  for {set i 0} {$i < $n} {incr i} {
+    set buffer [odb::dbInst_create $block $master "holdfix_buf_$count"]
+    set out    [odb::dbNet_create $block "holdfix_net_$count"]
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $term connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $out
+    incr count
+  }
+}
+
+# One round: every endpoint within margin (ps) of a hold miss gets its
+# chain, limited by its setup slack at SS less setup_margin (ps)
+proc hold_fix::round {margin setup_margin} {
+  variable step
+  set need [needs $margin]
+  set buffers 0
+  set short   0
+  dict for {name entry} $need {
+    lassign $entry pin n
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set path   [sta::vertex_worst_slack_path $vertex max]
+    if {$path ne "NULL"} {
+      set room [expr {[$path slack] * 1e12 - $setup_margin}]
+      set most [expr {max(0, int(floor($room / [dict get $step SS])))}]
+      if {$most < $n} {
+        incr short
+        set n $most
+      }
+    }
+    if {$n > 0} {
+      insert $pin $n
+      incr buffers $n
+    }
+  }
+  puts "hold_fix: [dict size $need] endpoints within $margin ps, $buffers buffers, $short cut short by setup"
+  return $buffers
+}
