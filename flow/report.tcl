@@ -19,7 +19,9 @@ read_db build/flow/$stage.odb
 # ----------------------------------------------------------------------------
 
 # After the tree the port delays count from the mean arrival, which the
-# constraints measure on propagated clocks
+# constraints measure when they are read. They are read once to find the
+# clock nets for the estimates, and again on the estimated parasitics, as
+# sign-off reads its SDC after extraction.
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
@@ -38,6 +40,11 @@ switch $stage {
       read_spef -corner $corner build/flow/6_final.spef
     }
   }
+}
+
+if {$stage ne "3_place"} {
+  source flow/mode.tcl
+  set_propagated_clock [all_clocks]
 }
 
 # ----------------------------------------------------------------------------
