@@ -92,8 +92,9 @@ reason = "AXI4 attributes that the specification fixes (ID 0, 16-byte INCR, norm
 # ----------------------------------------------------------------------------
 
 # The chip grid reaches the block only through its M9 supply pins. Feed
-# points stand every 48 um along each M9 strap of the current outline and
-# move with it until RTL freeze.
+# points stand every 48 um along each M9 strap of the frozen outline (die
+# 303.264 x 189.540 um), along each net's straps every 24 um: VSS from
+# x = 8.16 um, VDD from x = 20.16 um.
 [power]
 mode        = "func"
 sources.VDD = [
@@ -145,10 +146,6 @@ sources.VDD = [
   ["M9",  284.16,   74.0],
   ["M9",  284.16,  122.0],
   ["M9",  284.16,  170.0],
-  ["M9",  308.16,   26.0],
-  ["M9",  308.16,   74.0],
-  ["M9",  308.16,  122.0],
-  ["M9",  308.16,  170.0],
 ]
 sources.VSS = [
   ["M9",    8.16,   26.0],
