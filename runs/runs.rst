@@ -29,11 +29,12 @@ cts-2    ``a8e2b64``  tree       -111.1    -20.8     -156.2     n/a       n/a  n
 place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  29,491
 place-6  ``e60edae``  placement  -4.2      -0.005    -4.9       530       n/a  29,521
 cts-3    ``e60edae``  tree       -15.2     -0.089    -155.3     n/a       n/a  n/a
+cts-4    ``ffa0e38``  tree       +0.3      0.0       -85.5      n/a       n/a  31,752
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
-the stage (cts-1). From cts-1 on, setup is at SS and hold at FF, with
-propagated clocks and placement parasitics. Before it, the hold figure is
+the stage (cts-1). From cts-1 on, setup is at SS and hold the worst of SS
+and FF, with propagated clocks and placement parasitics. Before it, the hold figure is
 the worst hold slack in ``func`` at SS with an ideal clock. synth-1 is the quick synthesis of
 ``scripts/synth_check.sh`` at 16 phases with typical libraries. place-1 and
 place-2 ran on the working tree on top of ``b38ec35``, whose units were then
@@ -41,6 +42,63 @@ being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+cts-4: branch balance after the tree
+------------------------------------
+
+cts-4 built the tree on place-6's placement (rebuilt from a clean build
+directory at 8 threads, with place-6's figures: -4.2 ps setup, -4.7 ps TNS,
+-4.9 ps hold in ``func``; +283.3 and -3.1 ps in ``shift``). A dump of every
+sink's clock arrival on the tree before any repair, at SS with placement
+parasitics, showed what cts-1 to cts-3 had left::
+
+    clk       21,873 sinks  758 to 935 ps   (ring_clk 1,170 sinks, 318 to 358 ps)
+    early:    clknet_leaf_*__111204_  758 ps   (a gated branch of 583 registers)
+    late:     clknet_leaf_*_clk_regs  935 ps   (ungated, behind 16 delay buffers)
+
+The tree builder takes the 131 clock gates on ``clk`` as macro sinks and
+pads the register tree with a chain of BUFx12 to match them as a whole,
+so the gated branches land anywhere below the padded registers. A scan
+chain that steps from an early branch to a late one then misses hold by the
+difference. The stage now runs ``flow/clock_balance.tcl`` between the tree
+and the repairs: it walks each clock from its port and puts BUFx2 chains
+ahead of every branch whose latest sink is early, as high in the tree as it
+can. From the stage log::
+
+    clock_balance: clk 452 delay buffers inserted
+    clock_balance: clk 415 delay buffers inserted
+    clock_balance: clk after balance 21873 sinks, arrival 822.0 (min) 917.4 (1%) 930.8 (median) 952.3 (max) ps at SS
+    clock_balance: ring_clk after balance 1170 sinks, arrival 337.4 (min) 338.2 (1%) 349.3 (median) 355.9 (max) ps at SS
+    repair_timing -setup:  0* | ... | -170.387 | ... | 1047 | _204182_/ENA
+                        final | ... |    9.707 | ... |    1 | u_vscale.g_bank[0].lc_bank.u_macro/wd_in[36]
+    repair_timing -hold:   0  | ... | -116.610 | -73800.461 | u_vscale.words[1][264]$_DFFE_PP_/SI
+                        final | ... |  -89.061 | -21841.551 | u_vscale.words[1][264]$_DFFE_PP_/SI
+    [INFO RSZ-0032] Inserted 4450 hold buffers.
+
+The stage's report (``4_cts_func_setup.rpt``, constraints read again on the
+estimates) gives setup +0.3 ps and TNS 0 at SS, hold -85.5 ps; ``shift``
++283.0 ps and -82.7 ps. Area is 31,752 um2 (57%).
+
+The hold that is left is not between branches any more. The worst endpoint
+is a scan input fed from ``scan_in[3]``: the port's delay counts from the
+mean arrival at the early derate and the register's clock at the late one,
+so 5% of a 930 ps insertion on each side costs about 90 ps at SS. The
+resizer put one buffer there and stopped: it takes back a hold buffer
+whenever the driver's setup slack falls, and on a driver that also feeds
+near-critical logic (``u_ref_wr.u_master.done_tag[*]`` into
+``u_dsp_wr.seg_*`` scan inputs) any buffer does. A trial session on the
+cts-4 database, not a flow stage, ran ``flow/hold_fix.tcl``, which puts the
+chain at the failing pin alone, cut short by that pin's own setup slack::
+
+    hold_fix: 5688 endpoints within 15 ps, 9075 buffers, 6 cut short by setup
+    worst slack min 7.81
+    hold_fix: 752 endpoints within 15 ps, 746 buffers, 6 cut short by setup
+    worst slack min 11.89
+    worst slack max -7.58
+
+The global route stage now runs it after the resizer. The insertion delay
+itself, about 930 ps at SS and 500 ps at FF through two levels of clock
+gates, is not reduced by this run.
 
 grt-0 and grt-1: overflow at the line-context banks
 ---------------------------------------------------
