@@ -9,6 +9,7 @@ ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
 FLOW_THREADS ?= 8
 # Detailed routing runs alone and takes most of the cores
 ROUTE_THREADS ?= 14
+GRT_THREADS   ?= 6
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
 
@@ -39,7 +40,8 @@ $(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/
 $(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
 $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_balance.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl flow/hold_fix.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/grt_repair: flow/setup.tcl flow/parasitics.tcl flow/grt_repair.tcl flow/hold_fix.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE ; $(stamp)
 $(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
 $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
@@ -94,8 +96,12 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl
 
-$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/grt
-	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/global_route.tcl
+# Global routing runs at a thread count of its own, at which it repeats
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/grt
+	$(TIMED) openroad -no_init -exit -threads $(GRT_THREADS) -log $(FLOW_DIR)/logs/5_1_grt.log flow/global_route.tcl
+
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/grt_repair
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/grt_repair.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
 	$(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl

@@ -1,0 +1,63 @@
+# ============================================================================
+# grt_repair.tcl  Repair on global routes, hold at the failing pins
+# ============================================================================
+
+set corners {SS FF}
+source flow/setup.tcl
+
+read_db build/flow/5_1_grt.odb
+source flow/parasitics.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# The constraints are read once to find the clock nets, and again on the
+# estimates, so that port delays count from the mean arrival there
+set ::clock_tree_built 1
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+read_constraints
+estimate_parasitics -global_routing
+read_constraints
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set reports build/flow/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first, inside an incremental global route that
+# records the changed nets and routes them again at its end
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# The resizer's setup and hold repair are not run here. On these routes
+# (grt-2) setup repair took 14 minutes from -632.8 to -548.6 ps, against
+# estimates that detour the line-context banks' write data, and hold
+# repair had not finished its first pass after 35 minutes. Hold gets delay
+# buffers at the failing pins instead (flow/hold_fix.tcl), in two rounds
+# on fresh estimates.
+source flow/hold_fix.tcl
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  hold_fix::round 15 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold_fix_$round.rpt
+}
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db build/flow/5_grt.odb
