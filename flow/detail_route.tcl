@@ -12,9 +12,9 @@ file mkdir $reports
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# Signals on M2 to M7, as in global routing
+set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -droute_end_iter      64 \
   -or_seed              1 \
   -drc_report_iter_step 8 \
