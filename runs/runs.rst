@@ -30,6 +30,8 @@ place-5  ``3048649``  placement  -94.0     -26.7     -5.9       6,800     n/a  2
 place-6  ``e60edae``  placement  -4.2      -0.005    -4.9       530       n/a  29,521
 cts-3    ``e60edae``  tree       -15.2     -0.089    -155.3     n/a       n/a  n/a
 cts-4    ``ffa0e38``  tree       +0.3      0.0       -85.5      n/a       n/a  31,752
+grt-2    ``11d598a``  global     stopped   stopped   stopped    0         n/a  n/a
+grt-3    ``9115e6c``  global     -665.8    -275.4    -494.4     0         n/a  32,065
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -42,6 +44,62 @@ being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+grt-2 and grt-3: global routes that detour the clock leaves
+-----------------------------------------------------------
+
+grt-2 ran the global route stage of ``11d598a`` on cts-4. Global routing
+converged with no overflow after 28 of 50 extra iterations, in 22 minutes::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        883683   429266     48.58%       0 /  0 /  0
+    M4       1231752   544282     44.19%       0 /  0 /  0
+    M6       1055964   354198     33.54%       0 /  0 /  0
+    Total    6889025  2236915     32.47%       0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1572386 um
+
+Its repairs did not pay. On the global routes setup repair went from
+-632.8 to -548.6 ps in 14 minutes (1,450 endpoints, the worst at the
+line-context banks' ``wd_in``), and hold repair, starting from -494.3 ps
+(5,868 endpoints), had not finished its first pass after 35 minutes. The
+stage was stopped.
+
+grt-3 splits the stage: ``5_1_grt.odb`` holds pin access and the global
+route, ``flow/grt_repair.tcl`` repairs slew and capacitance and leaves hold
+to ``flow/hold_fix.tcl``. In this run ``5_1_grt.odb`` is the database that a
+trial session wrote with the same commands as ``flow/global_route.tcl`` at 6
+threads on the cts-4 database; the stage itself was not run again to
+confirm that it gives the same routes. ``flow/grt_repair.tcl`` then ran as a
+stage::
+
+    [INFO RSZ-0038] Inserted 1509 buffers in 652 nets.
+    hold_fix: 7497 endpoints within 15 ps, 0 buffers, 7497 cut short by setup
+    hold_fix: 7497 endpoints within 15 ps, 0 buffers, 7497 cut short by setup
+    worst slack max -665.78
+    worst slack min -494.44
+    tns max -275456.78
+
+The worst hold path shows why every chain was cut short: the capture
+register's clock arrives with 900.9 ps of slew and 300.2 ps of wire delay
+at the end of the leaf net ``clknet_4_1__leaf__111107_``, which gives the
+register a 122.5 ps hold time and leaves it no setup slack either::
+
+    7   66.11   29.61   42.76 1122.21 ^ clkbuf_4_1__f__111107_/Y (BUFx12_ASAP7_75t_R)
+               900.93  300.20 1422.42 ^ u_vscale.words[1][27]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+
+That leaf's eight pins lie within x = 88.9 to 153.7 um and y = 23.9 to
+30.6 um, but its guides in ``5_1_grt.odb`` run 56 um on M2 and 133 um on M3
+(read with an odb script), vertical wire on a net that spans 7 um
+vertically: the congestion iterations rerouted the clock leaves around
+crowded gcells, on the lower layers, although clocks are given M4 to M7. A
+ring_clk leaf shows the same (36 fF, 220 ps of slew at its last register),
+and the line-context banks' write data nets the same on the signal side
+(``_154245_/Y`` driving 67.5 fF with 1,100 ps of slew into
+``g_bank[1]`` ``wd_in[18]``). These routes went on to detailed routing
+unchanged, so that every check runs once on a routed layout. Not done in
+this run: routing the clock nets before the signals or with a rule of
+their own, and relieving the crowded gcells that the extra iterations
+route around.
 
 cts-4: branch balance after the tree
 ------------------------------------
