@@ -7,8 +7,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
 FLOW_THREADS ?= 8
-# Detailed routing runs alone and takes most of the cores
-ROUTE_THREADS ?= 14
+# Detailed routing's memory grows with its threads: at 14 it passed 48 GB
+# on this design (route-1) and was killed
+ROUTE_THREADS ?= 8
 GRT_THREADS   ?= 6
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"

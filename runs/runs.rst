@@ -32,6 +32,7 @@ cts-3    ``e60edae``  tree       -15.2     -0.089    -155.3     n/a       n/a  n
 cts-4    ``ffa0e38``  tree       +0.3      0.0       -85.5      n/a       n/a  31,752
 grt-2    ``11d598a``  global     stopped   stopped   stopped    0         n/a  n/a
 grt-3    ``9115e6c``  global     -665.8    -275.4    -494.4     0         n/a  32,065
+route-1  ``a8fac26``  detailed   n/a       n/a       n/a        n/a       43k  n/a
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -44,6 +45,28 @@ being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+route-1: detailed routing runs out of memory
+--------------------------------------------
+
+route-1 ran the route stage on grt-3 at 14 threads. Pin access took under
+5 minutes; the first pass of the router then reported, from the stage's
+output::
+
+    Completing 10% with 0 violations.       elapsed time = 00:01:30, memory = 15700.80 (MB)
+    Completing 30% with 16879 violations.   elapsed time = 00:05:11, memory = 33758.27 (MB)
+    Completing 60% with 31963 violations.   elapsed time = 00:15:19, memory = 38973.86 (MB)
+    Completing 90% with 43012 violations.   elapsed time = 00:32:39, memory = 44589.25 (MB)
+    Command terminated by signal 9
+    openroad ... flow/detail_route.tcl: 2524.04 s, 48987912 KB
+
+The kernel's out-of-memory killer stopped it at 49 GB, on a machine of
+48 GB. No detailed route, GDS or full sign-off run exists from this run.
+The route stage now runs at 8 threads. The 43,012 violations of the first
+pass are the same picture as grt-3 from the router's side: its guides
+detour clock leaves and the line-context banks' write data around the
+macros (grt-3), and the router's memory grows with its markers. A route at
+8 threads has not been tried.
 
 grt-2 and grt-3: global routes that detour the clock leaves
 -----------------------------------------------------------
