@@ -15,9 +15,11 @@ The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 The RTL is complete at full size, with every unit and all nine macros and
 `PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
-design has been placed and its clock tree built, and global routing has
-been tried. It has not been routed in detail, streamed to GDS or signed
-off. Each figure below names the run and the commit that produced it.
+design has been placed, its clock tree built and balanced, and it has been
+routed globally with no overflow. Detailed routing was started once and ran
+out of memory; the design has not been streamed to GDS or signed off. Each
+figure below names the run and the commit that produced it; runs/runs.rst
+has the records.
 
 Closed so far:
 
@@ -29,8 +31,13 @@ Closed so far:
   of lines and 99.0% of branches.
 - Synthesis gives 116,330 cells, within the size check's 150,000.
 - Placed setup slack at SS in `func` is -4.2 ps with TNS -4.7 ps (ideal
-  clock) on the current floorplan (place-6), within 50 ps. It was +6.6 ps
-  on the first floorplan (place-4).
+  clock) on the current floorplan (place-6), within 50 ps.
+- After the clock tree and its branch balance (cts-4, `ffa0e38`), 99% of the
+  21,873 `clk` sinks arrive within 917 to 952 ps at SS (758 to 935 ps before
+  the balance), and setup at SS is +0.3 ps with TNS 0 on placement
+  parasitics.
+- The global route converges with no overflow on any layer (grt-2 and
+  grt-3), after 28 extra iterations.
 - `signoff run --early` on the placed database passes lock, placement, sdc,
   constrained and exceptions in both modes.
 - The project's own scan shift, four-state and layout scripts pass on the
@@ -40,26 +47,27 @@ Closed so far:
 
 Open:
 
-- Global routing has not been run to the end on the current floorplan. On
-  the first floorplan (place-4) a quick global route left 27,533 overflow,
-  all over the line-context banks, and the global route stage had not
-  converged after an hour. With each line-context bank facing a pin channel
-  of its own (place-5) it fell to 6,800, and with those channels kept free
-  of global placement (place-6, the current floorplan) to 530, between the
-  last line-context bank and the centre channel.
-- After the clock tree on the current floorplan (cts-3), setup at SS is
-  -15.2 ps (TNS -89 ps) and hold at FF -155.3 ps after 7,843 hold buffers,
-  with placement parasitics. The hold misses are on scan inputs between
-  registers of different gated branches. On the first floorplan (cts-2)
-  setup was -111.1 ps. The worst paths in the earlier runs end at the vertical
-  scaler's tap registers (`u_vscale.g_lane[*].u_lane.tap_q`), behind a
-  9-way window multiplexer whose select fans out from `pass_index` and the
-  line walker in the same cycle. Register clock arrivals of `clk` spread
-  from 640 to 857 ps at SS (cts-1), because the synthesized clock gates are
-  balanced only coarsely and the tree delays the ungated branch.
-- Detailed routing, GDS, the full sign-off run (timing with extraction,
-  power, IR drop, DRC, LVS, equivalence, gate-level runs) and the Vt mix
-  after routing have not run, so `make signoff` has not run either.
+- Detailed routing (route-1, `a8fac26`, 14 threads) reached 90% of the
+  router's first pass with 43,012 violations and was killed by the kernel at
+  49 GB on a 48 GB machine. The route stage now runs at 8 threads, which has
+  not been tried. No GDS exists, and the full sign-off run (timing with
+  extraction, power, IR drop, DRC, LVS, equivalence, gate-level runs),
+  `make signoff` and the own scripts on a final database have not run.
+- Timing on the global routes (grt-3, `9115e6c`): setup -665.8 ps (TNS
+  -275.4 ns) and hold -494.4 ps at SS. The global route detours clock leaves
+  whose registers lie in the channels on both sides of a line-context bank
+  (one leaf with pins 7 um apart vertically has 133 um of M3 in its guides,
+  and 900 ps of slew at its last register), and likewise the banks' write
+  data. The hold fix at the failing pins inserted nothing there, since every
+  such register's setup is lost to the same slew. Not done: routing the
+  clock nets first or by a rule of their own, clustering the leaves by
+  channel, and keeping registers out of the macro channels.
+- Hold after the tree (cts-4): -85.5 ps at SS, on port and scan inputs,
+  where 5% derate on a 930 ps insertion delay costs about 90 ps. A trial
+  on the cts-4 database of the hold fix at the failing pins
+  (`flow/hold_fix.tcl`) brought it to +11.9 ps; the flow runs that fix
+  after global routing. The insertion delay itself, through two levels of
+  clock gates, is not reduced.
 - Two mutants cannot be caught at the ports (a window entry that no top
   block row uses, and an edge-context write enable stuck at 1 whose extra
   writes are rewritten before they are read). A third, in a scoreboard
@@ -75,16 +83,17 @@ The following table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS -15.2 ps, TNS -89 ps after the tree, placement parasitics | cts-3, `e60edae` | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | after the tree +0.3 ps, TNS 0, placement parasitics (cts-4); on global routes -665.8 ps, TNS -275.4 ns (grt-3) | cts-4, `ffa0e38`; grt-3, `9115e6c` | open |
 | Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
-| Hold | closed at FF | -155.3 ps after the tree, 7,843 hold buffers | cts-3, `e60edae` | open |
-| Routability | no overflow at global routing | 530 overflow after three congestion iterations | place-6, `e60edae` | open |
+| Hold | closed at FF | after the tree -85.5 ps (worst corner, SS), 4,450 hold buffers (cts-4); on global routes -494.4 ps (grt-3) | cts-4, `ffa0e38`; grt-3, `9115e6c` | open |
+| Routability | no overflow at global routing | 0 overflow after 28 extra iterations, 32.5% usage | grt-2, `11d598a` | met |
+| Detailed routing | no violation | 43,012 violations at 90% of the first pass, then killed at 49 GB | route-1, `a8fac26` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at `2009cbd` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `e60edae` | constraints pass |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `e60edae` | constraints pass |
 | Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, `e60edae` | frozen |
-| Signal layers | M1 to M7 | flow routes M2 to M7, not routed yet | | open |
+| Signal layers | M1 to M7 | global route on M2 to M7; no detailed route | grt-2, `11d598a` | open |
 | Static IR drop | at most 3% per rail | not run | | open |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 87.6%, LVT 2.1%, SLVT 10.3% of placed cells | place-6, `e60edae` | met at placement |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
