@@ -61,7 +61,12 @@ output::
     openroad ... flow/detail_route.tcl: 2524.04 s, 48987912 KB
 
 The kernel's out-of-memory killer stopped it at 49 GB, on a machine of
-48 GB. No detailed route, GDS or full sign-off run exists from this run.
+48 GB.
+
+``signoff run --early`` on grt-3's database (``build/signoff/early-grt``)
+passed lock, placement, exceptions, constrained and sdc (140,607 cells on
+their rows, 95,650 timed endpoints), so the branch-balance and hold buffers
+leave the constraints and taps as they were at placement. No detailed route, GDS or full sign-off run exists from this run.
 The route stage now runs at 8 threads. The 43,012 violations of the first
 pass are the same picture as grt-3 from the router's side: its guides
 detour clock leaves and the line-context banks' write data around the
