@@ -124,7 +124,24 @@ ring_clk leaf shows the same (36 fF, 220 ps of slew at its last register),
 and the line-context banks' write data nets the same on the signal side
 (``_154245_/Y`` driving 67.5 fF with 1,100 ps of slew into
 ``g_bank[1]`` ``wd_in[18]``). These routes went on to detailed routing
-unchanged, so that every check runs once on a routed layout. Not done in
+unchanged, so that every check runs once on a routed layout.
+
+Whether the tree builder's clustering makes these leaves wide was tried in
+a trial session (not a stage): the clock tree stage of ``9115e6c`` with
+``-sink_clustering_max_diameter 25`` added. The pin boxes of the register
+leaf nets, read with an odb script, came out the same::
+
+    cts-4   register leaf nets 2704, hpwl over 40 um: 61, over 80 um: 5
+    trial   register leaf nets 2001, hpwl over 40 um: 71, over 80 um: 6
+            clknet_4_1__leaf__111110_  hpwl 147 um, 5 pins (in both)
+
+So the leaves are wide because the registers of one gate lie far apart:
+the 120 registers behind each of ``_111107_`` to ``_111112_``
+(``u_vscale.words[*]``) are spread along the macro row, in the channels of
+several line-context banks, and any leaf that joins them crosses a bank.
+The banks block M1 to M4, and their own M5 straps stand every 2.7 um, so a
+clock leaf can cross one only on M6 or M7. The trial's setup (+0.8 ps) and
+hold (-95.4 ps) after the stage were close to cts-4's, and it was not kept. Not done in
 this run: routing the clock nets before the signals or with a rule of
 their own, and relieving the crowded gcells that the extra iterations
 route around.
