@@ -96,8 +96,10 @@ grt-3 splits the stage: ``5_1_grt.odb`` holds pin access and the global
 route, ``flow/grt_repair.tcl`` repairs slew and capacitance and leaves hold
 to ``flow/hold_fix.tcl``. In this run ``5_1_grt.odb`` is the database that a
 trial session wrote with the same commands as ``flow/global_route.tcl`` at 6
-threads on the cts-4 database; the stage itself was not run again to
-confirm that it gives the same routes. ``flow/grt_repair.tcl`` then ran as a
+threads on the cts-4 database. The stage of ``9115e6c`` was then run on its
+own, from a separate checkout at that commit with a copy of cts-4's
+database, and wrote a byte-identical ``5_1_grt.odb`` (``cmp`` found no
+difference; 1,573,020 guides in both). ``flow/grt_repair.tcl`` then ran as a
 stage::
 
     [INFO RSZ-0038] Inserted 1509 buffers in 652 nets.
