@@ -5,6 +5,10 @@
 include = "signoff/rcw.limits.toml"
 design  = "design.json"
 
+# The block is flat, with about 140,000 cells after the tree and repair:
+# every tool's time-out is taken four times over
+patience = 4
+
 [files]
 synth = "build/flow/orfs/results/asap7/rcw/base/1_2_yosys.v"
 odb   = "build/flow/6_final.odb"
