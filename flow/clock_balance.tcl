@@ -89,26 +89,11 @@ proc clock_balance::latest_below {net} {
 }
 
 # A chain of n buffers between a net and one input pin
+source flow/buffer_chain.tcl
 proc clock_balance::insert_chain {iterm n} {
-  variable block
   variable master
-  variable count
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set net [$iterm getNet]
-  for {set i 0} {$i < $n} {incr i} {
-    set buffer [odb::dbInst_create $block $master "clkbal_buf_$count"]
-    set out    [odb::dbNet_create $block "clkbal_net_$count"]
-    $out setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $iterm connect $out
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $out
-    incr count
-  }
+  lassign [[$iterm getInst] getLocation] x y
+  buffer_chain $iterm $n $master clkbal ::clock_balance::count $x $y CLOCK
 }
 
 # Top-down: delay each branch by what its latest sink allows

@@ -45,10 +45,10 @@ proc hold_fix::needs {margin} {
 }
 
 # A chain of n buffers between a net and one instance pin or port
+source flow/buffer_chain.tcl
 proc hold_fix::insert {pin n} {
   variable block
   variable master
-  variable count
   if {[sta::Pin_is_top_level_port $pin]} {
     set term [$block findBTerm [get_full_name $pin]]
     if {$term eq "NULL"} { error "hold_fix: no port [get_full_name $pin]" }
@@ -59,19 +59,7 @@ proc hold_fix::insert {pin n} {
     set term [sta::sta_to_db_pin $pin]
     lassign [[$term getInst] getLocation] x y
   }
-  set net [$term getNet]
-  for {set i 0} {$i < $n} {incr i} {
-    set buffer [odb::dbInst_create $block $master "holdfix_buf_$count"]
-    set out    [odb::dbNet_create $block "holdfix_net_$count"]
-    $term disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $term connect $out
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $out
-    incr count
-  }
+  buffer_chain $term $n $master holdfix ::hold_fix::count $x $y
 }
 
 # One round: every endpoint within margin (ps) of a hold miss gets its
