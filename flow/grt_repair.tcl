@@ -9,7 +9,8 @@ read_db build/flow/5_1_grt.odb
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.40
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # The constraints are read once to find the clock nets, and again on the
 # estimates, so that port delays count from the mean arrival there
