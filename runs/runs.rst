@@ -33,6 +33,7 @@ cts-4    ``ffa0e38``  tree       +0.3      0.0       -85.5      n/a       n/a  3
 grt-2    ``11d598a``  global     stopped   stopped   stopped    0         n/a  n/a
 grt-3    ``9115e6c``  global     -665.8    -275.4    -494.4     0         n/a  32,065
 route-1  ``a8fac26``  detailed   n/a       n/a       n/a        n/a       43k  n/a
+grt-4    ``9827a99``  global     -206.1    -21.1     -117.3     0         n/a  n/a
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -45,6 +46,34 @@ being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+grt-4: M5 to M7 left whole in global routing (trial)
+----------------------------------------------------
+
+grt-3's detours all cross the macro row. The line-context banks block M1 to
+M4, so a net that crosses one has M5 to M7 alone, and M5 there is shared
+with the banks' straps every 2.7 um; the stage reduced M4 to M7 by 20%.
+grt-4 ran the global route stage in a trial session on cts-4's database
+with M5 to M7 at 0 and M4 kept at 0.20, the settings that ``9827a99`` then
+committed. It finished with no overflow (the route stops on overflow
+otherwise) in about 18 minutes at 6 threads, pin access included, against
+34 minutes for the same commands with the old settings. Guides against pin
+boxes of the 4,812 clock nets (odb script)::
+
+    grt-3   guide length 155,401 um, pin boxes 62,428 um, 30 nets over 3x + 20 um, worst 532 um for 147 um
+    grt-4   guide length 149,140 um, pin boxes 62,428 um,  9 nets over 3x + 20 um, worst 116 um for  31 um
+
+On the raw global routes, with the constraints read on the estimates::
+
+    worst slack max -206.05   (u_vscale.g_bank[1].lc_bank.u_macro/wd_in[38])
+    worst slack min -117.26   (u_vscale.words[1][264]$_DFFE_PP_/SI from scan_in[3])
+    tns max -21073.94
+
+against -632.8 ps setup (grt-2, before repair) and -494.4 ps hold (grt-3).
+The hold miss left is the port input of cts-4, which the hold fix at the
+failing pins mends. The write data of the line-context banks still miss
+setup by up to 206 ps. Not run on grt-4: the repair stage, detailed
+routing and anything after.
 
 route-1: detailed routing runs out of memory
 --------------------------------------------
