@@ -53,15 +53,16 @@ Open:
   not been tried. No GDS exists, and the full sign-off run (timing with
   extraction, power, IR drop, DRC, LVS, equivalence, gate-level runs),
   `make signoff` and the own scripts on a final database have not run.
-- Timing on the global routes (grt-3, `9115e6c`): setup -665.8 ps (TNS
-  -275.4 ns) and hold -494.4 ps at SS. The global route detours clock leaves
-  whose registers lie in the channels on both sides of a line-context bank
-  (one leaf with pins 7 um apart vertically has 133 um of M3 in its guides,
-  and 900 ps of slew at its last register), and likewise the banks' write
-  data. The hold fix at the failing pins inserted nothing there, since every
-  such register's setup is lost to the same slew. Not done: routing the
-  clock nets first or by a rule of their own, clustering the leaves by
-  channel, and keeping registers out of the macro channels.
+- Timing on the global routes. grt-3 (`9115e6c`): setup -665.8 ps (TNS
+  -275.4 ns) and hold -494.4 ps at SS, because the congestion iterations
+  routed clock leaves that cross the line-context banks round them on M2
+  and M3 (900 ps of slew at the far registers), and the banks' write data
+  likewise. The banks block M1 to M4; with M5 to M7 left whole in global
+  routing (`9827a99`, trial grt-4) 9 clock nets keep a detour instead of
+  30, and the raw global routes give setup -206.1 ps (TNS -21.1 ns) at the
+  banks' write data and hold -117.3 ps at a scan port input. The repair
+  stage, detailed routing and everything after have not run on those
+  settings.
 - Hold after the tree (cts-4): -85.5 ps at SS, on port and scan inputs,
   where 5% derate on a 930 ps insertion delay costs about 90 ps. A trial
   on the cts-4 database of the hold fix at the failing pins
@@ -83,10 +84,10 @@ The following table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | after the tree +0.3 ps, TNS 0, placement parasitics (cts-4); on global routes -665.8 ps, TNS -275.4 ns (grt-3) | cts-4, `ffa0e38`; grt-3, `9115e6c` | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | after the tree +0.3 ps, TNS 0, placement parasitics (cts-4); on raw global routes -206.1 ps, TNS -21.1 ns (grt-4, trial) | cts-4, `ffa0e38`; grt-4, `9827a99` | open |
 | Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
-| Hold | closed at FF | after the tree -85.5 ps (worst corner, SS), 4,450 hold buffers (cts-4); on global routes -494.4 ps (grt-3) | cts-4, `ffa0e38`; grt-3, `9115e6c` | open |
-| Routability | no overflow at global routing | 0 overflow after 28 extra iterations, 32.5% usage | grt-2, `11d598a` | met |
+| Hold | closed at FF | after the tree -85.5 ps (worst corner, SS), 4,450 hold buffers (cts-4); on raw global routes -117.3 ps (grt-4, trial) | cts-4, `ffa0e38`; grt-4, `9827a99` | open |
+| Routability | no overflow at global routing | 0 overflow (grt-2 after 28 extra iterations, 32.5% usage; grt-4 as well) | grt-2, `11d598a`; grt-4, `9827a99` | met |
 | Detailed routing | no violation | 43,012 violations at 90% of the first pass, then killed at 49 GB | route-1, `a8fac26` | open |
 | Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at `2009cbd` | timed |
 | Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `e60edae` | constraints pass |
