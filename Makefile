@@ -50,9 +50,15 @@ signoff: gds
 	exit $$status
 
 checks: $(BUILD)/flow/6_final.odb
-	$(PYTHON) scripts/scan_shift.py $<
-	bash scripts/four_state.sh $<
-	openroad -no_init -exit -python scripts/check_layout.py $<
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py $< || status=1; \
+	bash scripts/four_state.sh $< || status=1; \
+	openroad -no_init -exit -python scripts/check_layout.py $< || status=1; \
+	for corner in SS TT FF; do \
+	  DATABASE=$< SPEF=$(BUILD)/flow/6_final.spef CORNER=$$corner \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

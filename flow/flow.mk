@@ -58,8 +58,11 @@ FORCE:
 
 synth: $(ORFS_RESULTS)/1_2_yosys.v
 
+# ORFS judges its netlist by dates alone, so it is removed whenever the
+# synthesis inputs' content changes
 $(ORFS_RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	mkdir -p $(FLOW_DIR)/logs
+	rm -f $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil $@
 	$(TIMED) $(ORFS) $(abspath $@) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
