@@ -21,6 +21,8 @@ set route_args [list \
   -verbose              1]
 
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+# The router's result before antenna repair and fill, to restart from
+write_db build/flow/5_2_route.odb
 
 # Diodes for what the router left, and a route of the nets they touch
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
