@@ -71,10 +71,11 @@ proc hold_fix::round {margin setup_margin} {
   set short   0
   dict for {name entry} $need {
     lassign $entry pin n
-    set vertex [lindex [sta::Pin_vertices $pin] 0]
-    set path   [sta::vertex_worst_slack_path $vertex max]
-    if {$path ne "NULL"} {
-      set room [expr {[$path slack] * 1e12 - $setup_margin}]
+    # The pin's own slack property, since the worst-slack path of a vertex
+    # comes without required times until a max path search has run
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set room [expr {$slack - $setup_margin}]
       set most [expr {max(0, int(floor($room / [dict get $step SS])))}]
       if {$most < $n} {
         incr short
