@@ -165,6 +165,9 @@ as follows.
   clock from ``rcw_clock_gate``, which is enabled while a beat is waiting, a
   picture is in progress or the core is in reset. The input stage, both
   masters, the scoreboard and the configuration sets run on ``clk`` itself.
+* Synthesis gives every other bank of four or more flops that share a load
+  enable a clock gate of its own. Registers on port paths are left out and
+  keep their enables as logic.
 * Every register on a port path is ungated and sits on the balanced tree,
   within 30 ps of the mean clock arrival at every corner, because the port
   budgets count from that mean.
@@ -206,6 +209,6 @@ recovery swaps cells back to RVT where slack allows, until SLVT is at most
 cells without fill, decap and tap cells.
 
 Synthesis does not use the fractional drive strengths of the kit, the scan
-flip-flops (they are swapped in later), the clock gate cells (they enter
-only through ``rcw_clock_gate``) or ``DFFHQx4``, which has no scan
-equivalent.
+flip-flops (they are swapped in later), the clock gate cells as logic (they
+enter through ``rcw_clock_gate`` and the clock gating pass) or ``DFFHQx4``,
+which has no scan equivalent.

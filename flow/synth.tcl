@@ -51,8 +51,18 @@ dfflegalize \
   -cell \$_SDFFCE_PN0N_ 01 \
   -cell \$_SDFFCE_PN1N_ 01
 
-# Banks of four or more flops with one enable get an ICG. The test enable is
-# tied low here and joined to scan_en when the flops are swapped for scan.
+# Registers on port paths keep their enables as logic and stay on the
+# ungated tree, since port budgets count from the mean clock arrival. They
+# are the flops next to the combinational cones of the functional ports,
+# found by whole wires, so some flops off those paths are kept as well.
+select -set port_inputs  i:rec_* i:ref_axi_* i:dsp_axi_* i:ring_i_*
+select -set port_outputs o:rec_* o:ref_axi_* o:dsp_axi_* o:ring_o_* o:pic_done
+select -set port_regs @port_inputs %coe* %co1 @port_outputs %cie* %ci1 %u t:\$_*DFF* %i
+dffunmap -ce-only @port_regs
+
+# Other banks of four or more flops with one enable get an ICG. The test
+# enable is tied low here and joined to scan_en when the flops are swapped
+# for scan.
 clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # ----------------------------------------------------------------------------
