@@ -40,12 +40,18 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# The resizer's setup and hold repair are not run here. On these routes
-# (grt-2) setup repair took 14 minutes from -632.8 to -548.6 ps, against
-# estimates that detour the line-context banks' write data, and hold
-# repair had not finished its first pass after 35 minutes. Hold gets delay
-# buffers at the failing pins instead (flow/hold_fix.tcl), in two rounds
-# on fresh estimates.
+# Setup on the global routes. The worst paths fan the write slot select out
+# to the line-context banks' write data over long wires, where an AO21x1
+# drove 19 fF at 305 ps of slew (-189.6 ps at SS on these routes).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# The resizer's hold repair is not run here: on grt-2's routes it had not
+# finished a pass in 35 minutes. Hold gets delay buffers at the failing
+# pins instead (flow/hold_fix.tcl), in two rounds on fresh estimates.
 source flow/hold_fix.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
