@@ -33,21 +33,18 @@ file mkdir $reports
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance first, inside an incremental global route that
-# records the changed nets and routes them again at its end
+# Slew and capacitance first, then setup, inside one incremental global
+# route that records the changed nets and routes them again at its end.
+# The worst setup paths fan the write slot select out to the line-context
+# banks' write data over long wires, where an AO21x1 drove 19 fF at 305 ps
+# of slew (-189.6 ps at SS on these routes). Buffer removal stays off:
+# removing a wire buffer whose net could not be restored from its guides
+# (GRT-0304) stopped the stage with GRT-0228.
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-
-# Setup on the global routes. The worst paths fan the write slot select out
-# to the line-context banks' write data over long wires, where an AO21x1
-# drove 19 fF at 305 ps of slew (-189.6 ps at SS on these routes).
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # The resizer's hold repair is not run here: on grt-2's routes it had not
 # finished a pass in 35 minutes. Hold gets delay buffers at the failing
