@@ -15,7 +15,7 @@ file mkdir $reports
 # Signals on M2 to M7, as in global routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
-  -droute_end_iter      64 \
+  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]
@@ -25,7 +25,7 @@ detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 write_db build/flow/5_2_route.odb
 
 # Diodes for what the router left, and a route of the nets they touch
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 }

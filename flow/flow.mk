@@ -7,9 +7,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
 FLOW_THREADS ?= 8
-# Detailed routing's memory grows with its threads: at 14 it passed 48 GB
-# on this design (route-1) and was killed
-ROUTE_THREADS ?= 8
+# Detailed routing of the flat block took 45 GB at 8 threads (route-2) and
+# passed 48 GB at 14 (route-1), so a 48 GB machine needs swap. Its first
+# pass took 57 minutes at 8 threads, and the next reached 20% in 15.
+ROUTE_THREADS    ?= 14
+ROUTE_ITERATIONS ?= 64
+ANTENNA_ROUNDS   ?= 3
 GRT_THREADS   ?= 6
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
@@ -43,7 +46,10 @@ $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constr
 $(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_balance.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt_repair: flow/setup.tcl flow/parasitics.tcl flow/grt_repair.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE ; $(stamp)
+$(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
 $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
 
@@ -108,7 +114,8 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/grt_repair
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/grt_repair.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
-	$(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
