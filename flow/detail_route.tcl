@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl  Detailed routing, antennas and fill
+# detail_route.tcl  Detailed routing of the signal nets
 # ============================================================================
 
 source flow/setup.tcl
@@ -21,24 +21,4 @@ set route_args [list \
   -verbose              1]
 
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
-# The router's result before antenna repair and fill, to restart from
 write_db build/flow/5_2_route.odb
-
-# Diodes for what the router left, and a route of the nets they touch
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/antennas.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Every gap in every row is filled, decap first where it fits. Taps stay.
-filler_placement {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-
-report_design_area
-write_db build/flow/5_route.odb

@@ -10,6 +10,7 @@ FLOW_THREADS ?= 8
 # Detailed routing of the flat block took 45 GB at 8 threads (route-2) and
 # passed 48 GB at 14 (route-1), so a 48 GB machine needs swap. Its first
 # pass took 57 minutes at 8 threads, and the next reached 20% in 15.
+# ROUTE_ITERATIONS is the router's last iteration, counted from 0
 ROUTE_THREADS    ?= 14
 ROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS   ?= 3
@@ -47,6 +48,10 @@ $(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_balanc
 $(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt_repair: flow/setup.tcl flow/parasitics.tcl flow/grt_repair.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/fill: flow/setup.tcl flow/fill.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -113,9 +118,13 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/grt
 $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/grt_repair
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/grt_repair.tcl
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
