@@ -61,6 +61,9 @@ $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.t
 .PHONY: FORCE
 FORCE:
 
+# A stage that fails leaves no output behind for the next make to trust
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan place congestion cts grt route final gds flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
@@ -130,7 +133,8 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
 
 # The platform's layer map and KLayout technology, with the LEF paths taken
-# from the DEF's folder
+# from the DEF's folder. The platform's SRAM macros have no layout, so
+# their cells stay empty, as the platform allows.
 GDS_DIR := $(FLOW_DIR)/gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(GDS_DIR)
@@ -142,7 +146,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
 	  --reference-dir $(abspath $(FLOW_DIR))
-	$(TIMED) klayout -zz -rd design_name=rcw \
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=rcw \
 	  -rd in_def=$(abspath $(FLOW_DIR))/6_final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file="" \
