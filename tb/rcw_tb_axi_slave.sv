@@ -187,8 +187,15 @@ module rcw_tb_axi_slave (
     picture = (load_picture > first_expected) ? load_picture : first_expected;
     while (picture < pictures) begin
       key = key_of(picture, address);
-      if (in_region(picture, probe) && !(image.exists(key) && (image[key].expect_mask & mask) != 0)) begin
-        break;
+      // Read in one expression, image[key] is fetched ahead of exists() and
+      // the entry is added with the simulator's start value, so the test is split
+      if (in_region(picture, probe)) begin
+        if (!image.exists(key)) begin
+          break;
+        end
+        if ((image[key].expect_mask & mask) == 0) begin
+          break;
+        end
       end
       picture = picture + 1;
     end
