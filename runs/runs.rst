@@ -34,6 +34,16 @@ grt-2    ``11d598a``  global     stopped   stopped   stopped    0         n/a  n
 grt-3    ``9115e6c``  global     -665.8    -275.4    -494.4     0         n/a  32,065
 route-1  ``a8fac26``  detailed   n/a       n/a       n/a        n/a       43k  n/a
 grt-4    ``9827a99``  global     -206.1    -21.1     -117.3     0         n/a  n/a
+cts-5    ``703a0b2``  tree       +0.3      0.0       -85.5      n/a       n/a  31,752
+grt-5    ``703a0b2``  global     -183.0    -16.9     -117.2     0         n/a  n/a
+grt-5a   ``91e210d``  global     -189.6    -18.8     +7.5       0         n/a  n/a
+grt-5b   ``21e2608``  global     -82.1     -1.2      +10.7      0         n/a  n/a
+route-2  ``d66d856``  detailed   n/a       n/a       n/a        n/a       49k  n/a
+synth-3  ``cef6131``  synthesis  n/a       n/a       n/a        n/a       n/a  27,161
+place-7  ``0592a14``  placement  -11.9     -0.052    -3.5       n/a       n/a  29,638
+cts-6    ``0592a14``  tree       +0.9      n/a       -109.3     n/a       n/a  n/a
+grt-6    ``0592a14``  global     -120.1    -9.2      -17.4      0         n/a  n/a
+route-3  ``7430959``  detailed   -112.7    -19.4     -23.5      n/a       8.7k 32,916
 =======  ===========  =========  ========  ========  =========  ========  ===  ==========
 
 Area is cells and macros at synthesis (synth-1), at the floorplan, or after
@@ -46,6 +56,246 @@ being completed. place-2's TNS was not kept.
 
 Records
 =======
+
+route-3: two router iterations, fill and GDS
+--------------------------------------------
+
+route-3 continued the flow of place-7 to grt-6 with ``make gds
+ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`` at 14 threads. The router's
+``-droute_end_iter`` counts from 0, so it ran two iterations::
+
+    [INFO DRT-0199]   Number of violations = 54319.
+    [INFO DRT-0267] cpu time = 07:30:59, elapsed time = 00:36:14, memory = 45148.62 (MB), peak = 47630.80 (MB)
+    [INFO DRT-0199]   Number of violations = 8723.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing      298    146      0   1342      0    324      0     19      0     47      0
+    Short                0    311      9    229      1    284      1     14      0     41      0
+    eolKeepOut           0   2079      0    393      0    782      0     45      0     30      0
+    [INFO DRT-0267] cpu time = 17:28:15, elapsed time = 01:25:52, memory = 44847.56 (MB), peak = 47817.76 (MB)
+    Total wire length = 1142086 um.
+
+The stage then stopped at fill with ``[ERROR DPL-0050] No fillers found for
+LVTN``: only RVT fillers were listed. ``788f80e`` lists the fillers and
+decaps of all three Vts and moves antenna repair and fill into a stage of
+their own. The route stage's commands did not change, so its saved
+``5_2_route.odb`` stood, and its stamp was rewritten by hand for the new
+script. The fill stage placed 199,676 fillers (cells 32,916 um2, 59% of the
+core), and check_antennas found no violation. The GDS step then stopped
+on the SRAMs, which have no layout in the platform, and left a GDS that
+make took as built; ``7430959`` passes the platform's ``GDS_ALLOW_EMPTY``
+and deletes a failed stage's output. The SRAM cells are empty in the GDS.
+
+Files of ``7430959`` equal those the stages ran with, except the route
+stage's script (the same commands, without the tail that moved to the fill
+stage) and one comment of the synthesis script (the netlist was compared
+byte for byte).
+
+The full ``signoff run signoff/rcw.toml -j 12 --record`` on route-3 (its
+log in ``build/signoff/rcw``) gave, from its own lines::
+
+    FAIL  gatesim      0 of 24 items passed, 433 s
+    FAIL  lvs          6 of 7 items passed, 634 s
+            fail shorts: 425 shorts: VDD to VSS to _000435_ to _000779_, _094880_ to ring_i_data[1], ...
+    FAIL  electrical   0 of 13 items passed, 1072 s
+            fail slew/func/SS: 381 pins over; worst u_vscale.t2[15]$_DFFE_PN_/D 0.4121 ns (at most 0.32), ...
+            fail capacitance/func/SS: 1 pins over; worst _183862_/Y 25.89 fF (at most 23.04)
+    FAIL  slack        35 of 45 items passed, 1090 s
+            fail setup/func/SS: -0.11272 ns (at least 0), u_vscale.copy_slot[0]$_SDFF_PP0_/QN to u_vscale.g_bank[0].lc_bank.u_macro/wd_in[119]; 783 of 47431 endpoints miss, by 19.36 ns in all
+            fail hold/func/TT: -0.023546 ns (at least 0), rec_data[8] to u_input.slot[0][8]$_DFFE_PP_/D; 67 of 47425 endpoints miss, by 0.4226 ns in all
+            fail removal/shift/SS: -0.14598 ns (at least 0), rst_n to u_core_reset.u_stage1/RESETN; 4 of 4 endpoints miss, by 0.3411 ns in all
+    FAIL  drc          3 of 16 items passed, 1129 s
+            fail rule/M4.AUX.3: 130 of 'M4 may not bend' at (148.40, 45.62) in rcw, ...
+    FAIL  ir           0 of 2 items passed, 1214 s
+            fail drop/VDD: 6.1636 % (at most 3), 43.1 mV at u_retile.rt_bank_1.u_macro (200.762, 44.064)
+            fail drop/VSS: 3.839 % (at most 3), 26.9 mV at u_retile.rt_bank_1.u_macro (200.762, 44.064)
+    FAIL  rtl          4 of 6 items passed, 1695 s
+            fail outputs: 16 of 446 outputs differ from the RTL: ref_axi_wstrb[0], ...
+            fail registers: 12 of 23710 registers' next states differ from the RTL: u_dsp_wr.u_beat_fifo.store[0][16], ...
+    FAIL  clocks       13 of 16 items passed, 1795 s
+            fail port_skew/func/SS/clk: 0.057216 ns (at most 0.05), u_ref_wr.u_master.aw_out[11]$_DFFE_PP_/CLK at 0.9058, mean 0.8486; 283 of 970 port registers over
+            fail slew/func/TT: 157.57 ps (at most 60), u_vscale.block_info[0][21]$_SDFFCE_PN0P_/CLK; 30 of 23034 pins over
+    FAIL  structure    6 of 7 items passed, 93 s
+            fail constant_output: 33 constant outputs not listed under [[allow]] ...
+
+lock, size, design, placement, bench, grid, coverage, crossings, equiv,
+mutants, macros, power, parasitics, corners, exceptions, constrained and
+sdc passed; antenna, frozen and rebuilt had nothing to judge.
+The routing, goals, faults, levels and record checks had not reported when this record was written. The flow's own report of the same database (one extracted
+corner) read setup -112.7 ps, TNS -19.4 ns, hold -20.9 ps at FF; ``shift``
++353.3 ps and -99.3 ps.
+
+Every gate-level run failed at time 0 inside the bench, while it loaded
+its expected data: Verilator fetched ``image[key]`` ahead of ``exists()``
+in one expression, which added the entry with the simulator's start value
+(all ones or random in gate-level runs, zero in the RTL run). ``22eb96b``
+splits the test; ``signoff run --only bench,gatesim`` on route-3's
+netlists then passed bench 16 of 16 and gatesim 24 of 24 (498 s).
+
+The project's scripts on the final database (``make checks``): the scan
+shift passed (eight chains of 3,123 and one of 1,167 flops, 23,028 in all,
+310 s), the four-state run passed (18 control outputs known for 60
+cycles), and the clock report passed at SS, TT and FF with 1,001 of 1,001
+port registers ungated. At SS on the extracted wires::
+
+    clk       registers   21864    797.5    905.0    977.5    180.0    833.5    963.7
+    clk       SRAMs           9    870.4    877.7    886.4     16.1    870.4    886.4
+    clk                  956      +56.2  u_ref_wr.u_master.aw_out[11]$_DFFE_PP_
+
+The layout check failed on utilization alone::
+
+    utilization  59.0% (21068 um2 of 153646 cells and 11611 um2 of 9 macros over 55370 um2 of core)
+    vt           RVT 137537 (89.5%), LVT 3051 (2.0%), SLVT 13058 (8.5%) of 153646 placed cells
+    FAIL utilization: 59.0%, target 48 to 58%
+
+Not done in this run: routing to convergence, antenna repair, a timing
+ECO, and any analysis of the rtl and structure findings.
+
+place-7 to grt-6: the flow of 0592a14
+-------------------------------------
+
+These are the stages of ``0592a14`` (synth-3's netlist) from an empty build
+folder. The synthesis ran at ``cef6131``, whose script differs from
+``0592a14``'s in one comment only; synthesis at ``0592a14`` in a separate
+folder gave a byte-identical netlist (``cmp``). place-7's figures are the
+placement reports', cts-6's the tree stage's own log lines (setup +0.87 ps,
+hold -109.33 ps, both with the constraints read before the tree), and
+grt-6's the repair stage's::
+
+    repair_timing -setup:  0* | ... | -163.645 |    -4122.5 |   -25599.1 |    726 | ...g_bank[0].lc_bank.u_macro/wd_in[37]
+                        final | ... |  -74.418 |    -4355.3 |    -7910.7 |    234 | u_input.tile_x[1][1]$_DFFE_PP_/D
+    hold_fix: 6672 endpoints within 15 ps, 11715 buffers, 258 cut short by setup
+    hold_fix: 960 endpoints within 15 ps, 708 buffers, 258 cut short by setup
+    worst slack max -120.12
+    worst slack min -17.37
+    tns max -9173.50
+
+The stage's first form (``21e2608``, setup repair in an incremental route
+of its own) stopped on this database in the resizer's first iteration::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net net426. The following pins are not covered: wire427/Y .
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (32, 68) usage=65534 limit=3300
+
+and so did a form with both repairs in one incremental route. With buffer
+removal off (``6ac0181``) it ran through. Setup at the end is worse than
+grt-5b's (-82.1 ps) on 703a0b2's netlist: with their enables as logic, the
+input registers' paths (``u_input.tile_x``) join the bank write data among
+the worst, and 258 hold endpoints are left short because their setup
+slack does not cover a buffer.
+
+route-2: the router's first pass at 8 threads
+---------------------------------------------
+
+route-2 ran the route stage of ``d66d856`` on grt-5 at 8 threads. Its
+first pass ended after 57 minutes with 49,090 violations, most of them on
+M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      497      0   1056      0   2514      0   1545      0    360      0    265      0     12
+    Short                0      2   3908    137    900     44   1629     77    587     26    424      8      5
+    eolKeepOut           0      0  11517      0   1457      0   2428      0    534      0    194      0     21
+    [INFO DRT-0267] cpu time = 07:04:37, elapsed time = 00:57:23, memory = 42461.84 (MB), peak = 43571.67 (MB)
+    Total wire length = 1130778 um.
+
+The next iteration reached 20% after 15 minutes at 43.3 GB, with 2 GB in
+a swap file that the machine was given during the run. At that pace the
+router's 64 iterations would not end within the working day, and the run
+was stopped (4,898 s, 45.4 GB at most). Memory does not follow the thread
+count: at 30% of the first pass route-1 (14 threads) held 33.8 GB and
+route-2 (8 threads) 32.1 GB. The router's region query held 4.7 million
+V1 shapes, which are most likely the vias between the stacked M1 and M2
+rails; they were not counted separately.
+
+The stage now takes the iteration and antenna round counts from make
+(``ROUTE_ITERATIONS``, ``ANTENNA_ROUNDS``, default 64 and 3) and runs at 14
+threads; the stamp holds the three settings.
+
+grt-5 to grt-5b: hold fix and setup repair on the global routes
+---------------------------------------------------------------
+
+cts-5 and grt-5 are the stages of ``703a0b2`` from an empty build at 8
+threads (6 for global routing). The tree came out as cts-4 (+0.3 ps setup,
+-85.5 ps hold in ``func``; +283.0 and -82.7 ps in ``shift``). Pin access
+and global routing took 17.5 minutes with no overflow, the repair stage 5.3
+minutes. The repair stage's own lines::
+
+    [INFO RSZ-0038] Inserted 267 buffers in 141 nets.
+    hold_fix: 5902 endpoints within 15 ps, 0 buffers, 5902 cut short by setup
+    worst slack max -183.02
+    worst slack min -117.16
+    tns max -16947.94
+
+No endpoint got a buffer, and every one was cut short by setup. A session
+on the same database printed, for ``u_vscale.words[1][264]`` ``SI``::
+
+    vertex_worst_slack_path slack  -1.505670255141922e-9
+    get_property slack_max          289.752014
+    report_checks -path_delay max   289.75 slack (MET)
+
+``sta::vertex_worst_slack_path`` returns its path before any required time
+is known, so its slack was minus the arrival; the trial on cts-4 had run a
+max path search first and did not show it. grt-3 lost its hold buffers the
+same way. ``91e210d`` reads the pin's ``slack_max`` instead. grt-5a is the
+repair stage of that commit run on grt-5's ``5_1_grt.odb`` in a separate
+folder (4 threads): 9,118 and 867 buffers, hold from -117.2 to +7.5 ps,
+setup from -183.0 to -189.6 ps.
+
+Of the 539 endpoints that then missed setup, 377 were the line-context
+banks' write data and 8 their addresses. The worst path starts at the
+write slot select ``u_vscale.copy_slot[0]``, fans out through six buffers
+and ends in an AO21x1 that drives 19 fF over the macro row::
+
+     1   19.2  304.5  150.8 1917.3 ^ _154144_/Y (AO21x1_ASAP7_75t_R)
+                24.0    2.4 2044.4 ^ u_vscale.g_bank[1].lc_bank.u_macro/wd_in[38] (fakeram_256x128)
+
+``21e2608`` runs the resizer's setup repair in an incremental global route
+ahead of the hold fix. grt-5b is that stage on the same ``5_1_grt.odb`` (4
+threads, 18 minutes)::
+
+    0*    |       0 |       0 |        0 |      0 |     0 |    +0.0% | -183.021 | ... |    483 | ...lc_bank.u_macro/wd_in[...
+    final |      51 |     849 |       83 |      0 |    69 |    +0.0% |  -74.274 | ... |     20 | u_vscale.g_bank[3].lc_bank.u_macro/wd_in[92]
+    hold_fix: 5914 endpoints within 15 ps, 9130 buffers, 8 cut short by setup
+    hold_fix: 848 endpoints within 15 ps, 839 buffers, 9 cut short by setup
+    worst slack max -82.09
+    worst slack min 10.70
+    tns max -1150.28
+
+The 20 endpoints left are all bank write data behind the one select. Not
+done: a copy of the select register for each bank, which is an RTL change.
+
+synth-3: port registers off the synthesis clock gates
+-----------------------------------------------------
+
+The clock report (``scripts/clock_report.tcl``) on cts-4's database, at
+SS, TT and FF, each corner in its own session, failed at every corner::
+
+    clock report: 97 functional inputs, 446 outputs, 609 port registers (243 from inputs, 372 to outputs)
+    clock report: 112 of 609 port registers ungated
+
+The 497 gated ones sit behind seven gates that the clock gating pass of
+synthesis had inserted: ``w_out`` of both masters (145 and 129), the input
+``slot`` (68 and 68), ``aw_out`` of both masters (40 and 39) and the ring's
+``access_addr`` (8). Their arrivals at SS were still within 18.7 ps of the
+mean, so the balance had hidden it; the floorplan's rule is that they are
+ungated. ``cef6131`` gives the flops next to the functional ports'
+combinational cones their enables back as logic before clock gating.
+synth-3 has 259 gates from the pass (270 before) and 27,160.6 um2 of cells
+and macros (27,044.0). The tree on it, with the stage's own log::
+
+    clock_balance: clk after balance 21873 sinks, arrival 888.6 (min) 940.9 (1%) 960.4 (median) 977.6 (max) ps at SS
+    worst slack max 0.87
+    worst slack min -109.33
+
+and the clock report at SS on that database::
+
+    clock report: 97 functional inputs, 446 outputs, 1001 port registers (988 from inputs, 372 to outputs)
+    clk       registers   21864    890.3    961.4    984.9     94.6    939.4    978.7
+    clk                  956      -21.4  u_dsp_wr.u_master.w_out[39]$_DFFE_PP_
+    clock report: 1001 of 1001 port registers ungated
+    clock report SS passed
+
+The cones are found by whole wires, so 1,001 flops count as port
+registers where 609 did. The TT and FF corners of the report were not run
+on this database.
 
 grt-4: M5 to M7 left whole in global routing (trial)
 ----------------------------------------------------

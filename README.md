@@ -9,17 +9,20 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Placed layout, place-6](runs/placed.png)
+![Routed layout, route-3](runs/final.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit and all nine macros and
 `PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
-design has been placed, its clock tree built and balanced, and it has been
-routed globally with no overflow. Detailed routing was started once and ran
-out of memory; the design has not been streamed to GDS or signed off. Each
-figure below names the run and the commit that produced it; runs/runs.rst
-has the records.
+flow of commit `0592a14` takes it from synthesis to a routed database and
+GDS (run route-3), with the router stopped after its second iteration
+(`make gds ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`), so the layout still has
+routing violations. The full `signoff run` on that layout failed
+(section Targets and results, and signoff/pending). The design is not
+signed off. Each figure
+below names the run and the commit that produced it; runs/runs.rst has the
+records.
 
 Closed so far:
 
@@ -29,46 +32,57 @@ Closed so far:
 - The mutants check passes with 28 of 30 caught over all modules (93.3%) and
   19 of 20 in control logic (95%). The coverage check passes with 99.6%
   of lines and 99.0% of branches.
-- Synthesis gives 116,330 cells, within the size check's 150,000.
-- Placed setup slack at SS in `func` is -4.2 ps with TNS -4.7 ps (ideal
-  clock) on the current floorplan (place-6), within 50 ps.
-- After the clock tree and its branch balance (cts-4, `ffa0e38`), 99% of the
-  21,873 `clk` sinks arrive within 917 to 952 ps at SS (758 to 935 ps before
-  the balance), and setup at SS is +0.3 ps with TNS 0 on placement
-  parasitics.
-- The global route converges with no overflow on any layer (grt-2 and
-  grt-3), after 28 extra iterations.
-- `signoff run --early` on the placed database passes lock, placement, sdc,
-  constrained and exceptions in both modes.
+- Synthesis gives 116,330 cells (synth-2), within the size check's 150,000.
+- Registers on port paths stay off the synthesis clock gates (`cef6131`).
+  The clock report at SS on cts-6 finds all 1,001 port registers ungated,
+  the worst 21.4 ps from the mean arrival of `clk`.
+- After the tree and its branch balance, 99% of the `clk` sinks arrive
+  within 941 to 978 ps at SS (cts-6), and setup after the tree is +0.9 ps
+  on placement parasitics.
+- The global route converges with no overflow (grt-2 to grt-6).
+- `signoff run --early` on the placed database of `0592a14` passes lock,
+  placement, exceptions, constrained and sdc.
 - The project's own scan shift, four-state and layout scripts pass on the
-  placed database, and each fails on its planted fault.
+  placed database, and each fails on its planted fault. The clock report
+  fails on its planted fault (a port register hung behind a clock gate).
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 
 Open:
 
-- Detailed routing (route-1, `a8fac26`, 14 threads) reached 90% of the
-  router's first pass with 43,012 violations and was killed by the kernel at
-  49 GB on a 48 GB machine. The route stage now runs at 8 threads, which has
-  not been tried. No GDS exists, and the full sign-off run (timing with
-  extraction, power, IR drop, DRC, LVS, equivalence, gate-level runs),
-  `make signoff` and the own scripts on a final database have not run.
-- Timing on the global routes. grt-3 (`9115e6c`): setup -665.8 ps (TNS
-  -275.4 ns) and hold -494.4 ps at SS, because the congestion iterations
-  routed clock leaves that cross the line-context banks round them on M2
-  and M3 (900 ps of slew at the far registers), and the banks' write data
-  likewise. The banks block M1 to M4; with M5 to M7 left whole in global
-  routing (`9827a99`, trial grt-4) 9 clock nets keep a detour instead of
-  30, and the raw global routes give setup -206.1 ps (TNS -21.1 ns) at the
-  banks' write data and hold -117.3 ps at a scan port input. The repair
-  stage, detailed routing and everything after have not run on those
-  settings.
-- Hold after the tree (cts-4): -85.5 ps at SS, on port and scan inputs,
-  where 5% derate on a 930 ps insertion delay costs about 90 ps. A trial
-  on the cts-4 database of the hold fix at the failing pins
-  (`flow/hold_fix.tcl`) brought it to +11.9 ps; the flow runs that fix
-  after global routing. The insertion delay itself, through two levels of
-  clock gates, is not reduced.
+- The route of route-3 stopped after two of the router's iterations with
+  8,723 violations, so LVS finds 425 shorts (VDD to VSS among them) and 13
+  DRC rules fail. Routing to convergence takes the router more than the
+  working day at this size: the first iteration ran 36 minutes at 14
+  threads and 45 to 48 GB, the second 50 minutes.
+- Setup at SS misses by 112.7 ps on 783 endpoints (TNS 19.4 ns), hold by
+  20.7 ps at SS and 23.5 ps at TT on input port paths, and removal in
+  `shift` by 146.0 ps at `rst_n`. 381 pins break the 320 ps slew limit
+  and one pin the capacitance limit. Clock slew reaches 157.6 ps at TT on
+  30 pins and port skew 57.2 ps at SS; those clock nets' routes have not
+  been read yet.
+- Static IR drop is 6.16% on VDD and 3.84% on VSS, both at the retile
+  SRAM `u_retile.rt_bank_1`; the SRAMs' power is the estimate of the
+  limits file.
+- The rtl check finds 16 outputs (`ref_axi_wstrb` among them) and 12
+  registers whose next states differ from the RTL, all through 88 RTL
+  registers that synthesis left without a partner (`u_vscale` lane sums
+  and results among them). Not yet analysed.
+- The structure check lists 33 constant outputs not under `[[allow]]`
+  (`dsp_axi_awaddr[3:0]`, `dsp_axi_awlen[3]` and others). Not yet
+  analysed.
+- Utilization after routing is 59.0% of the core, over the layout check's
+  58%: the hold fix added 12,423 buffers at global routing.
+- The full run's gatesim failed on a bench fault, now corrected; gatesim
+  passed 24 of 24 in a run of its own, but no full run includes it yet.
+- `make signoff` with the defaults routes to 64 iterations, which has not
+  finished on this machine.
+- The worst setup paths are the line-context banks' write data behind
+  the one write slot select (grt-6, route-3). A copy of the select for
+  each bank (an RTL change) and a timing ECO on the routed database have
+  not been done.
+- The insertion delay (about 960 ps at SS through two levels of clock gates)
+  costs about 90 ps of hold at each port input under 5% derate; not reduced.
 - Two mutants cannot be caught at the ports (a window entry that no top
   block row uses, and an edge-context write enable stuck at 1 whose extra
   writes are rewritten before they are read). A third, in a scoreboard
@@ -80,25 +94,29 @@ Open:
 
 ## Targets and results
 
-The following table gives each target against its measured figure.
+The following table gives each target against its measured figure. The
+sign-off figures come from the full `signoff run` on route-3 (flow of
+`7430959`, router stopped after two iterations).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | after the tree +0.3 ps, TNS 0, placement parasitics (cts-4); on raw global routes -206.1 ps, TNS -21.1 ns (grt-4, trial) | cts-4, `ffa0e38`; grt-4, `9827a99` | open |
-| Core clock, placed | WNS within 50 ps at SS | -4.2 ps, TNS -4.7 ps, ideal clock | place-6, `e60edae` | met |
-| Hold | closed at FF | after the tree -85.5 ps (worst corner, SS), 4,450 hold buffers (cts-4); on raw global routes -117.3 ps (grt-4, trial) | cts-4, `ffa0e38`; grt-4, `9827a99` | open |
-| Routability | no overflow at global routing | 0 overflow (grt-2 after 28 extra iterations, 32.5% usage; grt-4 as well) | grt-2, `11d598a`; grt-4, `9827a99` | met |
-| Detailed routing | no violation | 43,012 violations at 90% of the first pass, then killed at 49 GB | route-1, `a8fac26` | open |
-| Shift mode | 100 MHz, both clocks | placed: setup +283.3 ps, hold -3.1 ps at SS, ideal clock | place-6, `e60edae`, reported at `2009cbd` | timed |
-| Ring clock | 100 MHz, asynchronous | constrained, crossings bounded | early, `e60edae` | constraints pass |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `863d901` | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | in both SDCs, sdc check passes | early, `e60edae` | constraints pass |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2), 52.9% of the core after placement | place-6, `e60edae` | frozen |
-| Signal layers | M1 to M7 | global route on M2 to M7; no detailed route | grt-2, `11d598a` | open |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 87.6%, LVT 2.1%, SLVT 10.3% of placed cells | place-6, `e60edae` | met at placement |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 116,330 | synth-2, `1a390bd` | met |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | `863d901` | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -112.7 ps at SS in `func`, 783 endpoints, TNS -19.4 ns (bank write data behind the write slot select) | route-3 sign-off, `7430959` | open |
+| Core clock, placed | WNS within 50 ps at SS | -11.9 ps, TNS -51.7 ps, ideal clock | place-7, `0592a14` | met |
+| Hold | closed at every corner | -20.7 ps at SS, -23.5 ps at TT, -20.5 ps at FF (`rec_data` into the input slot); removal in `shift` -146.0 ps at SS (`rst_n`) | route-3 sign-off, `7430959` | open |
+| Routability | no overflow at global routing | 0 overflow | grt-6, `0592a14` | met |
+| Detailed routing | no violation | 8,723 violations after two iterations; 425 shorts in LVS, 13 DRC rules broken | route-3, `7430959` | open |
+| Shift mode | 100 MHz, both clocks | setup +353.3 ps, hold -99.3 ps (flow report, one extracted corner) | route-3, `7430959` | open |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-3 sign-off, `7430959` | met |
+| Port registers | ungated, near the mean arrival | 1,001 of 1,001 ungated at SS, TT and FF (clock report); port skew 57.2 ps at SS against sign-off's 50 ps | route-3, `7430959` | open |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `22eb96b` | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-3 sign-off, `7430959` | met |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2); 59.0% of the core after routing, over the layout check's 58% | route-3, `7430959` | open |
+| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-3, `7430959` | met |
+| Static IR drop | at most 3% per rail | VDD 6.16%, VSS 3.84%, both at `u_retile.rt_bank_1` | route-3 sign-off, `7430959` | open |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.5%, LVT 2.0%, SLVT 8.5% of placed cells | route-3, `7430959` | met |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,467 | synth-3, `cef6131` | met |
+| Gate-level runs | every run on both netlists | 24 of 24 with the corrected bench (0 of 24 in the full run) | route-3, `22eb96b` | met, not in a full run |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | route-3 sign-off, `7430959` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
 
 ## RTL freeze
@@ -133,7 +151,8 @@ The project needs the installed `signoff` command (the sign-off), Verilator 5,
 Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform, KLayout, Python 3.11 with numpy and pytest, and
 rumur for `make model`. Only a `signoff` run that ends in SIGNOFF PASS is a
-sign-off.
+sign-off. Detailed routing of the flat block takes about 45 GB, so a
+machine of 48 GB needs a swap file of its own for it.
 
 ## Commands
 
@@ -142,7 +161,7 @@ sign-off.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes |
-| `make checks` | the project's own scan shift, four-state and layout scripts on the final database |
+| `make synth floorplan place cts grt route final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early |
+| `make checks` | the project's own scan shift, four-state, layout and clock report scripts on the final database |
 | `make signoff` | everything from synthesis to GDS, then `signoff run signoff/rcw.toml` with every check and `make checks` |
 | `make cases` | regenerates `tests/cases/` from the model |
