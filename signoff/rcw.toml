@@ -88,8 +88,18 @@ what   = "constant_output"
 names  = ["ref_axi_awid", "ref_axi_awsize", "ref_axi_awburst", "ref_axi_awlock",
           "ref_axi_awcache", "ref_axi_awprot", "ref_axi_awqos",
           "dsp_axi_awid", "dsp_axi_awsize", "dsp_axi_awburst", "dsp_axi_awlock",
-          "dsp_axi_awcache", "dsp_axi_awprot", "dsp_axi_awqos"]
-reason = "AXI4 attributes that the specification fixes (ID 0, 16-byte INCR, normal access), driven by tie cells"
+          "dsp_axi_awcache", "dsp_axi_awprot", "dsp_axi_awqos",
+          "ref_axi_awaddr[0]", "ref_axi_awaddr[1]", "ref_axi_awaddr[2]", "ref_axi_awaddr[3]",
+          "dsp_axi_awaddr[0]", "dsp_axi_awaddr[1]", "dsp_axi_awaddr[2]", "dsp_axi_awaddr[3]",
+          "ref_axi_awlen[4]", "ref_axi_awlen[5]", "ref_axi_awlen[6]", "ref_axi_awlen[7]",
+          "dsp_axi_awlen[4]", "dsp_axi_awlen[5]", "dsp_axi_awlen[6]", "dsp_axi_awlen[7]",
+          "ref_axi_wstrb"]
+reason = "AXI4 fields that the interface fixes (ID 0, 16-byte INCR, normal access, burst addresses a multiple of 16, at most 16 beats, full strobes on the reference master), driven by tie cells"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dsp_axi_awlen[3]"]
+reason = "a display burst carries one CTU's segment of one output line, at most six 16-byte beats, so its length field stays below 8"
 
 # ----------------------------------------------------------------------------
 # Power
