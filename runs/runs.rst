@@ -147,8 +147,13 @@ The layout check failed on utilization alone::
     vt           RVT 137537 (89.5%), LVT 3051 (2.0%), SLVT 13058 (8.5%) of 153646 placed cells
     FAIL utilization: 59.0%, target 48 to 58%
 
+The structure check's 33 constant outputs are all AXI fields that the
+interface fixes or that the display master's short bursts hold at 0.
+``0e46990`` lists them, and ``signoff run --only structure`` on route-3
+then passed 7 of 7.
+
 Not done in this run: routing to convergence, antenna repair, a timing
-ECO, and any analysis of the rtl and structure findings.
+ECO, and any analysis of the rtl findings.
 
 place-7 to grt-6: the flow of 0592a14
 -------------------------------------

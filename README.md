@@ -47,6 +47,9 @@ Closed so far:
   fails on its planted fault (a port register hung behind a clock gate).
 - The Murphi models of completion pass, and each fails on its planted
   faults.
+- On route-3, the structure check passes once the constant AXI outputs
+  that the interface fixes are listed (`0e46990`, a run of that check
+  alone), and gatesim passes 24 of 24 with the corrected bench.
 
 Open:
 
@@ -68,9 +71,6 @@ Open:
   registers whose next states differ from the RTL, all through 88 RTL
   registers that synthesis left without a partner (`u_vscale` lane sums
   and results among them). Not yet analysed.
-- The structure check lists 33 constant outputs not under `[[allow]]`
-  (`dsp_axi_awaddr[3:0]`, `dsp_axi_awlen[3]` and others). Not yet
-  analysed.
 - Utilization after routing is 59.0% of the core, over the layout check's
   58%: the hold fix added 12,423 buffers at global routing.
 - The full run's gatesim failed on a bench fault, now corrected; gatesim
