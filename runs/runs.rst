@@ -120,7 +120,15 @@ log in ``build/signoff/rcw``) gave, from its own lines::
 lock, size, design, placement, bench, grid, coverage, crossings, equiv,
 mutants, macros, power, parasitics, corners, exceptions, constrained and
 sdc passed; antenna, frozen and rebuilt had nothing to judge.
-The routing, goals, faults, levels and record checks had not reported when this record was written. The flow's own report of the same database (one extracted
+The routing check failed 30 of its 34 items, the router's own violations
+seen again (2,079 end-of-line keep-outs on M2 among them; 3,078 s). goals
+passed; levels and faults had nothing to judge; record wrote 14 figures to
+``runs/signoff.csv`` (power 65.9 mW on the workload, wire length 1,142,090
+um, 117,458 synthesized cells). The run's last line::
+
+    SIGNOFF FAIL rcw (not signed off): 18 passed; failed: gatesim, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical
+
+The flow's own report of the same database (one extracted
 corner) read setup -112.7 ps, TNS -19.4 ns, hold -20.9 ps at FF; ``shift``
 +353.3 ps and -99.3 ps.
 

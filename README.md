@@ -18,8 +18,10 @@ The RTL is complete at full size, with every unit and all nine macros and
 flow of commit `0592a14` takes it from synthesis to a routed database and
 GDS (run route-3), with the router stopped after its second iteration
 (`make gds ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`), so the layout still has
-routing violations. The full `signoff run` on that layout failed
-(section Targets and results, and signoff/pending). The design is not
+routing violations. The full `signoff run` on that layout passed 18
+checks and failed 10: gatesim, rtl, structure, routing, ir, drc, lvs,
+slack, clocks and electrical (section Targets and results, and
+signoff/pending). The design is not
 signed off. Each figure
 below names the run and the commit that produced it; runs/runs.rst has the
 records.
@@ -113,8 +115,9 @@ sign-off figures come from the full `signoff run` on route-3 (flow of
 | Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2); 59.0% of the core after routing, over the layout check's 58% | route-3, `7430959` | open |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-3, `7430959` | met |
 | Static IR drop | at most 3% per rail | VDD 6.16%, VSS 3.84%, both at `u_retile.rt_bank_1` | route-3 sign-off, `7430959` | open |
+| Power | on the workload at 1.0 GHz | 65.9 mW, an estimate: the SRAMs count at the limits file's figures | route-3 sign-off, `7430959` | measured |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.5%, LVT 2.0%, SLVT 8.5% of placed cells | route-3, `7430959` | met |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,467 | synth-3, `cef6131` | met |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,458 (size check) | route-3 sign-off, synth-3 netlist | met |
 | Gate-level runs | every run on both netlists | 24 of 24 with the corrected bench (0 of 24 in the full run) | route-3, `22eb96b` | met, not in a full run |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | route-3 sign-off, `7430959` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
