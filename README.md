@@ -15,16 +15,14 @@ The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 The RTL is complete at full size, with every unit and all nine macros and
 `PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
-flow of commit `0592a14` takes it from synthesis to a routed database and
-GDS (run route-3), with the router stopped after its second iteration
-(`make gds ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`), so the layout still has
-routing violations. The full `signoff run` on that layout passed 18
-checks and failed 10: gatesim, rtl, structure, routing, ir, drc, lvs,
-slack, clocks and electrical (section Targets and results, and
-signoff/pending). The design is not
-signed off. Each figure
-below names the run and the commit that produced it; runs/runs.rst has the
-records.
+flow of commit `7430959` takes it from synthesis to a routed database and
+GDS on the frozen outline (run route-3), with the router stopped after its
+second iteration (`make gds ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`), so the
+layout still has routing violations. The full `signoff run` on that layout
+passed 18 checks and failed 10: gatesim, rtl, structure, routing, ir, drc,
+lvs, slack, clocks and electrical (section Targets and results, and
+signoff/pending). The design is not signed off. Each figure below names
+the run and the commit that produced it; runs/runs.rst has the records.
 
 Closed so far:
 
@@ -131,7 +129,9 @@ with the long edge north, that gives a die of 303.264 by 189.540 um, a
 die_area_um2 of 57,480.7, and a core of 298.944 by 185.220 um. The
 derivation is in the budgets document, section 4, and `scripts/check_layout.py`
 holds every later database to this outline. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Synthesis has changed
+since (`cef6131`, port registers off the clock gates): its netlist takes
+29,321 um2 at the floorplan, 53% of the core, and the outline was kept.
 
 ## Layout of the repository
 
