@@ -160,8 +160,23 @@ interface fixes or that the display master's short bursts hold at 0.
 ``0e46990`` lists them, and ``signoff run --only structure`` on route-3
 then passed 7 of 7.
 
-Not done in this run: routing to convergence, antenna repair, a timing
-ECO, and any analysis of the rtl findings.
+The rtl check's 88 RTL registers without a partner are of two kinds,
+read from the RTL and a Yosys run of its own. 58 are flops without reset
+that are only ever loaded with 1 (the reference master's strobes and their
+skid copies, the first and last strobe bits of a display plan, the
+header's ``ctu_last``, bit 2 of a segment's row count), which ``opt_dff``
+turned into tie cells; every output and register that differed is fed by
+one of them, and each is read only after its first load. The other 30 are
+bits nobody reads (low sum bits of the vertical lanes, one bit of a source
+field). The 58 are listed under ``[[retimed]]``, and ``signoff run --only
+rtl`` on route-3 then passed every item but the pending row it made
+obsolete (1,157 s)::
+
+    note: behind [[retimed]], and never changed in the random cycles: ref_axi_wstrb[0], ... and 19 more
+    note: not a full proof: 135 of 72223 compare points rest on 20000 random cycles (ref_axi_wstrb[0], ...)
+
+Not done in this run: routing to convergence, antenna repair and a timing
+ECO.
 
 place-7 to grt-6: the flow of 0592a14
 -------------------------------------
