@@ -32,7 +32,8 @@ Closed so far:
 - The mutants check passes with 28 of 30 caught over all modules (93.3%) and
   19 of 20 in control logic (95%). The coverage check passes with 99.6%
   of lines and 99.0% of branches.
-- Synthesis gives 116,330 cells (synth-2), within the size check's 150,000.
+- Synthesis gives 117,458 cells (synth-3, counted by the size check on
+  route-3), within the size check's 150,000.
 - Registers on port paths stay off the synthesis clock gates (`cef6131`).
   The clock report at SS on cts-6 finds all 1,001 port registers ungated,
   the worst 21.4 ps from the mean arrival of `clk`.
@@ -42,9 +43,10 @@ Closed so far:
 - The global route converges with no overflow (grt-2 to grt-6).
 - `signoff run --early` on the placed database of `0592a14` passes lock,
   placement, exceptions, constrained and sdc.
-- The project's own scan shift, four-state and layout scripts pass on the
-  placed database, and each fails on its planted fault. The clock report
-  fails on its planted fault (a port register hung behind a clock gate).
+- On route-3's final database the project's scan shift (eight chains,
+  23,028 flops), four-state run and clock report (SS, TT and FF) pass; the
+  layout check fails on utilization alone. Each script fails on its
+  planted fault.
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 - On route-3, the structure check passes once the constant AXI outputs
@@ -104,7 +106,7 @@ sign-off figures come from the full `signoff run` on route-3 (flow of
 | Hold | closed at every corner | -20.7 ps at SS, -23.5 ps at TT, -20.5 ps at FF (`rec_data` into the input slot); removal in `shift` -146.0 ps at SS (`rst_n`) | route-3 sign-off, `7430959` | open |
 | Routability | no overflow at global routing | 0 overflow | grt-6, `0592a14` | met |
 | Detailed routing | no violation | 8,723 violations after two iterations; 425 shorts in LVS, 13 DRC rules broken | route-3, `7430959` | open |
-| Shift mode | 100 MHz, both clocks | setup +353.3 ps, hold -99.3 ps (flow report, one extracted corner) | route-3, `7430959` | open |
+| Shift mode | 100 MHz, both clocks | setup met; hold as in `func` (-23.5 ps at TT), removal -146.0 ps at SS on `rst_n` | route-3 sign-off, `7430959` | open |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-3 sign-off, `7430959` | met |
 | Port registers | ungated, near the mean arrival | 1,001 of 1,001 ungated at SS, TT and FF (clock report); port skew 57.2 ps at SS against sign-off's 50 ps | route-3, `7430959` | open |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `22eb96b` | met |
