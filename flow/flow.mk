@@ -10,10 +10,14 @@ FLOW_THREADS ?= 8
 # Detailed routing of the flat block took 45 GB at 8 threads (route-2) and
 # passed 48 GB at 14 (route-1), so a 48 GB machine needs swap. Its first
 # pass took 57 minutes at 8 threads, and the next reached 20% in 15.
-# ROUTE_ITERATIONS is the router's last iteration, counted from 0
-ROUTE_THREADS    ?= 14
-ROUTE_ITERATIONS ?= 64
-ANTENNA_ROUNDS   ?= 3
+# Routing runs in two stages: ROUTE_ITERATIONS first iterations of the whole
+# block (counted from 0, so 1 gives two), saved, then the repair iterations
+# up to RESUME_ITERATIONS on that database, which the antenna rounds use too.
+ROUTE_THREADS     ?= 14
+ROUTE_ITERATIONS  ?= 1
+RESUME_THREADS    ?= $(ROUTE_THREADS)
+RESUME_ITERATIONS ?= 64
+ANTENNA_ROUNDS    ?= 3
 GRT_THREADS   ?= 6
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
@@ -51,9 +55,13 @@ $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/resume: flow/setup.tcl flow/route_resume.tcl FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(RESUME_THREADS) iterations $(RESUME_ITERATIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/fill: flow/setup.tcl flow/fill.tcl FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(RESUME_THREADS) iterations $(RESUME_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
 $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
@@ -125,9 +133,13 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
-	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
+$(FLOW_DIR)/5_3_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/resume
+	RESUME_ITERATIONS=$(RESUME_ITERATIONS) \
+	  $(TIMED) openroad -no_init -exit -threads $(RESUME_THREADS) -log $(FLOW_DIR)/logs/5_resume.log flow/route_resume.tcl
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_3_route.odb $(STAMPS)/fill
+	RESUME_ITERATIONS=$(RESUME_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(RESUME_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
