@@ -129,7 +129,7 @@ M1     rails, following rows      0.018 um              0.54 um   0
 M2     rails, following rows      0.018 um              0.54 um   0
 M5     straps                     0.12 um    0.072 um   5.4 um    0.3 um
 M6     straps                     0.288 um   0.096 um   5.4 um    0.513 um
-M8     straps                     1.6 um     10.4 um    24 um     6 um
+M8     straps                     1.6 um     9.2 um     21.6 um   2.5 um
 M9     straps, supply pins        1.6 um     10.4 um    24 um     6 um
 =====  =========================  =========  =========  ========  ============
 
@@ -137,12 +137,17 @@ Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M6 and M8
 run in the same direction, so M8 is reached from M5 through stacked vias.
 The cuts of the M5 to M8 and M8 to M9 vias are spread to pitches of 0.078 um
 and 0.114 um, because the stock via arrays above M6 break the cut spacing
-rules of the deck.
+rules of the deck. A stacked via from M5 to M8 needs a pad on M6, so an M8
+strap must not lie over an M6 strap of the other net. The M8 pitch is four
+M6 pitches and its offset puts both nets' M8 straps in the 4.7 um gap of
+the M6 pattern. With the first pitch of 24 um, 336 of these vias were
+refused as obstructed and four of the seven VDD straps on M8 reached no M5
+strap, which route-3's sign-off run read as a static drop of 6.16%.
 
 The supply pins of each macro are M4 bars across its width. A separate grid
 over the macros places M5 straps 0.12 um wide at a pitch of 2.7 um, which
-connect down to M4 and up to M6. Static drop is limited to 3% per rail. The
-drop has not yet been analysed.
+connect down to M4 and up to M6 and M8. Static drop is limited to 3% per
+rail.
 
 6 Routing layers
 ================

@@ -18,7 +18,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.4  -pitch 24.0 -offset 6.0
+# M8 sits in the gaps of the M6 pattern: its pitch is four M6 pitches, so
+# that no M8 strap lies over an M6 strap of the other net. On a pitch of 24
+# um, 336 of the stacked vias from M5 to M8 were refused as obstructed
+# (pdngen -failed_via_report), and four of the seven VDD straps on M8 had
+# no via down to M5 at all.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.4  -pitch 24.0 -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -44,5 +49,6 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
