@@ -56,8 +56,12 @@ proc hold_fix::insert {pin n} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
+    # At the pin itself: an SRAM's origin is its lower left corner, up to
+    # 84 um from its pins on the left edge
     set term [sta::sta_to_db_pin $pin]
-    lassign [[$term getInst] getLocation] x y
+    set box  [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   buffer_chain $term $n $master holdfix ::hold_fix::count $x $y
 }
