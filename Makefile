@@ -7,6 +7,8 @@ CONFIG  := signoff/rcw.toml
 PYTHON  ?= python3
 BUILD   := build
 SIGNOFF_CORES ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS  ?=
 
 .PHONY: ci test model-test cases bench model signoff checks clean
 
@@ -43,9 +45,9 @@ include flow/flow.mk
 
 # Every check of the command, then the project's own scripts. Both run to
 # the end, and either failing fails the target.
-signoff: gds
+signoff: gds views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rcw || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcw || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -11,6 +11,11 @@ proc buffer_chain {term n master prefix counter x y {sig_type ""}} {
   set block [ord::get_db_block]
   set net   [$term getNet]
   for {set i 0} {$i < $n} {incr i} {
+    # Names left by an earlier stage with the same prefix are skipped
+    while {[$block findInst "${prefix}_buf_$count"] ne "NULL"
+           || [$block findNet "${prefix}_net_$count"] ne "NULL"} {
+      incr count
+    }
     set buffer [odb::dbInst_create $block $master "${prefix}_buf_$count"]
     set out    [odb::dbNet_create $block "${prefix}_net_$count"]
     if {$sig_type ne ""} { $out setSigType $sig_type }

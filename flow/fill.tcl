@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-read_db build/flow/5_3_route.odb
+read_db build/flow/5_2_route.odb
 set reports build/flow/reports
 file mkdir $reports
 
@@ -15,7 +15,7 @@ file mkdir $reports
 # Diodes for what the router left, and a route of the nets they touch
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
-  -droute_end_iter      $::env(RESUME_ITERATIONS) \
+  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]

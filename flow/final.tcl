@@ -4,7 +4,8 @@
 
 source flow/setup.tcl
 
-read_db build/flow/5_route.odb
+# The routed database, or the ECO stage's with make ECO=1
+read_db $::env(ROUTED)
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -10,14 +10,13 @@ FLOW_THREADS ?= 8
 # Detailed routing of the flat block took 45 GB at 8 threads (route-2) and
 # passed 48 GB at 14 (route-1), so a 48 GB machine needs swap. Its first
 # pass took 57 minutes at 8 threads, and the next reached 20% in 15.
-# Routing runs in two stages: ROUTE_ITERATIONS first iterations of the whole
-# block (counted from 0, so 1 gives two), saved, then the repair iterations
-# up to RESUME_ITERATIONS on that database, which the antenna rounds use too.
-ROUTE_THREADS     ?= 14
-ROUTE_ITERATIONS  ?= 1
-RESUME_THREADS    ?= $(ROUTE_THREADS)
-RESUME_ITERATIONS ?= 64
-ANTENNA_ROUNDS    ?= 3
+# ROUTE_ITERATIONS is the router's last iteration, counted from 0. A
+# second detailed_route on a routed database (route-4) spent 35 minutes on
+# an incremental pass that ended with more violations than it started with,
+# so the route runs in one stage.
+ROUTE_THREADS    ?= 14
+ROUTE_ITERATIONS ?= 64
+ANTENNA_ROUNDS   ?= 3
 GRT_THREADS   ?= 6
 PYTHON_EXE   ?= python3
 TIMED        := /usr/bin/time -f "%C: %e s, %M KB"
@@ -55,15 +54,18 @@ $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/resume: flow/setup.tcl flow/route_resume.tcl FORCE
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(RESUME_THREADS) iterations $(RESUME_ITERATIONS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/fill: flow/setup.tcl flow/fill.tcl FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(RESUME_THREADS) iterations $(RESUME_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE ; $(stamp)
+$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "eco $(ECO)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/report: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc FORCE ; $(stamp)
 
 .PHONY: FORCE
@@ -72,7 +74,7 @@ FORCE:
 # A stage that fails leaves no output behind for the next make to trust
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place congestion cts grt route final gds flow-ci early floorplan-check
+.PHONY: synth floorplan place congestion cts grt route eco final gds views flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -116,6 +118,7 @@ congestion: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_func_setup.rpt $(FLOW_DIR)/reports/4_cts_shift_setup.rpt
 grt: $(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/reports/5_grt_func_setup.rpt $(FLOW_DIR)/reports/5_grt_shift_setup.rpt
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_setup.rpt $(FLOW_DIR)/reports/6_final_shift_setup.rpt
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -133,16 +136,29 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
-$(FLOW_DIR)/5_3_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/resume
-	RESUME_ITERATIONS=$(RESUME_ITERATIONS) \
-	  $(TIMED) openroad -no_init -exit -threads $(RESUME_THREADS) -log $(FLOW_DIR)/logs/5_resume.log flow/route_resume.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_3_route.odb $(STAMPS)/fill
-	RESUME_ITERATIONS=$(RESUME_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
-	  $(TIMED) openroad -no_init -exit -threads $(RESUME_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
+# Timing ECO on the routed database: repair on extracted wires, then the
+# changed nets routed again
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final
-	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
+# ECO=1 takes the final views from the ECO stage's database
+ECO ?= 0
+ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
+$(FLOW_DIR)/6_final.odb: $(ROUTED) $(STAMPS)/final
+	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
+
+# Hand-off views: Liberty at each corner (one session a corner), abstract
+# LEF and constraints, beside the GDS, netlist and SPEF of the final stage
+VIEWS := $(FLOW_DIR)/views
+views: $(VIEWS)/rcw_SS.lib $(VIEWS)/rcw_TT.lib $(VIEWS)/rcw_FF.lib
+
+$(VIEWS)/rcw_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/setup.tcl constraints/func.sdc
+	CORNER=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
 
 # The platform's layer map and KLayout technology, with the LEF paths taken
 # from the DEF's folder. The platform's SRAM macros have no layout, so

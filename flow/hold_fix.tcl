@@ -59,6 +59,7 @@ proc hold_fix::insert {pin n} {
     # At the pin itself: an SRAM's origin is its lower left corner, up to
     # 84 um from its pins on the left edge
     set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} { error "hold_fix: no database pin for [get_full_name $pin]" }
     set box  [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -1,0 +1,237 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+#
+# Slew, setup and hold are judged on the extracted wires of the routed
+# block. repair_design mends slew and capacitance, the resizer repairs
+# setup, and the hold fix (flow/hold_fix.tcl) puts delay buffers at the
+# pins that still miss hold. The cells that the edits leave alone are locked
+# in place while the new and resized ones are legalized, so that their
+# wires stay valid. Only the nets whose pins changed lose their wires; the
+# router routes them and mends what it must around them. Antenna rounds and
+# fill follow, as in the fill stage. The stage writes 5_eco.odb.
+
+set corners {SS FF}
+source flow/setup.tcl
+
+read_db build/flow/5_route.odb
+set reports build/flow/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.40
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.0
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which the extractor refuses.
+# The values are the extraction rules' own. Nets that the edits change are
+# estimated from their global routes until the router has run.
+source flow/parasitics.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+write_spef build/flow/5_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner build/flow/5_eco_before.spef
+}
+
+# Port delays count from the mean arrival, measured on these parasitics
+set ::clock_tree_built 1
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+read_constraints
+
+# Worst slack in ps of one corner and one kind of check
+proc eco_worst {delay corner} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return [format %.1f $worst]
+}
+proc eco_summary {label} {
+  puts "eco $label: setup SS [eco_worst max SS] ps, hold SS [eco_worst min SS] ps, hold FF [eco_worst min FF] ps"
+  report_tns
+  puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_summary "routed"
+
+# ----------------------------------------------------------------------------
+# What each net and cell is before the edits
+# ----------------------------------------------------------------------------
+
+# A net's signature is its pins with their cells' masters and places. A net
+# whose signature changes, or a new one, is routed again.
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                    [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+eco_summary "after repair_design"
+
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+eco_summary "after setup repair"
+
+# Hold at the failing pins, two rounds, each cut short by the pin's setup
+# slack at SS
+source flow/hold_fix.tcl
+foreach round {1 2} {
+  hold_fix::round 10 10
+  eco_summary "after hold round $round"
+}
+
+# Removal at the reset synchronizers' first stages in shift, where the
+# tester drives rst_n like a scan input (-146 ps at SS on route-3): delay
+# buffers at those reset pins. Shift's setup bound on them is 40% of a 10 ns
+# period, and func times the reset by a 1 ns bound without clock latency.
+# The mode's constraints stay loaded from here on, so this round is last.
+# Constraints add up in a session: func's hold false path from the reset
+# ports is taken back, since shift times them as inputs.
+set mode shift
+source flow/mode.tcl
+sta::unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_propagated_clock [all_clocks]
+set reset_need [dict create]
+foreach corner {SS FF} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 10 \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[sta::Pin_is_top_level_port $pin]} { continue }
+    if {[get_property $pin lib_pin_name] ni {RESETN SETN}} { continue }
+    set n [expr {int(ceil((10.0 - [$end slack] * 1e12) / [dict get $hold_fix::step $corner]))}]
+    set name [get_full_name $pin]
+    if {![dict exists $reset_need $name] || [lindex [dict get $reset_need $name] 1] < $n} {
+      dict set reset_need $name [list $pin $n]
+    }
+  }
+}
+set reset_fixes 0
+dict for {name entry} $reset_need {
+  lassign $entry pin n
+  hold_fix::insert $pin $n
+  incr reset_fixes $n
+}
+puts "eco: $reset_fixes delay buffers at [dict size $reset_need] reset pins in shift"
+puts "eco shift: removal and hold SS [eco_worst min SS] ps, FF [eco_worst min FF] ps"
+
+# Only new and resized cells are legalized; the rest keep their places
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} { continue }
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------------------
+
+set changed 0
+set created 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![dict exists $nets_before $name]} {
+    incr created
+    continue
+  }
+  if {[dict get $nets_before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized, $changed nets changed, $created nets created"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+set route_args [list \
+  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+  -or_seed              1 \
+  -drc_report_iter_step 8 \
+  -verbose              1]
+detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Fill as in the fill stage: every gap, decap first, in every Vt
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+report_design_area
+write_db build/flow/5_eco.odb
