@@ -216,22 +216,9 @@ set route_args [list \
   -verbose              1]
 detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# Fill as in the fill stage: every gap, decap first, in every Vt
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
+set drc_report     $reports/eco_drc.rpt
+set antenna_report $reports/eco_antennas.rpt
+source flow/antenna_fill.tcl
 
 report_design_area
 write_db build/flow/5_eco.odb
