@@ -165,7 +165,8 @@ machine of 48 GB needs a swap file of its own for it.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early |
+| `make synth floorplan place cts grt route eco final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database, and `ECO=1` takes the final views from it (default 0) |
+| `make views` | hand-off views from the final database: Liberty at SS, TT and FF (one session a corner), abstract LEF and the constraints as read, beside `6_final.gds`, `6_final.v` and `6_final.spef` |
 | `make checks` | the project's own scan shift, four-state, layout and clock report scripts on the final database |
-| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/rcw.toml` with every check and `make checks` |
+| `make signoff` | everything from synthesis to GDS and the views, then `signoff run signoff/rcw.toml` with every check and `make checks` |
 | `make cases` | regenerates `tests/cases/` from the model |
