@@ -9,20 +9,24 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-3](runs/final.png)
+![Routed layout, route-5](runs/final.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit and all nine macros and
-`PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze). The
-flow of commit `7430959` takes it from synthesis to a routed database and
-GDS on the frozen outline (run route-3), with the router stopped after its
-second iteration (`make gds ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0`), so the
-layout still has routing violations. The full `signoff run` on that layout
-passed 18 checks and failed 10: gatesim, rtl, structure, routing, ir, drc,
-lvs, slack, clocks and electrical (section Targets and results, and
-signoff/pending). The design is not signed off. Each figure below names
-the run and the commit that produced it; runs/runs.rst has the records.
+`PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze).
+Run route-5 takes it from synthesis to a routed database, GDS and hand-off
+views on the frozen outline with `make signoff SIGNOFF_ARGS=--record`: the
+stages up to global routing ran with the files of `b345c49`, the route and
+every later stage with those of `b8728ba` (the two commits between them
+change only how delay buffers are named and one error message, in stages
+that had already run). The router converged with no violation after nine
+iterations. The full `signoff run` on route-5 passed 21 checks. Routing,
+ir and lvs failed only because signoff/pending still listed them, every
+item of those checks passing; drc, slack, clocks and electrical are open
+(section Targets and results, and signoff/pending). The design is not
+signed off. Each figure below names the run and the commit that produced
+it; runs/runs.rst has the records.
 
 Closed so far:
 
@@ -32,56 +36,51 @@ Closed so far:
 - The mutants check passes with 28 of 30 caught over all modules (93.3%) and
   19 of 20 in control logic (95%). The coverage check passes with 99.6%
   of lines and 99.0% of branches.
-- Synthesis gives 117,458 cells (synth-3, counted by the size check on
-  route-3), within the size check's 150,000.
-- Registers on port paths stay off the synthesis clock gates (`cef6131`).
-  The clock report at SS on cts-6 finds all 1,001 port registers ungated,
-  the worst 21.4 ps from the mean arrival of `clk`.
-- After the tree and its branch balance, 99% of the `clk` sinks arrive
-  within 941 to 978 ps at SS (cts-6), and setup after the tree is +0.9 ps
-  on placement parasitics.
-- The global route converges with no overflow (grt-2 to grt-6).
-- `signoff run --early` on the placed database of `0592a14` passes lock,
-  placement, exceptions, constrained and sdc.
-- On route-3's final database the project's scan shift (eight chains,
-  23,028 flops), four-state run and clock report (SS, TT and FF) pass; the
-  layout check fails on utilization alone. Each script fails on its
-  planted fault.
+- Synthesis gives 117,458 cells (size check on route-5), within the size
+  check's 150,000.
+- The route converges: 0 violations after nine router iterations in 2 hours
+  41 minutes at 14 threads (route-5). LVS finds no short or open, and the
+  routing check passes.
+- Static IR drop is 1.68% on VDD and 1.78% on VSS (route-5, limit 3%),
+  after the M8 straps were put in the gaps of the M6 pattern (`3d9e84e`);
+  route-3 had 6.16% and 3.84% with four of seven VDD straps on M8 reaching
+  no M5 strap.
+- In the full run on route-5, gatesim passes 24 of 24, structure 7 of 7,
+  rtl all its items, crossings, equiv, macros, grid, power (65.7 mW on the
+  workload) and the constraint checks.
+- Port skew passes at every corner (25.7 ps at SS against 50 ps, route-5),
+  and the clock report finds the 1,001 port registers ungated.
+- On route-5's final database the project's scan shift (eight chains,
+  23,028 flops) and four-state run pass; the layout check fails on
+  utilization alone. Each script fails on its planted fault.
 - The Murphi models of completion pass, and each fails on its planted
   faults.
-- On route-3, the structure check passes once the constant AXI outputs
-  that the interface fixes are listed (`0e46990`, a run of that check
-  alone), gatesim passes 24 of 24 with the corrected bench, and the rtl
-  check passes its items once the 58 flops that synthesis turned into tie
-  cells are listed under `[[retimed]]` (a run of that check alone; 135 of
-  72,223 compare points rest on 20,000 random cycles).
 
 Open:
 
-- The route of route-3 stopped after two of the router's iterations with
-  8,723 violations, so LVS finds 425 shorts (VDD to VSS among them) and 13
-  DRC rules fail. Routing to convergence takes the router more than the
-  working day at this size: the first iteration ran 36 minutes at 14
-  threads and 45 to 48 GB, the second 50 minutes.
-- Setup at SS misses by 112.7 ps on 783 endpoints (TNS 19.4 ns), hold by
-  20.7 ps at SS and 23.5 ps at TT on input port paths, and removal in
-  `shift` by 146.0 ps at `rst_n`. 381 pins break the 320 ps slew limit
-  and one pin the capacitance limit. Clock slew reaches 157.6 ps at TT on
-  30 pins and port skew 57.2 ps at SS; those clock nets' routes have not
-  been read yet.
-- Static IR drop is 6.16% on VDD and 3.84% on VSS, both at the retile
-  SRAM `u_retile.rt_bank_1`; the SRAMs' power is the estimate of the
-  limits file.
-- Utilization after routing is 59.0% of the core, over the layout check's
-  58%: the hold fix added 12,423 buffers at global routing.
-- The full run's gatesim failed on a bench fault, now corrected; gatesim
-  passed 24 of 24 in a run of its own, but no full run includes it yet.
-- `make signoff` with the defaults routes to 64 iterations, which has not
-  finished on this machine.
-- The worst setup paths are the line-context banks' write data behind
-  the one write slot select (grt-6, route-3). A copy of the select for
-  each bank (an RTL change) and a timing ECO on the routed database have
-  not been done.
+- Setup at SS misses by 95.4 ps on 515 endpoints (TNS 11.0 ns), mostly the
+  line-context banks' write data behind the one write slot select, then the
+  vertical scaler's tap registers behind `pass_index`. The global route had
+  -13.3 ps (grt-7); the routed wires cost the rest. A copy of the select
+  for each bank would be an RTL change.
+- Hold misses by 18.3 ps at TT on `rec_data` inputs, and removal in `shift`
+  by 92.0 ps at SS at `rst_n`. The ECO stage (`make eco`, `ECO=1`) repairs
+  setup, hold, slew and these reset pins on the routed database; on
+  route-3 it took setup from -112.7 to -47.1 ps and hold from -20.9 to
+  -9.7 ps up to its global route, but its detailed route has not run: the
+  router's three incremental passes on a routed block cost about as much as
+  a new route (route-4).
+- DRC: M6.W.2 on 208 M6 pads of the stacked vias from M5 to M8 (wider than
+  0.64 um under the 1.6 um M8 straps) and V7.M7.EN.1 on 9 places.
+- 339 pins break the 320 ps slew limit at SS and one pin the capacitance
+  limit; 36 AXI handshake ports meet logic with no buffer. Clock slew
+  reaches 76.6 ps at TT on 16 pins of clock gates' leaf nets in `u_vscale`
+  (limit 60 ps).
+- Utilization after routing is 58.8% of the core, over the layout check's
+  58%: the hold fix added 11,002 buffers at global routing.
+- `make signoff` has not yet run from an empty build folder in one go:
+  route-5's stages ran in this build folder from synthesis on, in three
+  make invocations (place, grt, route) and then `make signoff`.
 - The insertion delay (about 960 ps at SS through two levels of clock gates)
   costs about 90 ps of hold at each port input under 5% derate; not reduced.
 - Two mutants cannot be caught at the ports (a window entry that no top
@@ -96,30 +95,31 @@ Open:
 ## Targets and results
 
 The following table gives each target against its measured figure. The
-sign-off figures come from the full `signoff run` on route-3 (flow of
-`7430959`, router stopped after two iterations).
+sign-off figures come from the full `signoff run` on route-5 (stages to
+global routing at `b345c49`, route and later at `b8728ba`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -112.7 ps at SS in `func`, 783 endpoints, TNS -19.4 ns (bank write data behind the write slot select) | route-3 sign-off, `7430959` | open |
-| Core clock, placed | WNS within 50 ps at SS | -11.9 ps, TNS -51.7 ps, ideal clock | place-7, `0592a14` | met |
-| Hold | closed at every corner | -20.7 ps at SS, -23.5 ps at TT, -20.5 ps at FF (`rec_data` into the input slot); removal in `shift` -146.0 ps at SS (`rst_n`) | route-3 sign-off, `7430959` | open |
-| Routability | no overflow at global routing | 0 overflow | grt-6, `0592a14` | met |
-| Detailed routing | no violation | 8,723 violations after two iterations; 425 shorts in LVS, 13 DRC rules broken | route-3, `7430959` | open |
-| Shift mode | 100 MHz, both clocks | setup met; hold as in `func` (-23.5 ps at TT), removal -146.0 ps at SS on `rst_n` | route-3 sign-off, `7430959` | open |
-| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-3 sign-off, `7430959` | met |
-| Port registers | ungated, near the mean arrival | 1,001 of 1,001 ungated at SS, TT and FF (clock report); port skew 57.2 ps at SS against sign-off's 50 ps | route-3, `7430959` | open |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | bench workload, `22eb96b` | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-3 sign-off, `7430959` | met |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2); 59.0% of the core after routing, over the layout check's 58% | route-3, `7430959` | open |
-| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-3, `7430959` | met |
-| Static IR drop | at most 3% per rail | VDD 6.16%, VSS 3.84%, both at `u_retile.rt_bank_1` | route-3 sign-off, `7430959` | open |
-| Power | on the workload at 1.0 GHz | 65.9 mW, an estimate: the SRAMs count at the limits file's figures | route-3 sign-off, `7430959` | measured |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.5%, LVT 2.0%, SLVT 8.5% of placed cells | route-3, `7430959` | met |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,458 (size check) | route-3 sign-off, synth-3 netlist | met |
-| Gate-level runs | every run on both netlists | 24 of 24 with the corrected bench (0 of 24 in the full run) | route-3, `22eb96b` | met, not in a full run |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | route-3 sign-off, `7430959` | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `863d901` | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -95.4 ps at SS in `func`, 515 endpoints, TNS -11.0 ns (bank write data behind the write slot select) | route-5 sign-off, `b8728ba` | open |
+| Core clock, global route | WNS within 50 ps at SS | -13.3 ps, TNS -0.16 ns, propagated clocks | grt-7, `b345c49` | met |
+| Hold | closed at every corner | -4.2 ps at SS, -18.3 ps at TT, -15.7 ps at FF (`rec_data` into the input slot); removal in `shift` -92.0 ps at SS (`rst_n`) | route-5 sign-off, `b8728ba` | open |
+| Routability | no overflow at global routing | 0 overflow | grt-7, `b345c49` | met |
+| Detailed routing | no violation | 0 violations after nine iterations; LVS and routing checks pass; DRC 2 rules (M6.W.2 208, V7.M7.EN.1 9) | route-5, `b8728ba` | open (DRC) |
+| Shift mode | 100 MHz, both clocks | setup met (+367.1 ps in the flow's report); hold as in `func`, removal -92.0 ps at SS on `rst_n` | route-5 sign-off, `b8728ba` | open |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-5 sign-off, `b8728ba` | met |
+| Port registers | ungated, near the mean arrival | port skew 25.7 ps at SS, 18.1 ps at TT, 15.1 ps at FF against 50 ps | route-5 sign-off, `b8728ba` | met |
+| Clock slew | at most 60 ps at TT | 76.6 ps on 16 pins | route-5 sign-off, `b8728ba` | open |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-5 sign-off (bench), `b8728ba` | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-5 sign-off, `b8728ba` | met |
+| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2); 58.8% of the core after routing, over the layout check's 58% | route-5, `b8728ba` | open |
+| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-5, `b8728ba` | met |
+| Static IR drop | at most 3% per rail | VDD 1.68%, VSS 1.78%, both at `u_hscale.ec_ram` | route-5 sign-off, `b8728ba` | met |
+| Power | on the workload at 1.0 GHz | 65.7 mW, an estimate: the SRAMs count at the limits file's figures | route-5 sign-off, `b8728ba` | measured |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.8%, LVT 2.0%, SLVT 8.2% of placed cells | route-5, `b8728ba` | met |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,458 (size check) | route-5 sign-off, synth-3 netlist | met |
+| Gate-level runs | every run on both netlists | 24 of 24 | route-5 sign-off, `b8728ba` | met |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | route-5 sign-off, `b8728ba` | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | route-5 sign-off, `b8728ba` | met |
 
 ## RTL freeze
 
