@@ -23,7 +23,8 @@ change only how delay buffers are named and one error message, in stages
 that had already run). The router converged with no violation after nine
 iterations. The full `signoff run` on route-5 passed 21 checks. Routing,
 ir and lvs failed only because signoff/pending still listed them, every
-item of those checks passing; drc, slack, clocks and electrical are open
+item of those checks passing, and a run of those three checks alone with
+the rows removed passes them; drc, slack, clocks and electrical are open
 (section Targets and results, and signoff/pending). The design is not
 signed off. Each figure below names the run and the commit that produced
 it; runs/runs.rst has the records.
