@@ -134,6 +134,16 @@ foreach entry $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+
+# Some leaves of the gated branches span the die: in route-5 a BUFx12 leaf
+# of a u_vscale clock gate reached six registers over 129 um, and 16 clock
+# pins read 76.6 ps of slew at TT against the 60 ps limit. Clock wires
+# longer than 60 um get repeaters before the branches are balanced.
+repair_clock_nets -max_wire_length 60
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 

@@ -119,38 +119,9 @@ foreach round {1 2} {
   eco_summary "after hold round $round"
 }
 
-# Removal at the reset synchronizers' first stages in shift, where the
-# tester drives rst_n like a scan input (-146 ps at SS on route-3): delay
-# buffers at those reset pins. Shift's setup bound on them is 40% of a 10 ns
-# period, and func times the reset by a 1 ns bound without clock latency.
-# The mode's constraints stay loaded from here on, so this round is last.
-# Constraints add up in a session: func's hold false path from the reset
-# ports is taken back, since shift times them as inputs.
-set mode shift
-source flow/mode.tcl
-sta::unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
-set_propagated_clock [all_clocks]
-set reset_need [dict create]
-foreach corner {SS FF} {
-  foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 10 \
-                 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [$end pin]
-    if {[sta::Pin_is_top_level_port $pin]} { continue }
-    if {[get_property $pin lib_pin_name] ni {RESETN SETN}} { continue }
-    set n [expr {int(ceil((10.0 - [$end slack] * 1e12) / [dict get $hold_fix::step $corner]))}]
-    set name [get_full_name $pin]
-    if {![dict exists $reset_need $name] || [lindex [dict get $reset_need $name] 1] < $n} {
-      dict set reset_need $name [list $pin $n]
-    }
-  }
-}
-set reset_fixes 0
-dict for {name entry} $reset_need {
-  lassign $entry pin n
-  hold_fix::insert $pin $n
-  incr reset_fixes $n
-}
-puts "eco: $reset_fixes delay buffers at [dict size $reset_need] reset pins in shift"
+# Removal at the reset pins in shift (flow/hold_fix.tcl); the mode's
+# constraints stay loaded from here on, so this round is last
+hold_fix::reset_round 10
 puts "eco shift: removal and hold SS [eco_worst min SS] ps, FF [eco_worst min FF] ps"
 
 # Only new and resized cells are legalized; the rest keep their places

@@ -64,4 +64,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Removal at the reset pins in shift, last since it leaves shift's
+# constraints loaded (flow/hold_fix.tcl)
+global_route -start_incremental
+hold_fix::reset_round 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_reset.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -min
+
 write_db build/flow/5_grt.odb

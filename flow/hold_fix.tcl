@@ -95,3 +95,41 @@ proc hold_fix::round {margin setup_margin} {
   puts "hold_fix: [dict size $need] endpoints within $margin ps, $buffers buffers, $short cut short by setup"
   return $buffers
 }
+
+# Removal at the reset synchronizers' first stages in shift, where the
+# tester drives rst_n like a scan input (-146 ps at SS on route-3, -92.0 ps
+# on route-5): delay buffers at the reset pins that miss it by less than
+# margin (ps). Shift's setup bound on them is 40% of a 10 ns period, and
+# func times the reset by a 1 ns bound without clock latency. The mode's
+# constraints stay loaded after this round, so it comes last in a stage.
+# Constraints add up in a session: func's hold false path from the reset
+# ports is taken back, since shift times them as inputs.
+proc hold_fix::reset_round {margin} {
+  variable step
+  set ::mode shift
+  uplevel #0 {source flow/mode.tcl}
+  sta::unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  set_propagated_clock [all_clocks]
+  set need [dict create]
+  foreach corner {SS FF} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$end pin]
+      if {[sta::Pin_is_top_level_port $pin]} { continue }
+      if {[get_property $pin lib_pin_name] ni {RESETN SETN}} { continue }
+      set n [expr {int(ceil(($margin - [$end slack] * 1e12) / [dict get $step $corner]))}]
+      set name [get_full_name $pin]
+      if {![dict exists $need $name] || [lindex [dict get $need $name] 1] < $n} {
+        dict set need $name [list $pin $n]
+      }
+    }
+  }
+  set buffers 0
+  dict for {name entry} $need {
+    lassign $entry pin n
+    insert $pin $n
+    incr buffers $n
+  }
+  puts "hold_fix: $buffers delay buffers at [dict size $need] reset pins in shift"
+  return $buffers
+}

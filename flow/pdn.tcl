@@ -32,8 +32,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east to west, so the M8 straps are reached from M5
 # through stacked vias. Stock via arrays above M6 break the cut spacing
-# rules of the deck, so the cuts are spread to pitches that pass.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# rules of the deck, so the cuts are spread to pitches that pass. Under a
+# 1.6 um M8 strap a full stack of 20 rows leaves an M6 pad 1.536 um tall,
+# over the deck's largest M6 width of 0.64 um (M6.W.2 on 208 pads in
+# route-5): eight rows at 0.078 um span 0.6 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -49,6 +52,6 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
