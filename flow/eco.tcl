@@ -11,7 +11,9 @@
 # router routes them and mends what it must around them. Antenna rounds and
 # fill follow, as in the fill stage. The stage writes 5_eco.odb.
 
-set corners {SS FF}
+# Sign-off reads hold at TT too, where route-5 missed most (-18.3 ps at TT
+# against -15.7 ps at FF), so the ECO loads all three corners
+set corners {SS TT FF}
 source flow/setup.tcl
 
 read_db build/flow/5_route.odb
@@ -61,7 +63,7 @@ proc eco_worst {delay corner} {
   return [format %.1f $worst]
 }
 proc eco_summary {label} {
-  puts "eco $label: setup SS [eco_worst max SS] ps, hold SS [eco_worst min SS] ps, hold FF [eco_worst min FF] ps"
+  puts "eco $label: setup SS [eco_worst max SS] ps, hold SS [eco_worst min SS] ps, TT [eco_worst min TT] ps, FF [eco_worst min FF] ps"
   report_tns
   puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
@@ -122,7 +124,7 @@ foreach round {1 2} {
 # Removal at the reset pins in shift (flow/hold_fix.tcl); the mode's
 # constraints stay loaded from here on, so this round is last
 hold_fix::reset_round 10
-puts "eco shift: removal and hold SS [eco_worst min SS] ps, FF [eco_worst min FF] ps"
+puts "eco shift: removal and hold SS [eco_worst min SS] ps, TT [eco_worst min TT] ps, FF [eco_worst min FF] ps"
 
 # Only new and resized cells are legalized; the rest keep their places
 set locked {}
@@ -185,7 +187,24 @@ set route_args [list \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]
-detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the edits did not touch, whose old wires block the way in. Those
+# nets lose their wires too and the route runs again, up to four times.
+for {set try 1} {1} {incr try} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args} err]} { break }
+  if {$try > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
+    error "eco: detailed route failed: $err"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "eco: detailed route failed on an unknown cell: $err" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: $inst_name/$pin_name had no access point; the wires of its cell's nets are destroyed and the route runs again"
+}
 
 set drc_report     $reports/eco_drc.rpt
 set antenna_report $reports/eco_antennas.rpt

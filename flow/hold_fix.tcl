@@ -13,22 +13,22 @@
 # and is cut short where the endpoint's own setup slack at SS would not
 # cover it with margin.
 #
-# Expects: constraints, propagated clocks and parasitics loaded, the
-# corners SS and FF defined.
+# Expects: constraints, propagated clocks and parasitics loaded, and the
+# session's corners, two or three of SS, TT and FF, in the global corners.
 
 namespace eval hold_fix {
   variable block  [ord::get_db_block]
   variable master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   variable count  0
   # Delay of one BUFx2 that drives another, in ps, per corner
-  variable step   [dict create SS 24.0 FF 13.0]
+  variable step   [dict create SS 24.0 TT 17.0 FF 13.0]
 }
 
-# The number of buffers each endpoint needs, over both corners
+# The number of buffers each endpoint needs, over the session's corners
 proc hold_fix::needs {margin} {
   variable step
   set need [dict create]
-  foreach corner {SS FF} {
+  foreach corner $::corners {
     set ends [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                 -group_path_count 100000 -endpoint_path_count 1]
     foreach end $ends {
@@ -111,7 +111,7 @@ proc hold_fix::reset_round {margin} {
   sta::unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
   set_propagated_clock [all_clocks]
   set need [dict create]
-  foreach corner {SS FF} {
+  foreach corner $::corners {
     foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                    -group_path_count 1000 -endpoint_path_count 1] {
       set pin [$end pin]
