@@ -2,7 +2,10 @@
 # grt_repair.tcl  Repair on global routes, hold at the failing pins
 # ============================================================================
 
-set corners {SS FF}
+# TT is loaded beside SS and FF: route-5's sign-off found hold at the port
+# inputs worst there (-18.3 ps at TT, -15.7 ps at FF), at a corner that the
+# stage did not load
+set corners {SS TT FF}
 source flow/setup.tcl
 
 read_db build/flow/5_1_grt.odb
