@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # twice the planned 50,000 cells
+cells = 100000                      # twice the estimate of 50,000 cells
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -87,3 +87,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_ctu_cycles"         # FIGURE ctu_cycles of the workload run
 max    = 1536
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 303.264 x 189.540 um,
+min    = 57480                      # 1.6:1 at 53% of the frozen netlist's cells and macros
+max    = 57481
