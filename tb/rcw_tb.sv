@@ -813,8 +813,11 @@ module rcw_tb;
   // --------------------------------------------------------------------------
 
   // Whole pictures at full rate, every commit in place before the stream
-  task automatic run_full_rate(input bit figure);
+  task automatic run_full_rate(input bit figure, input bit held_row);
     set_slaves(100, 16, 16, 0, 0);
+    if (held_row) begin
+      hold_last_row();
+    end
     program_picture(0, 1'b1, 1'b1);
     for (int picture = 1; picture < pictures && picture < 2; picture++) begin
       program_picture(picture, 1'b0, 1'b1);
@@ -824,11 +827,69 @@ module rcw_tb;
     for (int picture = 2; picture < pictures; picture++) begin
       program_picture(picture, 1'b0, 1'b1);
     end
+    if (held_row) begin
+      check_row_progress();
+    end
     finish_run(pictures, pictures, 32'h0);
     if (figure) begin
       report_figure();
     end
     check_ctu_times();
+  endtask
+
+  // Rows above the held bottom row of the last picture
+  int rows_above = 0;
+
+  // The responses to the reference bursts of the last picture's bottom CTU
+  // row are held, so that every row above it is complete and that row is not
+  task automatic hold_last_row();
+    int          last;
+    bit          bottom_seen;
+    logic [39:0] lowest;
+    last        = pictures - 1;
+    rows_above  = ctu_y_of[ctus - 1];
+    bottom_seen = 1'b0;
+    lowest      = '1;
+    for (int index = 0; index < ctus; index++) begin
+      if (ctu_picture[index] == last) begin
+        if (ctu_y_of[index] > rows_above || (bottom_seen && ctu_y_of[index] < rows_above)) begin
+          fail("the bottom CTU row of the last picture does not come last");
+        end
+        if (ctu_y_of[index] == rows_above) begin
+          bottom_seen = 1'b1;
+          if (u_ref.slot_base[index] < lowest) begin
+            lowest = u_ref.slot_base[index];
+          end
+        end
+      end
+    end
+    if (rows_above == 0) begin
+      fail("the last picture has one CTU row, so no row is complete under the hold");
+    end
+    u_ref.hold_address = lowest;
+    u_ref.hold_upper   = 1'b1;
+  endtask
+
+  // ERRORS must give the rows above the held row as complete once the
+  // display copy is in memory. The field is read in eight snapshots, because
+  // a row flag that toggles shows in only some of them.
+  task automatic check_row_progress();
+    int last;
+    last = pictures - 1;
+    while (!(u_backend.next == beats && done_count == last && u_dsp.complete[last] && u_dsp.idle())) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    if (u_ref.outstanding == 0) begin
+      fail("no reference response held in the bottom CTU row");
+    end
+    for (int read = 0; read < 8; read++) begin
+      #(1100.0 + 7.3 * read);
+      u_ring.expect_read(ERRORS, 32'hFFFF_FFFF, {8'h00, 8'(rows_above), 16'h0000});
+    end
+    u_ring.expect_read(PICTURES, 32'hFFFF_FFFF, {16'(pictures), 16'(last)});
+    $display("%s: %0d rows complete under %0d held reference responses", test, rows_above, u_ref.outstanding);
+    u_ref.hold_upper = 1'b0;
   endtask
 
   // Some CTU row must start with tile column 1
@@ -1128,10 +1189,13 @@ module rcw_tb;
     case (test)
       "workload": begin
         check_tile_order();
-        run_full_rate(1'b1);
+        run_full_rate(1'b1, 1'b0);
       end
-      "ratio1", "phases", "edges", "packer", "empty_flush", "tall": begin
-        run_full_rate(1'b0);
+      "ratio1", "phases", "edges", "packer", "empty_flush": begin
+        run_full_rate(1'b0, 1'b0);
+      end
+      "tall": begin
+        run_full_rate(1'b0, 1'b1);
       end
       "backpressure": begin
         run_backpressure();

@@ -49,6 +49,10 @@ module rcw_tb_axi_slave (
   bit    aborted_open  = 1'b0;
   bit    armed         = 1'b0;
 
+  // Responses to bursts at or above hold_address wait while hold_upper is set
+  bit          hold_upper   = 1'b0;
+  logic [39:0] hold_address = '0;
+
   localparam int ERROR_SLVERR = 1;
   localparam int ERROR_BID    = 2;
 
@@ -93,6 +97,7 @@ module rcw_tb_axi_slave (
   int          aw_length    [$];
   longint      b_due        [$];
   int          b_completes  [$];
+  logic [39:0] b_address    [$];
   int          w_beat        = 0;
   int          w_completes   = 0;
   int          responses     = 0;
@@ -297,6 +302,7 @@ module rcw_tb_axi_slave (
     aw_length.delete();
     b_due.delete();
     b_completes.delete();
+    b_address.delete();
     w_beat        = 0;
     w_completes   = 0;
     outstanding   = 0;
@@ -528,7 +534,7 @@ module rcw_tb_axi_slave (
     end
     w_beat = w_beat + 1;
     if (w_beat == length) begin
-      void'(aw_address.pop_front());
+      b_address.push_back(aw_address.pop_front());
       void'(aw_length.pop_front());
       b_due.push_back(cycle + $urandom_range(latency_max, latency_min));
       b_completes.push_back(w_completes);
@@ -551,6 +557,7 @@ module rcw_tb_axi_slave (
       stray_sent    = stray_sent + 1;
     end else begin
       void'(b_due.pop_front());
+      void'(b_address.pop_front());
       completes = b_completes.pop_front();
       for (int picture = 0; picture < MAX_PICTURES; picture++) begin
         if (completes[picture]) begin
@@ -624,7 +631,8 @@ module rcw_tb_axi_slave (
     if (!rst_n || !armed) begin
       b_drive = 1'b0;
     end else if (!b_drive) begin
-      if (b_due.size() > 0 && cycle >= b_due[0] && cycle >= hold_until && (!responses_held || let_one_through)) begin
+      if (b_due.size() > 0 && cycle >= b_due[0] && cycle >= hold_until && (!responses_held || let_one_through)
+          && !(hold_upper && b_address[0] >= hold_address)) begin
         let_one_through = 1'b0;
         b_drive = 1'b1;
         b_id    = 4'h0;
