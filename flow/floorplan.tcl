@@ -21,23 +21,29 @@ source flow/scan_swap.tcl
 # Outline
 # ----------------------------------------------------------------------------
 
-# 1.6:1 with the long edge north, sized from the synthesized area for 53%
-# of cells and macros over the core. The height is a whole number of rail
-# pairs, and so is the margin, so the rails stay on the 0.54 um grid.
-set utilization 0.53
-set aspect      1.6
+# The outline was frozen with the RTL: 1.6:1 with the long edge north, sized
+# for 53% of the frozen netlist's cells and macros over the core (budgets
+# document, section 4). It is a constant here, so that a netlist change in
+# closure cannot move it; the utilization that this netlist gives on it is
+# reported. The height is a whole number of rail pairs, and so is the
+# margin, so the rails stay on the 0.54 um grid.
+set die_width   303.264
+set die_height  189.540
 set core_margin 2.16
 set rail_pitch  0.54
+if {abs($die_height / $rail_pitch - round($die_height / $rail_pitch)) > 1e-6
+    || abs($die_width - 1.6 * $die_height) > 1e-6} {
+  error "outline: $die_width by $die_height um is off the rail grid or not 1.6:1"
+}
 
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-set die_height  [expr {ceil(($core_height + 2 * $core_margin) / $rail_pitch) * $rail_pitch}]
-set die_width   [expr {$aspect * $die_height}]
-puts [format "outline: %.1f um2 of cells and macros, die %.3f by %.3f um" $cell_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "outline: die %.3f by %.3f um (frozen), %.1f um2 of cells and macros, %.1f%% of the core" \
+  $die_width $die_height $cell_area [expr {100.0 * $cell_area / $core_area}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
