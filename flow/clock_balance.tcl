@@ -1,19 +1,19 @@
 # ============================================================================
 # clock_balance.tcl  Delay early branches of the built clock tree
 # ============================================================================
-#
-# The tree builder balances the register tree against the clock gates as
-# a whole, by a chain of delay buffers ahead of the registers, and leaves
-# the gated branches up to 180 ps apart at SS (the ungated registers late,
-# some gated branches early). Every such pair of registers that a path or
-# a scan chain joins then needs hold buffers.
+
+# The tree builder runs without its own latency balance, so gated and
+# ungated branches leave it up to 250 ps apart at SS. Every such pair of
+# registers that a path or a scan chain joins would need hold buffers.
 #
 # This script walks each clock tree from its port, takes the latest
 # arrival at the registers and SRAM clock pins below each buffer or clock
 # gate, and, top-down, puts a chain of delay buffers in front of each
 # branch whose latest sink is early against the clock's target. A branch
 # is delayed as high in the tree as possible, so that one chain serves all
-# its sinks. Two passes are run; each measures the arrivals again.
+# its sinks. Registers on a net that also feeds deeper branches get one
+# chain for each group that needs the same delay. Two passes are run; each
+# measures the arrivals again.
 #
 # Expects: the tree built, clocks propagated, placement parasitics.
 
@@ -96,14 +96,37 @@ proc clock_balance::insert_chain {iterm n} {
   buffer_chain $iterm $n $master clkbal ::clock_balance::count $x $y CLOCK
 }
 
-# Top-down: delay each branch by what its latest sink allows
+# A chain of n buffers ahead of several sinks of one net, at their centroid
+proc clock_balance::insert_group {iterms n} {
+  variable master
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $iterms]
+  buffer_chain $iterms $n $master clkbal ::clock_balance::count [expr {$sx / $count}] [expr {$sy / $count}] CLOCK
+}
+
+# Top-down: delay each branch by what its latest sink allows. Registers
+# that share a net with deeper branches are delayed too, by one chain for
+# each group of them that needs the same number of buffers.
 proc clock_balance::visit {net target delayed step} {
   variable latest
+  variable arrival
   set inserted 0
+  set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set name [$inst getName]
+    if {[info exists arrival($name)]} {
+      set n [expr {int(floor(($target - $arrival($name) - $delayed) / $step))}]
+      if {$n > 0} { dict lappend groups $n $iterm }
+      continue
+    }
     if {![info exists latest($name)]} continue
     set room [expr {$target - $latest($name) - $delayed}]
     set n [expr {int(floor($room / $step))}]
@@ -113,6 +136,10 @@ proc clock_balance::visit {net target delayed step} {
     }
     set below [expr {$delayed + max($n, 0) * $step}]
     incr inserted [visit [output_net $inst] $target $below $step]
+  }
+  dict for {n pins} $groups {
+    insert_group $pins $n
+    incr inserted $n
   }
   return $inserted
 }

@@ -36,16 +36,38 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+source flow/clock_gates.tcl
+clock_gates::clone_all
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
+# The builder's own latency balance pads every branch up to the deepest
+# gated one, and it ran before the datapath gate is moved to the root
+# below. Here it is left out, and flow/clock_balance.tcl pads the early
+# branches once the tree is final.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
+  -no_insertion_delay \
   -repair_clock_nets
+
+# The builder leaves the datapath gate at a leaf of the clk tree, about
+# 250 ps down at SS, with the whole datapath tree and its gates below it.
+# It is moved onto the port net, so that the longest branch starts at the
+# root.
+set datapath_gate [[$block findInst u_dp_gate.u_icg] findITerm CLK]
+set clock_root    [[$block findBTerm clk] getNet]
+$datapath_gate disconnect
+$datapath_gate connect $clock_root
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
@@ -147,11 +169,10 @@ repair_clock_nets -max_wire_length 60
 # Branch balance
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves gated and ungated branches up to 180 ps apart at
-# SS. Early branches get delay buffers ahead of them, up to the latest sink
-# of their clock (flow/clock_balance.tcl). The first pass counts 25 ps for
-# each buffer, more than one gives, so that no branch overshoots; the second
-# measures again and fills the rest at 20 ps.
+# Early branches and early groups of registers get delay buffers ahead of
+# them, up to the latest sink of their clock (flow/clock_balance.tcl). The
+# first pass counts 25 ps for each buffer, more than one gives, so that no
+# branch overshoots; the second measures again and fills the rest at 20 ps.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
