@@ -224,11 +224,8 @@ module rcw_vscale
   logic       capture_slot;
   logic [2:0] capture_words;
   logic [1:0] capture_bank;
-  logic       write_pending;
-  logic       write_slot;
   /* verilator lint_off UNUSEDSIGNAL */
   block_t     read_block;
-  block_t     write_block;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] read_words;
   logic [3:0] read_span;
@@ -241,8 +238,6 @@ module rcw_vscale
       capture_slot    <= 1'b0;
       capture_words   <= 3'b000;
       capture_bank    <= 2'b00;
-      write_pending   <= 1'b0;
-      write_slot      <= 1'b0;
     end else begin
       read_pending    <= first_in;
       read_slot       <= fill_slot;
@@ -250,8 +245,6 @@ module rcw_vscale
       capture_slot    <= read_slot;
       capture_words   <= read_words;
       capture_bank    <= read_block.group[1:0];
-      write_pending   <= last_in;
-      write_slot      <= fill_slot;
     end
   end
 
@@ -263,29 +256,34 @@ module rcw_vscale
   assign read_words[1] = read_words[0] && (read_block.two_pass || read_span > 4'd4);
   assign read_words[2] = read_words[0] && read_block.two_pass;
 
-  // Words written back, with the columns of the block replaced
-  logic [3:0] write_total;
-  word_t      merged [3];
-  logic [2:0] write_words;
-
-  assign write_block = block_info[write_slot];
-  assign write_total = {1'b0, write_block.count0} + {1'b0, write_block.count1};
+  // Entry of the write slot in the next cycle. It is the fill slot's entry
+  // as this cycle's piece leaves it, so the banks can decode their write
+  // selects a cycle early.
+  logic       write_pending_next;
+  logic       write_slot_next;
+  logic [1:0] write_col_next;
+  logic [3:0] write_total_next;
+  logic [9:0] write_group_next;
 
   always_comb begin
-    for (int word = 0; word < 3; word++) begin
-      write_words[word] = 1'b0;
-      for (int position = 0; position < 4; position++) begin
-        logic [4:0] column;
-        column = 5'(4 * word + position) - {3'b000, write_block.col[1:0]};
-        if (!column[4] && column[3:0] < write_total) begin
-          write_words[word] = write_pending;
-          for (int line = 0; line < 3; line++) begin
-            merged[word][position][line] = tile_data[write_slot][line+1][column[2:0]];
-          end
-        end else begin
-          merged[word][position] = words[write_slot][word][position];
-        end
-      end
+    write_pending_next = last_in;
+    write_slot_next    = fill_slot;
+    write_col_next     = block_info[fill_slot].col[1:0];
+    write_total_next   = {1'b0, block_info[fill_slot].count0} + {1'b0, block_info[fill_slot].count1};
+    write_group_next   = block_info[fill_slot].group;
+    if (first_in) begin
+      write_col_next   = hp.col[1:0];
+      write_total_next = {1'b0, hp.count};
+      write_group_next = group_in;
+    end else if (hp_take && hp.pass && hp.row == 2'd0) begin
+      write_total_next = {1'b0, block_info[fill_slot].count0} + {1'b0, hp.count};
+    end
+    if (rst) begin
+      write_pending_next = 1'b0;
+      write_slot_next    = 1'b0;
+      write_col_next     = 2'd0;
+      write_total_next   = 4'd0;
+      write_group_next   = 10'd0;
     end
   end
 
@@ -293,25 +291,74 @@ module rcw_vscale
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0] read_index;
-    logic [1:0] write_index;
     logic [7:0] read_row;
-    logic [7:0] write_row;
     logic       bank_read;
-    logic       bank_write;
 
-    assign read_index  = 2'(bank) - read_block.group[1:0];
-    assign write_index = 2'(bank) - write_block.group[1:0];
-    assign read_row    = 8'((read_block.group + {8'd0, read_index}) >> 2);
-    assign write_row   = 8'((write_block.group + {8'd0, write_index}) >> 2);
-    assign bank_read   = read_index != 2'd3 && read_words[read_index];
-    assign bank_write  = write_index != 2'd3 && write_words[write_index];
+    assign read_index = 2'(bank) - read_block.group[1:0];
+    assign read_row   = 8'((read_block.group + {8'd0, read_index}) >> 2);
+    assign bank_read  = read_index != 2'd3 && read_words[read_index];
+
+    // Write selects of the next cycle
+    logic [1:0]      index_next;
+    logic [7:0]      row_next;
+    logic [3:0][2:0] column_next;
+    logic [3:0]      taken_next;
+
+    assign index_next = 2'(bank) - write_group_next[1:0];
+    assign row_next   = 8'((write_group_next + {8'd0, index_next}) >> 2);
+
+    always_comb begin
+      for (int position = 0; position < 4; position++) begin
+        logic [4:0] column;
+        column = 5'(4 * int'(index_next) + position) - {3'b000, write_col_next};
+        column_next[position] = column[2:0];
+        taken_next[position]  = index_next != 2'd3 && !column[4] && column[3:0] < write_total_next;
+      end
+    end
+
+    // Every bank registers its own write slot and selects, because one
+    // shared write slot drove the write data of all four banks through a deep
+    // buffer tree. keep stops synthesis from merging the copies that are
+    // equal from bank to bank.
+    logic            write_slot;
+    logic            bank_write;
+    logic [1:0]      write_index;
+    logic [7:0]      write_row;
+    logic [3:0][2:0] write_column;
+    logic [3:0]      write_taken;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_slot   <= write_slot_next;
+      bank_write   <= write_pending_next && taken_next != 4'd0;
+      write_index  <= index_next;
+      write_row    <= row_next;
+      write_column <= column_next;
+      write_taken  <= taken_next;
+    end
+
+    // Write word of each slot, with the columns of the block replaced. The
+    // slot is selected last, so the slot register drives only the last mux.
+    word_t slot_word [2];
+
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int position = 0; position < 4; position++) begin
+          for (int line = 0; line < 3; line++) begin
+            slot_word[slot][position][line] = write_taken[position]
+                                            ? tile_data[slot][line+1][write_column[position]]
+                                            : words[slot][write_index][position][line];
+          end
+        end
+      end
+    end
 
     rcw_sram_256x128 lc_bank (
       .clk   (clk),
       .ce    (bank_read || bank_write),
       .we    (bank_write),
       .addr  (bank_write ? write_row : read_row),
-      .wdata ({8'd0, merged[write_index]}),
+      .wdata ({8'd0, slot_word[write_slot]}),
       .rdata (bank_rdata[bank])
     );
   end
