@@ -45,7 +45,7 @@ include flow/flow.mk
 
 # Every check of the command, then the project's own scripts. Both run to
 # the end, and either failing fails the target.
-signoff: gds views
+signoff: gds views tree
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcw || status=1; \
 	$(MAKE) -k checks || status=1; \

@@ -14,6 +14,13 @@ FLOW_THREADS ?= 8
 # second detailed_route on a routed database (route-4) spent 35 minutes on
 # an incremental pass that ended with more violations than it started with,
 # so the route runs in one stage.
+# The router's memory grew within its first pass and stayed there (45 GB at
+# 8 and at 14 threads). The routing stages run with jemalloc (Debian package
+# libjemalloc2) in place of the C library's allocator, whose per-thread
+# arenas keep the blocks that worker threads free; runs/runs.rst gives the
+# peak that each route reached.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2))
 ROUTE_THREADS    ?= 14
 ROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS   ?= 3
@@ -47,7 +54,7 @@ $(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
 $(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
 $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_balance.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt_repair: flow/setup.tcl flow/parasitics.tcl flow/grt_repair.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
@@ -74,7 +81,7 @@ FORCE:
 # A stage that fails leaves no output behind for the next make to trust
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place congestion cts grt route eco final gds views flow-ci early floorplan-check
+.PHONY: synth floorplan place congestion cts grt route eco final gds views tree flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -133,21 +140,22 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/grt_repair
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/grt_repair.tcl
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, then the
 # changed nets routed again
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
 
-# ECO=1 takes the final views from the ECO stage's database
-ECO ?= 0
+# The final views come from the ECO stage's database; ECO=0 takes them from
+# the fill stage's instead
+ECO ?= 1
 ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
 $(FLOW_DIR)/6_final.odb: $(ROUTED) $(STAMPS)/final
 	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
@@ -193,6 +201,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/reports/%_setup.rpt: $(FLOW_DIR)/$$(word 1,$$(subst _func, ,$$(subst _shift, ,$$*))).odb $(STAMPS)/report
 	STAGE=$(word 1,$(subst _func, ,$(subst _shift, ,$*))) MODE=$(lastword $(subst _, ,$*)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/report_$*.log flow/report.tcl
+
+# Clock insertion by clock and gating group, clock cells and hold buffers at
+# each corner: after the tree (placement estimate), after the global-route
+# repair (global routes) and on the final extracted wires
+TREE := $(foreach stage,4_cts 5_grt 6_final,$(foreach corner,SS TT FF,$(FLOW_DIR)/reports/$(stage)_tree_$(corner).rpt))
+tree: $(TREE)
+
+$(FLOW_DIR)/reports/4_cts_tree_%.rpt: $(FLOW_DIR)/4_cts.odb scripts/tree_figures.tcl
+	DATABASE=$< CORNER=$* $(OPENROAD) scripts/tree_figures.tcl > $@
+$(FLOW_DIR)/reports/5_grt_tree_%.rpt: $(FLOW_DIR)/5_grt.odb scripts/tree_figures.tcl
+	DATABASE=$< CORNER=$* ROUTES=global $(OPENROAD) scripts/tree_figures.tcl > $@
+$(FLOW_DIR)/reports/6_final_tree_%.rpt: $(FLOW_DIR)/6_final.odb scripts/tree_figures.tcl
+	DATABASE=$< CORNER=$* SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) scripts/tree_figures.tcl > $@
 
 # ----------------------------------------------------------------------------
 # Checks
