@@ -193,6 +193,18 @@ foreach port {clk ring_clk} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree, so neighbours in a
+# chain often hang on different branches. In cts-15's tree 8,804 of the
+# 12,889 hold buffers led to scan inputs, where the 5% derate on the
+# unshared part of two clock paths outweighs the flop's clock-to-output.
+# Each chain is reordered along the tree (flow/scan_order.tcl).
+source flow/scan_order.tcl
+scan_order::reorder_all
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 

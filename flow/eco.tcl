@@ -107,7 +107,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+# The new cells' wires are estimated until the router runs, so slew and
+# capacitance keep 10% in hand
+repair_design -slew_margin 10 -cap_margin 10
 eco_summary "after repair_design"
 
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

@@ -54,7 +54,7 @@ $(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
 $(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
 $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
-$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/cts: flow/setup.tcl flow/parasitics.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt: flow/setup.tcl flow/parasitics.tcl flow/global_route.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/grt_repair: flow/setup.tcl flow/parasitics.tcl flow/grt_repair.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE

@@ -42,9 +42,12 @@ file mkdir $reports
 # banks' write data over long wires, where an AO21x1 drove 19 fF at 305 ps
 # of slew (-189.6 ps at SS on these routes). Buffer removal stays off:
 # removing a wire buffer whose net could not be restored from its guides
-# (GRT-0304) stopped the stage with GRT-0228.
+# (GRT-0304) stopped the stage with GRT-0228. route-6 ended with 319 pins
+# over the 320 ps slew limit at SS on extracted wires after a repair without
+# margin on these estimates, so slew and capacitance are repaired here with
+# 20% in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
