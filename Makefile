@@ -51,7 +51,7 @@ signoff: gds views tree
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-checks: $(BUILD)/flow/6_final.odb
+checks: $(BUILD)/flow/6_final.odb views
 	status=0; \
 	$(PYTHON) scripts/scan_shift.py $< || status=1; \
 	bash scripts/four_state.sh $< || status=1; \
@@ -60,6 +60,7 @@ checks: $(BUILD)/flow/6_final.odb
 	  DATABASE=$< SPEF=$(BUILD)/flow/6_final.spef CORNER=$$corner \
 	    openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl || status=1; \
 	done; \
+	VIEWS=$(VIEWS) openroad -no_init -exit scripts/check_views.tcl || status=1; \
 	exit $$status
 
 clean:

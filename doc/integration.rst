@@ -17,7 +17,64 @@ It is configured over the chip's register ring on the south edge. Its ports
 and registers are specified in Monowai-RCW interface, and its function in the
 functional specification.
 
-2 Clocks and modes
+The block is hardened flat, as one level with no partitions of its own, so
+there is no hierarchy inside it to time flat. The SoC times it as one macro
+from its timing models, or flat from its netlist and parasitics.
+
+The layout figures below come from run route-6 (commit ``2775a82``), the
+latest complete run of the flow and of the sign-off command. That run is not
+signed off. Each figure names its run, so that it can be replaced by the
+figure of the closing run.
+
+2 Hand-off views
+================
+
+``make views`` builds every view from the final database into
+``build/flow/views/``, so that one folder holds the hand-off. The final and
+GDS stages write the layout, netlist and parasitics beside the database, and
+the folder holds hard links to them. The views are listed in the following
+table.
+
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+``rcw.gds``        layout, streamed from the final DEF with the kit's cell
+                   layouts (link to ``build/flow/6_final.gds``)
+``rcw.lef``        abstract with size, signal pins, supply pins and
+                   obstructions
+``rcw_SS.lib``     timing model at SS, 0.63 V, 100 C
+``rcw_TT.lib``     timing model at TT, 0.70 V, 25 C
+``rcw_FF.lib``     timing model at FF, 0.77 V, 0 C
+``rcw.v``          final netlist (link to ``build/flow/6_final.v``)
+``rcw.spef``       parasitics extracted from the final layout (link to
+                   ``build/flow/6_final.spef``)
+``rcw_func.sdc``   ``func`` constraints as read on the final layout, in ps
+                   and fF
+``rcw_shift.sdc``  ``shift`` constraints as read on the final layout, in ps
+                   and fF
+=================  ===========================================================
+
+The pin order is given in Monowai-RCW interface, section 2.
+
+Each timing model is written in an OpenROAD session of its own, with only
+the libraries of its corner loaded, from the final database, the extracted
+parasitics and the ``func`` constraints with propagated clocks. With several
+corners in one session, the fast model would take the slow corner's clock to
+output delays. The inputs of the model are left undriven, so that the SoC's
+own drivers count once, and ``VDD`` and ``VSS`` are ``pg_pin`` groups at the
+corner's voltage. The constraint files hold each mode as the timer read it
+on the final layout, with the register that stands for the mean clock
+arrival named as the reference pin of every port delay (section 5).
+
+``scripts/check_views.tcl``, which ``make checks`` runs, reads the netlist,
+the abstract and each timing model in OpenSTA and compares their port names,
+directions and bus widths with the pin order and the port tables of the
+interface. It fails on any difference, on a missing view and on a table line
+that it cannot read. ``PLANT=name``, ``PLANT=direction`` and ``PLANT=width``
+make it compare a copy of one view with one port renamed, turned round or
+widened, and it must then fail.
+
+3 Clocks and modes
 ==================
 
 The block has two clocks, which are asynchronous to each other. Their rates
@@ -35,10 +92,66 @@ cross between the clocks through two-flop synchronizers. The shadow set and
 the status snapshot are held still while their request is pending, so they
 cross as qualified data. The SoC needs no phase relation between the clocks.
 
-3 Resets
+4 Clock insertion
+=================
+
+Each timing model gives the insertion delay of ``clk`` and of ``ring_clk``,
+from the clock pin to the block's registers, as two arcs on the clock pin.
+The arc of timing type ``min_clock_tree_path`` holds the earliest arrival
+and ``max_clock_tree_path`` the latest, each with a rise and a fall value in
+ps. The port budgets count from the mean arrival, which lies between the two
+and is not in the model. The setup, hold and clock to output arcs of the
+model count from the clock pin, so they already contain the insertion. The
+SoC's clock tree uses the insertion to clock the block's pin early enough
+that the block's registers and the SoC's registers next to it see the same
+edge, which the port budgets of section 5 assume.
+``scripts/check_views.tcl`` prints the four values of both clocks for every
+corner.
+
+On route-6 the insertion delay of ``clk`` was about 970 ps at SS, through
+two levels of clock gates. The records of route-6 give no insertion at TT
+or FF and none for ``ring_clk``, and its timing models were written before
+the inputs were left undriven. The insertion at every corner must therefore
+be read from the timing models of the closing run.
+
+5 Port timing
+=============
+
+Port delays count from the mean clock arrival at the block's registers,
+not from the clock pin. A budget is the time that the SoC's own
+part of a path may take, from that arrival at its launching register to the
+block's input pin, or from the block's output pin to its capturing register
+including setup. The budgets are derived in Monowai-RCW budgets, section 3.4,
+and are given in the following table. Every minimum delay is 0.
+
+==============================================  ============  ==========  ==========
+Ports                                           Clock         ``func``    ``shift``
+==============================================  ============  ==========  ==========
+``rec_`` inputs and outputs                     ``clk``       400 ps      400 ps
+AXI4 inputs and outputs, ``pic_done``           ``clk``       500 ps      500 ps
+Scan chains 0 to 6, ``scan_en``, ``test_mode``  ``clk``       500 ps      4,000 ps
+``ring_i_`` and ``ring_o_`` ports               ``ring_clk``  5,000 ps    5,000 ps
+Scan chain 7                                    ``ring_clk``  500 ps      4,000 ps
+``rst_n``                                       ``clk``       see below   4,000 ps
+``ring_rst_n``                                  ``ring_clk``  see below   4,000 ps
+==============================================  ============  ==========  ==========
+
+In ``func`` both resets are asserted asynchronously and released through a
+synchronizer, so the SoC may change them at any time and their pins get no
+input delay. Inside the block the path from each reset pin to its
+synchronizer is bounded at 1,000 ps in place of a recovery check, and
+removal is not checked. In ``shift`` the resets bypass the synchronizers and
+are timed as scan inputs.
+
+The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
+output with 10 fF. Every register on a port path is ungated and sits on the
+balanced tree, within 30 ps of the mean arrival at every corner. Route-6
+gives a port skew of 25.2 ps at SS, 15.2 ps at TT and 14.2 ps at FF.
+
+6 Resets
 ========
 
-3.1 Reset ports
+6.1 Reset ports
 ---------------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
@@ -48,7 +161,20 @@ each clock must run while its reset is asserted. The testbench holds
 ``rst_n`` for six ``clk`` cycles and ``ring_rst_n`` for three ``ring_clk``
 cycles, and no shorter reset has been tested.
 
-3.2 Fabric ports
+6.2 Reset order
+---------------
+
+The two resets need no order between them, because the specification
+defines what each does alone (section 7). Each domain leaves reset three
+edges of its own clock after its reset input rises. ``rec_ready`` can rise
+at the next ``clk`` edge. The ring node drops the bytes that arrive before
+the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, so the ring master
+waits three ``ring_clk`` cycles before it sends a frame. At power-on both
+resets are asserted with both clocks running, and every shadow register
+must be written before the first commit, because the shadow registers have
+no reset.
+
+6.3 Fabric ports
 ----------------
 
 The SoC must reset the fabric ports of both masters (``ref_axi_`` and
@@ -57,7 +183,7 @@ that it has started, so a burst left open by a reset would shift every later
 burst in the fabric. The writes in flight at the reset are lost, and the
 pictures they belong to are incomplete in memory.
 
-3.3 Each reset alone
+6.4 Each reset alone
 --------------------
 
 The effect of each reset is given in the specification, section 7. The
@@ -81,10 +207,10 @@ Both, at power-on   Write every shadow register before the first commit,
                     because the shadow registers have no reset.
 ==================  ==========================================================
 
-4 Picture sequence
+7 Picture sequence
 ==================
 
-4.1 Commit
+7.1 Commit
 ----------
 
 Each picture needs a commit of its own, because at least its bases differ
@@ -101,7 +227,7 @@ from those of the picture before. Software commits picture n as follows.
 The decoder back end may offer the beats of picture n at any time. The first
 beat waits with ``rec_ready`` low until commit n has been taken.
 
-4.2 Two pictures in flight
+7.2 Two pictures in flight
 --------------------------
 
 Set ``n mod 2`` is freed by the ``pic_done`` of picture n - 2. Commit n can
@@ -118,7 +244,7 @@ of ring time, about 2.6 CTU times. A picture that changes only its bases
 needs 8 writes and the commit, 0.63 us. Pictures of fewer than three CTUs
 therefore cannot run back to back when every register is rewritten.
 
-4.3 Completion and status
+7.3 Completion and status
 -------------------------
 
 ``pic_done`` is a one-cycle pulse for each picture, in picture order, after
@@ -126,7 +252,7 @@ the last write response of both copies. ``PICTURES`` counts the pictures done
 and the commits taken, and ``ERRORS`` holds the sticky error bits. Both are a
 snapshot of the core at most 1 us old.
 
-5 Settings
+8 Settings
 ==========
 
 Every picture's settings must keep the programming rules of the
@@ -146,17 +272,7 @@ A grid centred on the input takes ``o = (r - 2^14) / 2``, and likewise for
 ``V_OFFSET_c``. The results must stay within 1,920 luma and 960 chroma
 output columns.
 
-6 Port timing
-=============
-
-Port delays count from the mean clock arrival at the block's port registers.
-They are derived in Monowai-RCW budgets, section 3.4, and are the same in
-both modes. In ``shift`` the scan ports take 4 ns, 40% of the shift period.
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 10 fF. The port registers sit on the balanced clock tree within 30 ps
-of the mean arrival.
-
-7 Scan
+9 Scan
 ======
 
 The block has full scan in eight chains, which never mix clock domains. The
@@ -174,35 +290,72 @@ In ``shift``, ``test_mode`` and ``scan_en`` are high and both clocks run at
 clock gate. ``test_mode`` takes both resets straight from their pins, because
 the flops of the reset synchronizers are not scanned. The tester holds both
 resets still while it shifts. In ``func`` both ``test_mode`` and ``scan_en``
-are held low. The chains are stitched by location after placement, and their
-lengths are known only then. No chain has been stitched yet.
+are held low. The chains are stitched by location after placement, so their
+lengths are known only from a layout. On route-6 the eight chains hold
+23,028 flops, and the project's scan shift simulation passes through every
+chain.
 
-8 Power
-=======
+10 Power and supply pins
+========================
 
-The supply pins are the M9 straps of the block's grid (VDD and VSS), 1.6 um
-wide at a pitch of 24 um. The static drop allowed inside the block is 3% per
-rail, measured from those pins, so the drop of the SoC's grid to them adds to
-it. The SRAM macros are estimated at 2.0 mW for each 256x128 and 0.8 mW for
-the 256x34, 16.8 mW in all. No power or drop analysis has been run yet.
+The supply pins are the M9 straps of the block's grid, 1.6 um wide and
+running the height of the core. Each net has a strap every 24 um, VSS with
+13 straps from x = 8.16 um and VDD with 12 straps from x = 20.16 um (strap
+centres). The block has no other supply pin, and the SoC's grid connects to
+these straps.
 
-9 Hand-off views
-================
+The static drop allowed inside the block is 3% per rail, measured from the
+M9 pins. Route-6 gives 2.04% on VDD and 2.14% on VSS, both at the
+edge-context SRAM (``u_hscale.ec_ram``). That figure assumes that every
+strap is fed at four points 48 um apart, at y = 26, 74, 122 and 170 um, and
+holds only if the SoC feeds the straps at least as densely. The drop of the
+SoC's grid up to the pins adds to the block's own, so the chip's limit must
+be shared between the two levels. The SRAM macros are estimated at 2.0 mW
+for each 256x128 and 0.8 mW for the 256x34, and the drop rests on these
+estimates. Route-6 gives 65.75 mW for the whole block at TT on the
+testbench's sustained workload, an estimate for the same reason.
 
-The block is delivered with the views listed in the following table.
+11 Outline, pins and keep-outs
+==============================
 
-===========================  =================================================
-View                         Content
-===========================  =================================================
-GDS                          final layout
-LEF                          abstract with pins, obstructions and size
-Liberty at SS, TT and FF     timing and power model of the block
-Netlist                      final Verilog netlist
-SPEF                         parasitics of the final layout
-SDC                          ``func`` and ``shift`` constraints
-Pin order                    Monowai-RCW interface, section 2
-===========================  =================================================
+The block is a rectangle of 303.264 by 189.540 um with the long edges north
+and south. Every signal pin is on M5, 0.024 um wide and 0.4 um deep, at the
+die edge (Monowai-RCW floorplan and clocking, section 4). The abstract
+obstructs every layer from M1 to M9 over the whole height of the block and
+all its width except the 2.16 um core margins at the west and east edges,
+which hold no shape of the block. The SoC therefore routes no wire across
+the block, and it reaches each signal pin on M5 from beyond the north or
+south edge. The abstract holds no halo, so any keep-out around the block is
+set at the SoC.
 
-The SRAM macros have a typical view only, so every Liberty figure of a path
-through an SRAM is an estimate. Apart from the constraints and the pin order,
-none of these views has been built yet.
+12 Known limitations
+====================
+
+The limitations of the views and of the layout behind them are the
+following.
+
+* The design is not signed off. On route-6, setup misses by 85.4 ps at SS
+  on 526 endpoints in ``func``, hold by 24.0 ps at SS, 14.7 ps at TT and
+  13.9 ps at FF, and 319 pins break the slew limit at SS. Timing models
+  written from such a layout carry these misses.
+* The SRAM macros have a typical view only, so every figure of a path
+  through an SRAM is an estimate.
+* The timing models describe ``func`` alone, with ``scan_en`` and
+  ``test_mode`` held low. The SoC times ``shift`` flat, from the netlist,
+  the parasitics and the ``shift`` constraints.
+* The models carry no on-chip variation. ``write_timing_model`` leaves the
+  derates of the constraints out, and a model written without them is
+  identical, so the SoC applies its own derates to the block's arcs.
+* The setup and hold arcs of the model's inputs are single values, which do
+  not vary with the transition at the pin. The clock to output arcs are
+  tables in the output load.
+* No routed database has gone through the current views script. The views
+  of route-6 were written with the ``func`` constraints only and with the
+  input driver counted in every arc of the models.
+* The abstract gives no antenna areas for its pins, so nets at the SoC that
+  reach the block's pins can break the antenna rule in the GDS while an
+  abstract-based check passes.
+* The platform's SRAM macros have no layout, so their cells in the GDS are
+  empty.
+* The drc check of route-6 ran on 118 of the die's 589 windows, which pass.
+  The other windows have not been checked.

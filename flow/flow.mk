@@ -160,13 +160,34 @@ ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
 $(FLOW_DIR)/6_final.odb: $(ROUTED) $(STAMPS)/final
 	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
 
-# Hand-off views: Liberty at each corner (one session a corner), abstract
-# LEF and constraints, beside the GDS, netlist and SPEF of the final stage
+# Hand-off views in one folder: Liberty at each corner (one session a
+# corner), the abstract LEF, the constraints of each mode, and hard links to
+# the GDS, netlist and SPEF of the final stage
 VIEWS := $(FLOW_DIR)/views
-views: $(VIEWS)/rcw_SS.lib $(VIEWS)/rcw_TT.lib $(VIEWS)/rcw_FF.lib
+VIEW_SOURCES := DATABASE=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef VIEWS=$(VIEWS)
+views: $(foreach corner,SS TT FF,$(VIEWS)/rcw_$(corner).lib) $(VIEWS)/rcw.lef \
+  $(VIEWS)/rcw_func.sdc $(VIEWS)/rcw_shift.sdc $(VIEWS)/rcw.gds $(VIEWS)/rcw.v $(VIEWS)/rcw.spef
 
 $(VIEWS)/rcw_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/setup.tcl constraints/func.sdc
-	CORNER=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+	$(VIEW_SOURCES) VIEW=liberty CORNER=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS)/rcw_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/setup.tcl constraints/%.sdc
+	$(VIEW_SOURCES) VIEW=sdc MODE=$* $(OPENROAD) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS)/rcw.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/setup.tcl
+	$(VIEW_SOURCES) VIEW=lef $(OPENROAD) -log $(FLOW_DIR)/logs/views_lef.log flow/views.tcl
+
+# The final stage writes the netlist and SPEF beside its database. A link
+# is replaced, not refreshed, because ln refuses to link a file to itself.
+$(VIEWS)/rcw.v $(VIEWS)/rcw.spef: $(VIEWS)/rcw.%: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(VIEWS)
+	rm -f $@
+	ln $(FLOW_DIR)/6_final.$* $@
+
+$(VIEWS)/rcw.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(VIEWS)
+	rm -f $@
+	ln $< $@
 
 # The platform's layer map and KLayout technology, with the LEF paths taken
 # from the DEF's folder. The platform's SRAM macros have no layout, so
