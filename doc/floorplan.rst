@@ -181,8 +181,24 @@ The ring clock ``ring_clk`` enters two pins east of ``clk`` and drives only
 the ring node, the shadow set and the status snapshot. Its tree is small and
 needs no balance with ``clk``, since the two clocks are asynchronous.
 
-The clock tree, routing and leakage recovery stages are not yet scripted, so
-none of the above has been built.
+The tree is built in the clock tree stage as follows.
+
+* Every gate with more than 48 register sinks, or whose sinks span more than
+  40 um, is split by recursive bisection into copies, each placed at the
+  centroid of its part.
+* The tree builder runs on clustered sinks with its own latency balance off,
+  since that balance padded every branch to the deepest gated one (980 ps
+  at SS in route-6). The datapath gate is then moved onto the port net, so
+  that its subtree starts at the root.
+* Clock wires longer than 60 um get repeaters, so that clock slew stays
+  within 60 ps at TT.
+* Early branches and early groups of registers get delay buffers up to the
+  latest sink of their clock, in two passes.
+* The scan chains are reordered along the finished tree (section 8).
+
+In route-8's tree the ``clk`` registers arrive 590.2 to 678.8 ps after the
+port at SS, with a mean of 626.0 ps (placement parasitics). The tree's
+figures at each corner are in the run records.
 
 8 Placement and scan
 ====================
@@ -192,8 +208,7 @@ the same drive and Vt before placement. The flip-flops of the two reset
 synchronizers stay plain, because ``test_mode`` takes both resets from their
 pins. Tap cells are placed every 25 um and at the row ends.
 
-Global placement is timing-driven and routability-driven, with a target
-density of 60%. No unit is held in a region, so each unit is drawn towards
+Global placement is routability-driven, with a target density of 60%. No unit is held in a region, so each unit is drawn towards
 its pins and macros by the placer alone. After global placement the scan
 flops are stitched into eight chains by location. The clk flops are sorted
 from west to east and cut into seven strips of equal flop count, and each
@@ -202,6 +217,15 @@ its east half, so both ends lie near the south pins. Chain 7 holds every
 ring_clk flop. The first stage of each synchronizer is stitched directly
 before its second stage, so that it never ends a chain. Electrical repair
 and detailed placement follow.
+
+Once the clock tree is built, each chain keeps its flops and its two ends,
+and its flops are put in the order of a walk down the clock tree. A flop
+that feeds the next one's D stays next to it. Neighbours in a chain then
+share all but the last stages of their clock paths, so that the 5% derate
+counts on little of the path. Ordered by location alone, 82% of the links
+joined flops on different clock nets, and 8,804 of the tree stage's 12,889
+hold buffers went to scan inputs (route-7). Ordered along the tree, the
+stage inserts 1,400 hold buffers (route-8).
 
 9 Vt strategy
 =============
