@@ -287,6 +287,53 @@ module rcw_vscale
     end
   end
 
+  // Write selects of the next cycle, one set for each word
+  logic [2:0][3:0][2:0] column_next;
+  logic [2:0][3:0]      taken_next;
+  logic [3:0]           word_next;
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [4:0] column;
+        column = 5'(4 * word + position) - {3'b000, write_col_next};
+        column_next[word][position] = column[2:0];
+        taken_next[word][position]  = !column[4] && column[3:0] < write_total_next;
+      end
+      word_next[word] = taken_next[word] != 4'd0;
+    end
+    word_next[3] = 1'b0;
+  end
+
+  // Each word has its own copy of the write slot, because one shared slot
+  // register drove the write data of all four banks through a deep buffer
+  // tree. keep stops synthesis from merging the copies.
+  logic [2:0]           word_slot;
+  logic [2:0][3:0][2:0] word_column;
+  logic [2:0][3:0]      word_taken;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    word_slot   <= {3{write_slot_next}};
+    word_column <= column_next;
+    word_taken  <= taken_next;
+  end
+
+  // Words written back, with the columns of the block replaced
+  word_t merged [3];
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      for (int position = 0; position < 4; position++) begin
+        for (int line = 0; line < 3; line++) begin
+          merged[word][position][line] = word_taken[word][position]
+                                       ? tile_data[word_slot[word]][line+1][word_column[word][position]]
+                                       : words[word_slot[word]][word][position][line];
+        end
+      end
+    end
+  end
+
   logic [3:0][127:0] bank_rdata;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -298,59 +345,19 @@ module rcw_vscale
     assign read_row   = 8'((read_block.group + {8'd0, read_index}) >> 2);
     assign bank_read  = read_index != 2'd3 && read_words[read_index];
 
-    // Write selects of the next cycle
-    logic [1:0]      index_next;
-    logic [7:0]      row_next;
-    logic [3:0][2:0] column_next;
-    logic [3:0]      taken_next;
+    // Word index, row and enable of the next write, registered at the bank
+    logic [1:0] index_next;
+    logic       bank_write;
+    logic [1:0] write_index;
+    logic [7:0] write_row;
 
     assign index_next = 2'(bank) - write_group_next[1:0];
-    assign row_next   = 8'((write_group_next + {8'd0, index_next}) >> 2);
-
-    always_comb begin
-      for (int position = 0; position < 4; position++) begin
-        logic [4:0] column;
-        column = 5'(4 * int'(index_next) + position) - {3'b000, write_col_next};
-        column_next[position] = column[2:0];
-        taken_next[position]  = index_next != 2'd3 && !column[4] && column[3:0] < write_total_next;
-      end
-    end
-
-    // Every bank registers its own write slot and selects, because one
-    // shared write slot drove the write data of all four banks through a deep
-    // buffer tree. keep stops synthesis from merging the copies that are
-    // equal from bank to bank.
-    logic            write_slot;
-    logic            bank_write;
-    logic [1:0]      write_index;
-    logic [7:0]      write_row;
-    logic [3:0][2:0] write_column;
-    logic [3:0]      write_taken;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      write_slot   <= write_slot_next;
-      bank_write   <= write_pending_next && taken_next != 4'd0;
-      write_index  <= index_next;
-      write_row    <= row_next;
-      write_column <= column_next;
-      write_taken  <= taken_next;
-    end
-
-    // Write word of each slot, with the columns of the block replaced. The
-    // slot is selected last, so the slot register drives only the last mux.
-    word_t slot_word [2];
-
-    always_comb begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int position = 0; position < 4; position++) begin
-          for (int line = 0; line < 3; line++) begin
-            slot_word[slot][position][line] = write_taken[position]
-                                            ? tile_data[slot][line+1][write_column[position]]
-                                            : words[slot][write_index][position][line];
-          end
-        end
-      end
+      bank_write  <= write_pending_next && word_next[index_next];
+      write_index <= index_next;
+      write_row   <= 8'((write_group_next + {8'd0, index_next}) >> 2);
     end
 
     rcw_sram_256x128 lc_bank (
@@ -358,7 +365,7 @@ module rcw_vscale
       .ce    (bank_read || bank_write),
       .we    (bank_write),
       .addr  (bank_write ? write_row : read_row),
-      .wdata ({8'd0, slot_word[write_slot]}),
+      .wdata ({8'd0, merged[write_index]}),
       .rdata (bank_rdata[bank])
     );
   end
