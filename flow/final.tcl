@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-# The routed database, or the ECO stage's with make ECO=1
+# The leakage recovery stage's database
 read_db $::env(ROUTED)
 # ----------------------------------------------------------------------------
 # Views

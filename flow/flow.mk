@@ -69,6 +69,10 @@ $(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/leak: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/leakage.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "eco $(ECO)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/final: flow/setup.tcl flow/final.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "eco $(ECO)"; } > $@.new
@@ -81,7 +85,7 @@ FORCE:
 # A stage that fails leaves no output behind for the next make to trust
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place congestion cts grt route eco final gds views tree flow-ci early floorplan-check
+.PHONY: synth floorplan place congestion cts grt route eco leak final gds views tree flow-ci early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,6 +130,7 @@ cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_func_setup.rpt $(FLOW_DIR)/
 grt: $(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/reports/5_grt_func_setup.rpt $(FLOW_DIR)/reports/5_grt_shift_setup.rpt
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
+leak: $(FLOW_DIR)/5_leak.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_setup.rpt $(FLOW_DIR)/reports/6_final_shift_setup.rpt
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -153,12 +158,15 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
 
-# The final views come from the ECO stage's database; ECO=0 takes them from
-# the fill stage's instead
+# Leakage recovery swaps Vt on the ECO stage's database; ECO=0 takes the
+# fill stage's instead. The final views come from its database.
 ECO ?= 1
 ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
-$(FLOW_DIR)/6_final.odb: $(ROUTED) $(STAMPS)/final
-	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
+$(FLOW_DIR)/5_leak.odb: $(ROUTED) $(STAMPS)/leak
+	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_leak.odb $(STAMPS)/final
+	ROUTED=$(FLOW_DIR)/5_leak.odb $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
 
 # Hand-off views in one folder: Liberty at each corner (one session a
 # corner), the abstract LEF, the constraints of each mode, and hard links to
