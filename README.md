@@ -9,91 +9,128 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-6](runs/final.png)
+![Routed layout, route-6 (`2775a82`)](runs/final.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit and all nine macros and
-`PHASES` = 8, and it is frozen at commit `6426048` (section RTL freeze).
-Run route-6 is `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from
-an empty build folder on a clean clone of commit `2775a82`, in one go: it
+`PHASES` = 8. It was frozen at commit `6426048` and has changed twice
+since, each time for a reason from a report (section RTL freeze). The
+design is not signed off.
+
+The last full sign-off run is route-6: `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from an empty build folder on a
+clean clone of commit `2775a82`, in one go, in 4 hours 12 minutes. It
 rebuilt every result from synthesis to the routed GDS and the hand-off
 views on the frozen outline, ran `signoff run signoff/rcw.toml` with every
-check in both modes at SS, TT and FF, and then the project's own scripts,
-in 4 hours 12 minutes. The router converged with no violation after eight
-iterations. The sign-off run passed 24 checks; drc and clocks passed
-every item and failed only on their pending rows, which are now removed
-(`signoff run --only drc,clocks` on the same build at `61aff01`: both PASS); slack and electrical are open (section Targets and results,
-and signoff/pending). The design is not signed off. Each figure below
-names the run and the commit that produced it; runs/runs.rst has the
+check in both modes at SS, TT and FF, and then the project's own scripts.
+The sign-off run passed 24 checks, and drc and clocks passed every item
+(`signoff run --only drc,clocks` on the same build at `61aff01`); slack and
+electrical are open, and the layout check failed on utilization. The
+section Targets and results and signoff/pending give route-6's figures,
+each with the run and the commit that produced it; runs/runs.rst has the
 records.
 
-The commits after `2775a82` change only the timing ECO stage, which
-`make signoff` does not run by default (`516a77c`: ECO at SS, TT and FF,
-and a new route after DRT-1231), the global-route repair (`7793982`: TT
-loaded too; route-6 ran the version of `2775a82`), the pending rows and
-the records. The ECO stage and the new repair have not yet run in a
-route.
+The flow has changed since `2775a82`, and no full run of the current flow
+has reached the sign-off command yet. The changes, each judged at the tree
+or at global route:
+
+- The clock tree (`03ad391`): gates with many or far-flung sinks are
+  copied at their registers, the builder's own latency balance is off, and
+  the datapath gate hangs from the port. `clk` registers arrive 590 to
+  679 ps after the port at SS (mean 626 ps) on route-8's tree, against 890
+  to 1,001 ps (mean 976 ps) on route-6's, with a spread of 88.5 ps against
+  110.6 ps (placement parasitics).
+- The scan chains are reordered along the tree (`8eb55ed`). The tree's hold
+  repair fell from 12,889 buffers to 1,400 (cts-15 against cts-16) and the
+  hold fix at global route from 10,482 to 531 (route-6 against route-8).
+- The write selects of the line-context banks are registered (RTL,
+  `c63fd15` and `5db7c16`), and the failing paths of route-6 left the list
+  at global route (route-8).
+- The ECO stage on the routed database is part of `make signoff`, the
+  routing stages preload jemalloc, `make views` writes every hand-off view
+  with its own check, and `make tree` writes the clock figures.
+
+route-8 (`e862c75`) reached the router's second pass and was stopped: its
+global route held 59.8% of the core, over the layout check's 58%, with the
+per-bank write words of `c63fd15`. route-9 runs `make signoff` from an
+empty build folder on `5db7c16`, whose synthesis is 1,002 um2 smaller.
+Its global route (grt-12) held 57.9% of the core, with setup -12.2 ps on
+four endpoints (TNS 0.018 ns) and hold +14.5 ps in `func`, and 1,623 hold
+buffers against route-6's 24,133. Its router's first pass ended with 49,586
+violations after 62 minutes (peak 43.4 GB), and the run was then stopped
+for lack of time: no routed database, sign-off run or own script exists
+from the current flow.
 
 Closed so far:
 
-- All twelve testbench runs pass on the RTL under `signoff`. They include
-  the exact pacing of the specification at ratio 1.0 and the throughput
-  figure `ctu_cycles` of 1,536 at the 8K operating point.
-- The mutants check passes with 28 of 30 caught over all modules (93.3%) and
-  19 of 20 in control logic (95%). The coverage check passes with 99.6%
-  of lines and 99.0% of branches.
-- Synthesis gives 117,458 cells (size check on route-6), within the size
-  check's 150,000.
-- The route converges: 0 violations after eight router iterations, 2
-  hours 22 minutes of routing at 14 threads (route-6). LVS finds no short
-  or open, the routing check passes, and the drc check finds no
-  violation in the 118 of the die's 589 windows that its seed draws: the
-  stacked vias from M5 to M8 now have eight cuts, so that their M6 pads
-  are 0.6 um tall (M6.W.2 and V7.M7.EN.1 failed on route-5's windows).
-  The other 471 windows have not been checked.
-- Static IR drop is 2.04% on VDD and 2.14% on VSS, both at `u_hscale.ec_ram` (route-6, limit 3%).
+- All twelve testbench runs pass on the RTL under `signoff` (16 items on
+  `5db7c16`). They include the exact pacing of the specification at
+  ratio 1.0 and the throughput figure `ctu_cycles` of 1,536 at the 8K
+  operating point.
+- The mutants check passes with 28 of 30 caught over all modules (93.3%)
+  and 20 of 20 in control logic (100%), and the coverage check with 99.6%
+  of lines and 99.0% of branches (`5db7c16`). The two survivors change
+  nothing at the ports, for the reasons given in the verification
+  document, section 6.
+- Synthesis gives 120,175 cells (synth-5), within the size check's
+  150,000.
+- route-6's route converged with 0 violations after eight router
+  iterations. LVS found no short or open, the routing check passed, and
+  the drc check found no violation in the 118 of the die's 589 windows
+  that its seed draws. The other 471 windows have not been checked.
+- Static IR drop is 2.04% on VDD and 2.14% on VSS, both at
+  `u_hscale.ec_ram` (route-6, limit 3%).
 - Clock slew is within 60 ps at TT (57.5 ps, route-6) after repeaters on
-  clock wires longer than 60 um; port skew passes at every corner
-  (25.2 ps at SS against 50 ps).
+  clock wires longer than 60 um; port skew passes at every corner (25.2 ps
+  at SS against 50 ps).
 - Every port that meets logic has a buffer (electrical check's
   port_buffers, route-6).
 - Removal in `shift` at the reset synchronizers passes at every corner
-  after delay buffers at the four reset pins in the global-route repair
-  (route-5: -92.0 ps at SS).
+  (route-6).
 - In the full run on route-6, gatesim passes 24 of 24, and structure,
   rtl, crossings, equiv, macros, grid, power (65.75 mW on the workload) and
   the constraint checks pass.
 - On route-6's final database the project's scan shift (eight chains,
   23,028 flops), four-state run and clock report pass; the layout check
-  fails on utilization alone. Each script fails on its planted fault.
+  fails on utilization alone. Each script fails on its planted fault, and
+  so does the new views check (on a model written from a placed
+  database).
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 
 Open:
 
-- Setup at SS misses by 85.4 ps on 526 endpoints (TNS 9.81 ns), the
-  line-context banks' write data behind the one write slot select; the
-  global route had -20.4 ps (grt-10), and the routed wires cost the rest.
-  The ECO stage (`make eco`, `ECO=1`) took route-5's -95.4 ps to -16.1 ps
-  up to its global route (eco-2), but its detailed route has not run, so
-  `make signoff` does not yet include it.
-- Hold misses by 24.0 ps at SS and 14.7 ps at TT on `scan_in[1]` into a
-  configuration register's scan input, and by 13.9 ps at FF on 20
-  register-to-register endpoints in `u_ref_wr` (route-6).
-- 319 pins break the 320 ps slew limit at SS (worst 430.4 ps), 7 at TT
-  and 4 at FF, and 3 pins the capacitance limit (worst 26.8 fF against
-  23.04 fF). The ECO stage's repair_design took route-5's 339 slew pins to
-  56 on extracted wires (eco-2).
-- Utilization after routing is 58.6% of the core, over the layout check's
-  58%: the hold fix added 10,482 buffers at global routing.
-- The insertion delay (about 970 ps at SS through two levels of clock
-  gates) costs hold at the port inputs; not reduced.
-- Two mutants cannot be caught at the ports (a window entry that no top
-  block row uses, and an edge-context write enable stuck at 1 whose extra
-  writes are rewritten before they are read). A third, in a scoreboard
-  counter, moves `pic_done` by at most a cycle except in a 29-row picture
-  that no run holds.
+- Setup at SS: route-6 missed by 85.4 ps on 526 endpoints (TNS 9.81 ns),
+  at the line-context banks' write data. route-8's global route had
+  -35.2 ps (TNS 0.78 ns) on other paths (`u_hscale.hp_valid` into
+  `u_hscale.s1`, then `rec_valid` into `u_input`). Where the 65 ps
+  between route-6's global route and its extracted wires came from has not
+  been measured; `scripts/path_compare.tcl` is written for it.
+- Hold: route-6 missed by 24.0 ps at SS and 14.7 ps at TT on `scan_in[1]`,
+  and by 13.9 ps at FF on 20 endpoints in `u_ref_wr`. The reordered chains
+  have not yet been through a route.
+- Slew and capacitance: route-6 had 319 pins over the 320 ps slew limit at
+  SS (worst 430.4 ps), 7 at TT and 4 at FF, and 3 pins over the
+  capacitance limit. The global-route repair now keeps 20% in hand; not
+  yet routed.
+- Utilization: 58.6% of the core after routing in route-6, and 59.8% at
+  route-8's global route, against the layout check's 58%.
+- The mean `clk` arrival is about 626 ps at SS (route-8's tree), above the
+  goal of about 550 ps.
+- The ECO stage has not yet run through its own detailed route. The
+  leakage recovery stage (`flow/leakage.tcl`, between the ECO and final
+  stages) has run only on a placed database with estimated wires, where it
+  took SLVT from 7.8% to 1.6% of the placed cells with every check held to
+  10 ps of setup margin; it has not run on extracted wires. It clears the
+  sign-off constraint helper's record of referenced port delays between
+  modes, which that helper warns may crash OpenSTA; no crash was seen in
+  three loads.
+- The router peaks at 43.4 to 47.8 GB at 14 threads (route-6, route-8,
+  route-9), so a machine of 48 GB still needs a swap file; jemalloc
+  brings its memory down between progress reports but not its peak.
+- The hand-off views have been written from a placed database only; none
+  exists yet from a routed database of the current flow.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
@@ -102,45 +139,64 @@ Open:
 
 The following table gives each target against its measured figure. The
 sign-off figures come from the full `signoff run` of route-6, which
-`make signoff` ran from an empty build folder at commit `2775a82`.
+`make signoff` ran from an empty build folder at commit `2775a82`; the
+figures of the current flow and RTL (`5db7c16`) reach global routing
+(route-9) and are marked with their run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -85.4 ps at SS in `func`, 526 endpoints, TNS -9.81 ns (bank write data behind the write slot select); +144.2 ps at TT, +215.5 ps at FF | route-6 sign-off, `2775a82` | open |
-| Core clock, global route | WNS within 50 ps at SS | -20.4 ps, TNS -0.32 ns, propagated clocks | grt-10, `2775a82` | met |
+| Core clock, global route | WNS within 50 ps at SS | -12.2 ps on 4 endpoints, TNS -0.018 ns, propagated clocks | grt-12, `5db7c16` | met |
 | Hold | closed at every corner | -24.0 ps at SS and -14.7 ps at TT (`scan_in[1]` into a scan input), -13.9 ps at FF (20 endpoints in `u_ref_wr`); removal in `shift` met | route-6 sign-off, `2775a82` | open |
 | Routability | no overflow at global routing | 0 overflow | grt-10, `2775a82` | met |
 | Detailed routing | no violation | 0 violations after eight iterations; routing and LVS checks pass, DRC passes on the 118 of 589 windows that the check draws | route-6, `2775a82` | met |
 | Shift mode | 100 MHz, both clocks | setup +291.9 ps at SS; hold as in `func`; removal met | route-6 sign-off, `2775a82` | open (hold) |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-6 sign-off, `2775a82` | met |
 | Port registers | ungated, near the mean arrival | port skew 25.2 ps at SS, 15.2 ps at TT, 14.2 ps at FF against 50 ps | route-6 sign-off, `2775a82` | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | 586.3 / 633.7 / 680.2 ps (min, mean, max) at SS, spread 94.0 ps; TT 66.7 ps, FF 56.7 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-12, `5db7c16` (global routes) | open (mean) |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,623 (1,242 at the tree, 381 at global route) | grt-12, `5db7c16` | met |
 | Clock slew | at most 60 ps at TT | 57.5 ps | route-6 sign-off, `2775a82` | met |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-6 sign-off (bench), `2775a82` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-6 sign-off, `2775a82` | met |
 | Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-6 sign-off, `2775a82` | met |
 | Slew and capacitance | Liberty and SDC limits | 319 pins over 320 ps at SS (worst 430.4 ps), 7 at TT, 4 at FF; 3 pins over 23.04 fF (26.8 fF) | route-6 sign-off, `2775a82` | open |
-| Outline | 1.6:1 at 53% | die 303.264 by 189.540 um (57,480.7 um2); 58.6% of the core after routing, over the layout check's 58% | route-6, `2775a82` | open |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 58.6% of the core after routing (route-6, `2775a82`); 53.1% at the floorplan and 57.9% after global routing (route-9, `5db7c16`) | route-6, route-9 | open |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-6, `2775a82` | met |
 | Static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.14%, both at `u_hscale.ec_ram` | route-6 sign-off, `2775a82` | met |
 | Power | on the workload at 1.0 GHz | 65.75 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-6 sign-off, `2775a82` | measured |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.3%, LVT 2.2%, SLVT 8.4% of placed cells | route-6, `2775a82` | met |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 117,458 (size check) | route-6 sign-off, `2775a82` | met |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,175 | synth-5, `5db7c16` | met |
 | Gate-level runs | every run on both netlists | 24 of 24 | route-6 sign-off, `2775a82` | met |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95% | route-6 sign-off, `2775a82` | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | route-6 sign-off, `2775a82` | met |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | `signoff run --only` on `5db7c16` | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `signoff run --only` on `5db7c16` | met |
 
 ## RTL freeze
 
-The RTL was frozen at commit `6426048`: no file of `rtl/` has changed since.
-The flow of commit `1a390bd` synthesizes it to 116,330 cells, whose cells
-and macros take 28,960.7 um2 at the floorplan. At 53% utilization and 1.6:1
-with the long edge north, that gives a die of 303.264 by 189.540 um, a
-die_area_um2 of 57,480.7, and a core of 298.944 by 185.220 um. The
-derivation is in the budgets document, section 4, and `scripts/check_layout.py`
-holds every later database to this outline. A later change to the RTL needs a
-reason from a report, a review or a failing test. Synthesis has changed
-since (`cef6131`, port registers off the clock gates): its netlist takes
-29,321 um2 at the floorplan, 53% of the core, and the outline was kept.
+The RTL was frozen at commit `6426048`. The flow of commit `1a390bd`
+synthesized it to 116,330 cells, whose cells and macros took 28,960.7 um2
+at the floorplan. At 53% utilization and 1.6:1 with the long edge north,
+that gave a die of 303.264 by 189.540 um, a die_area_um2 of 57,480.7, and a
+core of 298.944 by 185.220 um. The derivation is in the budgets document,
+section 4. The outline is a constant of `flow/floorplan.tcl` and of the
+limits, and `scripts/check_layout.py` holds every later database to it.
+
+Two changes to the RTL have been made since, each for a reason from a
+report. route-6's sign-off found setup at SS short by 85.4 ps on 526
+endpoints, all from `u_vscale.copy_slot[0]` to the write data of the four
+line-context banks. Synthesis had merged the write slot with
+`copy_slot[0]` and `read_slot`, and that one register drove 4 x 128 AO21
+cells through about eight levels of buffers. At `c63fd15` each bank
+registered its own write slot and selects, computed a cycle early, and
+formed its own write word from both slots. That took synthesis from
+117,458 cells and 27,161 um2 to 130,978 cells and 28,454 um2 (synth-4),
+and route-8's global route then held 59.8% of the core, over the layout
+check's 58%. At `5db7c16` the three write words are formed once again,
+each with its own registered copy of the slot and column selects, and
+each bank registers its word index, row and enable. Every write still
+happens in the cycle after the block's last beat. Synthesis gives 120,175
+cells and 27,451.9 um2 (synth-5). On `5db7c16` the testbench passes 16 of
+16 items, and the mutants check catches 28 of 30 and 20 of 20 with
+lines at 99.6% and branches at 99.0% (`signoff run --only`).
 
 ## Layout of the repository
 
@@ -162,9 +218,9 @@ since (`cef6131`, port registers off the clock gates): its netlist takes
 The project needs the installed `signoff` command (the sign-off), Verilator 5,
 Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform, KLayout, Python 3.11 with numpy and pytest, and
-rumur for `make model`. Only a `signoff` run that ends in SIGNOFF PASS is a
-sign-off. Detailed routing of the flat block takes about 45 GB, so a
-machine of 48 GB needs a swap file of its own for it.
+rumur for `make model`, and jemalloc (Debian's `libjemalloc2`), which the
+routing stages preload. Only a `signoff` run that ends in SIGNOFF PASS is a
+sign-off.
 
 ## Commands
 
@@ -173,8 +229,9 @@ machine of 48 GB needs a swap file of its own for it.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route eco final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database, and `ECO=1` takes the final views from it (default 0) |
-| `make views` | hand-off views from the final database: Liberty at SS, TT and FF (one session a corner), abstract LEF and the constraints as read, beside `6_final.gds`, `6_final.v` and `6_final.spef` |
-| `make checks` | the project's own scan shift, four-state, layout and clock report scripts on the final database |
-| `make signoff` | everything from synthesis to GDS and the views, then `signoff run signoff/rcw.toml` with every check and `make checks` |
+| `make synth floorplan place cts grt route eco leak final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database and `leak` the leakage recovery by Vt swaps on it, from which the final views are taken; `ECO=0` starts the recovery from the fill stage instead |
+| `make views` | hand-off views in `build/flow/views/`: Liberty at SS, TT and FF (one session a corner), abstract LEF, the SDC of `func` and `shift`, and links to the GDS, netlist and SPEF |
+| `make tree` | clock insertion, clock cells and hold buffers at SS, TT and FF after the tree, after the global-route repair and on the final wires (`build/flow/reports/*_tree_*.rpt`) |
+| `make checks` | the project's own scan shift, four-state, layout, clock report and views scripts on the final database |
+| `make signoff` | everything from synthesis to GDS, the views and the tree figures, then `signoff run signoff/rcw.toml` with every check and `make checks` |
 | `make cases` | regenerates `tests/cases/` from the model |
