@@ -232,10 +232,13 @@ stage inserts 1,400 hold buffers (route-8).
 
 Synthesis reads the RVT, LVT and SLVT libraries of the SS corner, RVT first,
 so that flops and tie cells are RVT. LVT and SLVT cells are allowed wherever
-timing needs them. After timing closes on the routed database, leakage
-recovery swaps cells back to RVT where slack allows, until SLVT is at most
-25% of the cells and RVT at least 35%. The count covers the placed standard
-cells without fill, decap and tap cells.
+timing needs them. On the routed database, after the timing ECO, the
+leakage recovery stage swaps each LVT and SLVT cell to the highest Vt that
+keeps 10 ps of setup slack and no hold, slew or capacitance miss at SS, TT
+and FF in both modes. The three Vt flavours of a cell share their size and
+pins, so no wire moves. SLVT must end at most 25% of the cells and RVT at
+least 35%. The count covers the placed standard cells without fill, decap
+and tap cells.
 
 Synthesis does not use the fractional drive strengths of the kit, the scan
 flip-flops (they are swapped in later), the clock gate cells as logic (they
