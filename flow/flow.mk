@@ -22,6 +22,15 @@ FLOW_THREADS ?= 8
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ENV = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2))
 ROUTE_THREADS    ?= 14
+# The router holds each finished clip of a batch until the batch ends, a
+# quarter of the die at a time, whatever the thread count (runs/runs.rst,
+# router memory). Its peak was 43.4 to 47.8 GB, so a stage that routes
+# first checks that memory and swap together reach ROUTE_MEMORY_GB, and
+# stops at once rather than hours later.
+ROUTE_MEMORY_GB  ?= 46
+ROUTE_GUARD = @awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2} \
+	END {gb = kb / 1048576; printf "route memory: %.1f GB of memory and swap, %d GB wanted\n", gb, need; \
+	     if (gb < need) {print "route memory: too little memory and swap for the router; add swap or set ROUTE_MEMORY_GB"; exit 1}}' /proc/meminfo
 ROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS   ?= 3
 GRT_THREADS   ?= 6
@@ -145,16 +154,19 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/grt_repair
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_grt.log flow/grt_repair.tcl
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_grt.odb $(STAMPS)/route
+	$(ROUTE_GUARD)
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_route.log flow/detail_route.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
+	$(ROUTE_GUARD)
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, then the
 # changed nets routed again
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
+	$(ROUTE_GUARD)
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
 
