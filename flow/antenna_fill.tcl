@@ -6,9 +6,10 @@
 # arguments), drc_report and antenna_report (report files) to be set.
 
 # Diodes for what the router left, and a route of the nets they touch
+source flow/route_retry.tcl
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $drc_report {*}$route_args
+  route_retry::route [list -output_drc $drc_report {*}$route_args]
 }
 check_antennas -report_file $antenna_report
 

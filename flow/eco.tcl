@@ -189,24 +189,10 @@ set route_args [list \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the edits did not touch, whose old wires block the way in. Those
-# nets lose their wires too and the route runs again, up to four times.
-for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args} err]} { break }
-  if {$try > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
-    error "eco: detailed route failed: $err"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "eco: detailed route failed on an unknown cell: $err" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: $inst_name/$pin_name had no access point; the wires of its cell's nets are destroyed and the route runs again"
-}
+# A pin left without an access point by the edits is handled in
+# flow/route_retry.tcl
+source flow/route_retry.tcl
+route_retry::route [list -output_drc $reports/eco_drc.rpt {*}$route_args]
 
 set drc_report     $reports/eco_drc.rpt
 set antenna_report $reports/eco_antennas.rpt

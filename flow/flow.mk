@@ -70,11 +70,11 @@ $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl FORCE
+$(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl flow/route_retry.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/route_retry.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -264,6 +264,10 @@ $(FLOW_DIR)/reports/6_final_tree_%.rpt: $(FLOW_DIR)/6_final.odb scripts/tree_fig
 # illegal macro or an unconnected supply, in either mode
 flow-ci: $(FLOW_DIR)/3_gplace.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/check_layout.log flow/check_layout.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/logs/test_route_retry.log scripts/test_route_retry.tcl
+	if PLANT=no_retry $(OPENROAD) -log $(FLOW_DIR)/logs/test_route_retry_plant.log scripts/test_route_retry.tcl; then \
+	  echo "FAIL: the router retry test passed with PLANT=no_retry"; exit 1; \
+	fi
 	for mode in func shift; do \
 	  MODE=$$mode $(OPENROAD) -log $(FLOW_DIR)/logs/check_$$mode.log flow/check_constraints.tcl || exit 1; \
 	  if grep -E "STA-[0-9]+.* (not found|no valid objects)" $(FLOW_DIR)/logs/check_$$mode.log; then \
