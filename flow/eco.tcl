@@ -189,14 +189,11 @@ set route_args [list \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]
-# A pin left without an access point by the edits is handled in
-# flow/route_retry.tcl
-source flow/route_retry.tcl
-route_retry::route [list -output_drc $reports/eco_drc.rpt {*}$route_args]
-
-set drc_report     $reports/eco_drc.rpt
-set antenna_report $reports/eco_antennas.rpt
+# A pin left without an access point by the edits is handled by
+# route_retry::route (flow/antenna_fill.tcl)
 source flow/antenna_fill.tcl
+route_retry::route [list -output_drc $reports/eco_drc.rpt {*}$route_args]
+antenna_fill::run $route_args $reports/eco_drc.rpt $reports/eco_antennas.rpt
 
 report_design_area
 write_db build/flow/5_eco.odb

@@ -19,9 +19,8 @@ set route_args [list \
   -or_seed              1 \
   -drc_report_iter_step 8 \
   -verbose              1]
-set drc_report     $reports/route_drc.rpt
-set antenna_report $reports/antennas.rpt
 source flow/antenna_fill.tcl
+antenna_fill::run $route_args $reports/route_drc.rpt $reports/antennas.rpt
 
 report_design_area
 write_db build/flow/5_route.odb

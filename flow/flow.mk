@@ -70,11 +70,11 @@ $(STAMPS)/route: flow/setup.tcl flow/detail_route.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl flow/route_retry.tcl FORCE
+$(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/route_retry.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

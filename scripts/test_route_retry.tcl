@@ -1,5 +1,5 @@
 # ============================================================================
-# test_route_retry.tcl  Test of the router retry in flow/route_retry.tcl
+# test_route_retry.tcl  Test of the router retry in flow/antenna_fill.tcl
 # ============================================================================
 #
 # Run as: openroad -no_init -exit scripts/test_route_retry.tcl
@@ -15,7 +15,7 @@ set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-source flow/route_retry.tcl
+source flow/antenna_fill.tcl
 if {[info exists ::env(PLANT)]} {
   if {$::env(PLANT) ne "no_retry"} { error "unknown PLANT $::env(PLANT)" }
   set route_retry::max_retries 0
