@@ -41,6 +41,20 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
 source flow/clock_gates.tcl
 clock_gates::clone_all
+
+# The gates and the tree's buffers are LVT: on cts-17's RVT tree the clk
+# registers arrived 614 ps after the port at SS (mean), against 520 ps on
+# cts-18's LVT tree, and the tree's hold repair needed 1,242 buffers against
+# 919. The balance delay buffers stay RVT.
+set lvt_gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG.*)_ASAP7_75t_R$} $name -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    incr lvt_gates
+  }
+}
+puts "cts: $lvt_gates gates in LVT"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -54,11 +68,43 @@ detailed_placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -no_insertion_delay \
   -repair_clock_nets
+
+# The builder gives each tree's upper nets a non-default rule of double
+# spacing. The rule stays on the trees from the two clock ports and from the
+# datapath gate, whose nets span the die; the short trees below the other
+# gates lose it. Their 1,738 nets with the rule cost the router 15% of its
+# time in the first batch of its first pass (runs/runs.rst, router time).
+set ndr_nets [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} { dict lappend ndr_nets [$rule getName] $net }
+}
+set kept {}
+set cleared 0
+dict for {rule nets} $ndr_nets {
+  set names [lmap net $nets {$net getName}]
+  set roots {}
+  foreach root {clk ring_clk dp_clk} {
+    if {$root in $names} { lappend roots $root }
+  }
+  if {[llength $roots]} {
+    lappend kept {*}$roots
+    continue
+  }
+  foreach net $nets {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+if {[lsort $kept] ne {clk dp_clk ring_clk}} {
+  error "cts: the rules of the clk, ring_clk and dp_clk trees were not all found (found: $kept)"
+}
+puts "cts: non-default rule kept on the clk, ring_clk and dp_clk trees, cleared from $cleared nets"
 
 # The builder leaves the datapath gate at a leaf of the clk tree, about
 # 250 ps down at SS, with the whole datapath tree and its gates below it.
@@ -105,7 +151,7 @@ proc driver_of {net} {
 }
 
 set db          [ord::get_db]
-set sram_buffer [$db findMaster BUFx8_ASAP7_75t_R]
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set leaves      [dict create]
 set index       0
 foreach entry $srams {
