@@ -37,10 +37,7 @@ or at global route:
 
 - The clock tree (`03ad391`): gates with many or far-flung sinks are
   copied at their registers, the builder's own latency balance is off, and
-  the datapath gate hangs from the port. `clk` registers arrive 590 to
-  679 ps after the port at SS (mean 626 ps) on route-8's tree, against 890
-  to 1,001 ps (mean 976 ps) on route-6's, with a spread of 88.5 ps against
-  110.6 ps (placement parasitics).
+  the datapath gate hangs from the port.
 - The scan chains are reordered along the tree (`8eb55ed`). The tree's hold
   repair fell from 12,889 buffers to 1,400 (cts-15 against cts-16) and the
   hold fix at global route from 10,482 to 531 (route-6 against route-8).
@@ -48,19 +45,24 @@ or at global route:
   `c63fd15` and `5db7c16`), and the failing paths of route-6 left the list
   at global route (route-8).
 - The ECO stage on the routed database is part of `make signoff`, the
-  routing stages preload jemalloc, `make views` writes every hand-off view
-  with its own check, and `make tree` writes the clock figures.
+  routing stages preload jemalloc and check memory and swap first
+  (`5ca0961`), `make views` writes every hand-off view with its own check,
+  and `make tree` writes the clock figures. The routing retry after
+  `DRT-1231` now reads the router's own lines (`54f53c3`); before, it could
+  not have matched.
+- The tree is LVT, and the gates' own trees lose the builder's
+  double-spacing rule (`4707d4d`). On place-12 the mean `clk` arrival at SS
+  is 538.3 ps on the global routes against 633.7 ps, the spread 70.2 ps
+  against 94.0 ps, and the hold buffers 1,194 against 1,623 (grt-13 against
+  grt-12); setup at global route is -20.1 ps against -12.2 ps.
 
-route-8 (`e862c75`) reached the router's second pass and was stopped: its
-global route held 59.8% of the core, over the layout check's 58%, with the
-per-bank write words of `c63fd15`. route-9 runs `make signoff` from an
-empty build folder on `5db7c16`, whose synthesis is 1,002 um2 smaller.
-Its global route (grt-12) held 57.9% of the core, with setup -12.2 ps on
-four endpoints (TNS 0.018 ns) and hold +14.5 ps in `func`, and 1,623 hold
-buffers against route-6's 24,133. Its router's first pass ended with 49,586
-violations after 62 minutes (peak 43.4 GB), and the run was then stopped
-for lack of time: no routed database, sign-off run or own script exists
-from the current flow.
+route-10 continued route-9's build (`5db7c16`'s netlist, cts-17's RVT
+tree) into detailed routing. Its router's first two passes took 65 and 100
+minutes (49,586 and 7,247 violations), twice route-5's, and it was stopped
+in the third pass: no routed database of the current flow exists. A
+profile puts 80% of the router's time in setting up its clips. route-11
+runs `make signoff` from an empty build folder on `4707d4d`; at the time of
+this commit it had not reached detailed routing.
 
 Closed so far:
 
@@ -116,8 +118,9 @@ Open:
   yet routed.
 - Utilization: 58.6% of the core after routing in route-6, and 59.8% at
   route-8's global route, against the layout check's 58%.
-- The mean `clk` arrival is about 626 ps at SS (route-8's tree), above the
-  goal of about 550 ps.
+- The mean `clk` arrival at SS is 633.7 ps on grt-12's global routes
+  (RVT tree), above the goal of about 550 ps; the LVT tree of `4707d4d`
+  gives 538.3 ps on grt-13's, which no route has yet confirmed.
 - The ECO stage has not yet run through its own detailed route. The
   leakage recovery stage (`flow/leakage.tcl`, between the ECO and final
   stages) has run only on a placed database with estimated wires, where it
@@ -127,8 +130,16 @@ Open:
   modes, which that helper warns may crash OpenSTA; no crash was seen in
   three loads.
 - The router peaks at 43.4 to 47.8 GB at 14 threads (route-6, route-8,
-  route-9), so a machine of 48 GB still needs a swap file; jemalloc
-  brings its memory down between progress reports but not its peak.
+  route-9, route-10), whatever the thread count: it holds a quarter of the
+  die's clips until each batch ends, and the batch size is not an option
+  of `detailed_route` (runs/runs.rst, Router memory). A 48 GB machine has
+  about 47 GB; the routing stages stop at once below 46 GB of memory and
+  swap.
+- The router's first two passes take 65 and 100 minutes (route-10)
+  against route-5's 37 and 47, so a full run from an empty build folder
+  takes longer than six hours; clearing the double-spacing rule from the
+  gates' trees saved 15% in a probe of the first batch, and the rest of
+  the difference has not been traced.
 - The hand-off views have been written from a placed database only; none
   exists yet from a routed database of the current flow.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
@@ -140,8 +151,9 @@ Open:
 The following table gives each target against its measured figure. The
 sign-off figures come from the full `signoff run` of route-6, which
 `make signoff` ran from an empty build folder at commit `2775a82`; the
-figures of the current flow and RTL (`5db7c16`) reach global routing
-(route-9) and are marked with their run.
+figures of the current RTL (`5db7c16`) reach global routing (route-9 with
+the RVT tree, grt-13 with the LVT tree of `4707d4d`) and are marked with
+their run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -153,8 +165,8 @@ figures of the current flow and RTL (`5db7c16`) reach global routing
 | Shift mode | 100 MHz, both clocks | setup +291.9 ps at SS; hold as in `func`; removal met | route-6 sign-off, `2775a82` | open (hold) |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-6 sign-off, `2775a82` | met |
 | Port registers | ungated, near the mean arrival | port skew 25.2 ps at SS, 15.2 ps at TT, 14.2 ps at FF against 50 ps | route-6 sign-off, `2775a82` | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | 586.3 / 633.7 / 680.2 ps (min, mean, max) at SS, spread 94.0 ps; TT 66.7 ps, FF 56.7 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-12, `5db7c16` (global routes) | open (mean) |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,623 (1,242 at the tree, 381 at global route) | grt-12, `5db7c16` | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | LVT tree: 510.0 / 538.3 / 580.2 ps (min, mean, max) at SS, spread 70.2 ps; TT 53.1 ps, FF 48.7 ps. RVT tree (grt-12, `5db7c16`): 586.3 / 633.7 / 680.2 ps, spread 94.0 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-13, `4707d4d`'s tree stage on place-12 (global routes, 2 threads) | met at global route, not yet routed |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,194 (919 at the tree, 275 at global route) with the LVT tree; 1,623 with the RVT tree (grt-12) | grt-13 | met |
 | Clock slew | at most 60 ps at TT | 57.5 ps | route-6 sign-off, `2775a82` | met |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-6 sign-off (bench), `2775a82` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-6 sign-off, `2775a82` | met |
