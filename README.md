@@ -61,8 +61,12 @@ tree) into detailed routing. Its router's first two passes took 65 and 100
 minutes (49,586 and 7,247 violations), twice route-5's, and it was stopped
 in the third pass: no routed database of the current flow exists. A
 profile puts 80% of the router's time in setting up its clips. route-11
-runs `make signoff` from an empty build folder on `4707d4d`; at the time of
-this commit it had not reached detailed routing.
+ran `make signoff` from an empty build folder on `4707d4d` (LVT tree)
+through global routing (grt-14): setup -18.9 ps (TNS 0.192 ns) and hold
++12.5 ps in `func`, 57.8% of the core, mean `clk` arrival 538.3 ps at SS
+with a spread of 70.4 ps, and 1,207 hold buffers. It was stopped in the
+router's first pass for lack of session time; no routed database, sign-off
+run or own script exists from the current flow.
 
 Closed so far:
 
@@ -118,9 +122,9 @@ Open:
   yet routed.
 - Utilization: 58.6% of the core after routing in route-6, and 59.8% at
   route-8's global route, against the layout check's 58%.
-- The mean `clk` arrival at SS is 633.7 ps on grt-12's global routes
-  (RVT tree), above the goal of about 550 ps; the LVT tree of `4707d4d`
-  gives 538.3 ps on grt-13's, which no route has yet confirmed.
+- The mean `clk` arrival at SS is 538.3 ps on grt-14's global routes
+  (LVT tree, `4707d4d`), under the goal of about 550 ps, against 633.7 ps
+  with the RVT tree (grt-12); no detailed route has confirmed it.
 - The ECO stage has not yet run through its own detailed route. The
   leakage recovery stage (`flow/leakage.tcl`, between the ECO and final
   stages) has run only on a placed database with estimated wires, where it
@@ -158,21 +162,21 @@ their run.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -85.4 ps at SS in `func`, 526 endpoints, TNS -9.81 ns (bank write data behind the write slot select); +144.2 ps at TT, +215.5 ps at FF | route-6 sign-off, `2775a82` | open |
-| Core clock, global route | WNS within 50 ps at SS | -12.2 ps on 4 endpoints, TNS -0.018 ns, propagated clocks | grt-12, `5db7c16` | met |
+| Core clock, global route | WNS within 50 ps at SS | -18.9 ps, TNS -0.192 ns, propagated clocks (RVT tree: -12.2 ps, grt-12) | grt-14, `4707d4d` | met |
 | Hold | closed at every corner | -24.0 ps at SS and -14.7 ps at TT (`scan_in[1]` into a scan input), -13.9 ps at FF (20 endpoints in `u_ref_wr`); removal in `shift` met | route-6 sign-off, `2775a82` | open |
 | Routability | no overflow at global routing | 0 overflow | grt-10, `2775a82` | met |
 | Detailed routing | no violation | 0 violations after eight iterations; routing and LVS checks pass, DRC passes on the 118 of 589 windows that the check draws | route-6, `2775a82` | met |
 | Shift mode | 100 MHz, both clocks | setup +291.9 ps at SS; hold as in `func`; removal met | route-6 sign-off, `2775a82` | open (hold) |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-6 sign-off, `2775a82` | met |
 | Port registers | ungated, near the mean arrival | port skew 25.2 ps at SS, 15.2 ps at TT, 14.2 ps at FF against 50 ps | route-6 sign-off, `2775a82` | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | LVT tree: 510.0 / 538.3 / 580.2 ps (min, mean, max) at SS, spread 70.2 ps; TT 53.1 ps, FF 48.7 ps. RVT tree (grt-12, `5db7c16`): 586.3 / 633.7 / 680.2 ps, spread 94.0 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-13, `4707d4d`'s tree stage on place-12 (global routes, 2 threads) | met at global route, not yet routed |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,194 (919 at the tree, 275 at global route) with the LVT tree; 1,623 with the RVT tree (grt-12) | grt-13 | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | LVT tree: 510.6 / 538.3 / 581.0 ps (min, mean, max) at SS, spread 70.4 ps; TT 54.6 ps, FF 50.1 ps. RVT tree (grt-12, `5db7c16`): 586.3 / 633.7 / 680.2 ps, spread 94.0 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-14, `4707d4d` (global routes) | met at global route, not yet routed |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,207 (919 at the tree, 288 at global route) with the LVT tree; 1,623 with the RVT tree (grt-12) | grt-14, `4707d4d` | met |
 | Clock slew | at most 60 ps at TT | 57.5 ps | route-6 sign-off, `2775a82` | met |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-6 sign-off (bench), `2775a82` | met |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-6 sign-off, `2775a82` | met |
 | Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-6 sign-off, `2775a82` | met |
 | Slew and capacitance | Liberty and SDC limits | 319 pins over 320 ps at SS (worst 430.4 ps), 7 at TT, 4 at FF; 3 pins over 23.04 fF (26.8 fF) | route-6 sign-off, `2775a82` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 58.6% of the core after routing (route-6, `2775a82`); 53.1% at the floorplan and 57.9% after global routing (route-9, `5db7c16`) | route-6, route-9 | open |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 58.6% of the core after routing (route-6, `2775a82`); 53.1% at the floorplan and 57.9% after global routing (route-9, `5db7c16`); 57.8% after global routing with the LVT tree (grt-14, `4707d4d`) | route-6, route-9, route-11 | open |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-6, `2775a82` | met |
 | Static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.14%, both at `u_hscale.ec_ram` | route-6 sign-off, `2775a82` | met |
 | Power | on the workload at 1.0 GHz | 65.75 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-6 sign-off, `2775a82` | measured |
