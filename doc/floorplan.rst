@@ -185,19 +185,25 @@ The tree is built in the clock tree stage as follows.
 
 * Every gate with more than 48 register sinks, or whose sinks span more than
   40 um, is split by recursive bisection into copies, each placed at the
-  centroid of its part.
-* The tree builder runs on clustered sinks with its own latency balance off,
+  centroid of its part. All gates are LVT.
+* The tree builder runs on clustered sinks with LVT buffers (BUFx4 to
+  BUFx12) and its own latency balance off,
   since that balance padded every branch to the deepest gated one (980 ps
   at SS in route-6). The datapath gate is then moved onto the port net, so
   that its subtree starts at the root.
+* The builder's double-spacing rule stays on the upper nets of the trees
+  from ``clk``, ``ring_clk`` and the datapath gate, which span the die, and
+  is cleared from the short trees below the other gates (1,738 nets).
 * Clock wires longer than 60 um get repeaters, so that clock slew stays
   within 60 ps at TT.
 * Early branches and early groups of registers get delay buffers up to the
   latest sink of their clock, in two passes.
 * The scan chains are reordered along the finished tree (section 8).
 
-In route-8's tree the ``clk`` registers arrive 590.2 to 678.8 ps after the
-port at SS, with a mean of 626.0 ps (placement parasitics). The tree's
+In route-11's tree (``4707d4d``) the ``clk`` registers arrive 494.3 to
+560.8 ps after the port at SS, with a mean of 520.4 ps, on placement
+parasitics (cts-19), and 510.6 to 581.0 ps, mean 538.3 ps, on the global
+routes (grt-14). The balance delay buffers are RVT BUFx2 cells. The tree's
 figures at each corner are in the run records.
 
 8 Placement and scan
