@@ -64,8 +64,9 @@ profile puts 80% of the router's time in setting up its clips. route-11
 ran `make signoff` from an empty build folder on `4707d4d` (LVT tree)
 through global routing (grt-14): setup -18.9 ps (TNS 0.192 ns) and hold
 +12.5 ps in `func`, 57.8% of the core, mean `clk` arrival 538.3 ps at SS
-with a spread of 70.4 ps, and 1,207 hold buffers. It was stopped in the
-router's first pass for lack of session time; no routed database, sign-off
+with a spread of 70.4 ps, and 1,207 hold buffers. Its router's first pass
+took 29 minutes (44,239 violations), against route-10's 65. It was stopped
+in the second pass for lack of session time; no routed database, sign-off
 run or own script exists from the current flow.
 
 Closed so far:
@@ -139,11 +140,12 @@ Open:
   of `detailed_route` (runs/runs.rst, Router memory). A 48 GB machine has
   about 47 GB; the routing stages stop at once below 46 GB of memory and
   swap.
-- The router's first two passes take 65 and 100 minutes (route-10)
-  against route-5's 37 and 47, so a full run from an empty build folder
-  takes longer than six hours; clearing the double-spacing rule from the
-  gates' trees saved 15% in a probe of the first batch, and the rest of
-  the difference has not been traced.
+- A full run from an empty build folder has not ended since route-6. With
+  the RVT tree the router's first two passes took 65 and 100 minutes
+  (route-10), against route-5's 37 and 47; with the LVT tree and without
+  the double-spacing rule on the gates' trees the first took 29 minutes
+  (route-11). The whole route, the ECO stage's route and the leakage
+  stage on extracted wires have not been timed.
 - The hand-off views have been written from a placed database only; none
   exists yet from a routed database of the current flow.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
