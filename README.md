@@ -66,7 +66,7 @@ through global routing (grt-14): setup -18.9 ps (TNS 0.192 ns) and hold
 +12.5 ps in `func`, 57.8% of the core, mean `clk` arrival 538.3 ps at SS
 with a spread of 70.4 ps, and 1,207 hold buffers. Its router's first pass
 took 29 minutes (44,239 violations), against route-10's 65. It was stopped
-in the second pass for lack of session time; no routed database, sign-off
+in the second pass for lack of time; no routed database, sign-off
 run or own script exists from the current flow.
 
 Closed so far:
