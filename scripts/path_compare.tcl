@@ -35,10 +35,12 @@ set paths_file $::env(PATHS)
 if {![file exists $paths_file]} {
   set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 10}]
   set out [open $paths_file w]
+  # A path's pins come from its endpoint back to the clock source; they are
+  # written from the start, clock network included
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
     set names {}
     foreach pin [[$path_end path] pins] {
-      lappend names [get_full_name $pin]
+      set names [linsert $names 0 [get_full_name $pin]]
     }
     puts $out $names
   }
@@ -49,15 +51,31 @@ close [open $::env(OUT) w]
 set in [open $paths_file]
 while {[gets $in line] >= 0} {
   if {[string trim $line] eq ""} { continue }
-  set through {}
-  foreach name [lrange $line 1 end-1] {
+  # The data path starts at the launching register's clock pin, the last
+  # register clock pin of the line, or at the input port that starts it
+  set pins {}
+  set start 0
+  foreach name $line {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { error "path_compare: pin $name is not in $::env(DATABASE)" }
+    if {$pin eq ""} {
+      if {[llength $pins] == 0 && [get_ports -quiet $name] ne ""} {
+        lappend pins [get_ports $name]
+        continue
+      }
+      error "path_compare: pin $name is not in $::env(DATABASE)"
+    }
+    if {[get_property $pin is_register_clock]} {
+      set start [llength $pins]
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] < 2} { error "path_compare: a path of fewer than two pins: $line" }
+  set from [lindex $pins $start]
+  set to   [lindex $pins end]
+  set through {}
+  foreach pin [lrange $pins [expr {$start + 1}] end-1] {
     lappend through -through $pin
   }
-  set from [get_pins -quiet [lindex $line 0]]
-  set to   [get_pins -quiet [lindex $line end]]
-  if {$from eq "" || $to eq ""} { error "path_compare: an end of the path is not in $::env(DATABASE): $line" }
   report_checks -path_delay max -from $from {*}$through -to $to -format json \
     -fields {capacitance slew net} >> $::env(OUT)
 }
