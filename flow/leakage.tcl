@@ -309,6 +309,7 @@ proc undo {name} {
 proc settle {baseline pool} {
   set undone {}
   set first  ""
+  set full   0
   for {set round 1} {$round <= 30} {incr round} {
     set bad [offenders $baseline [shortfalls $baseline]]
     if {![llength $bad]} {
@@ -341,7 +342,19 @@ proc settle {baseline pool} {
       set culprits [dict keys [lrange [lsort -real -stride 2 -index 1 $pool] 0 [expr {([dict size $pool] + 1) / 2 * 2 - 1}]]]
     }
     if {![llength $culprits]} {
-      error "leakage: [llength $bad] checks are worse than before the swaps, with no swap left to undo (first: $first)"
+      # Every swap of the pool is undone, so the cells are as the last
+      # settled pool left them. An incremental update can differ from a
+      # full one there, so the timing is found again from scratch once.
+      if {!$full} {
+        set full 1
+        sta::find_timing_cmd 1
+        puts "leakage: [llength $bad] checks worse with the whole pool undone (first: [lindex $bad 0]); timing found again in full"
+        continue
+      }
+      set key [lindex $bad 0]
+      set now [dict get [shortfalls] $key]
+      set before [expr {[dict exists $baseline $key] ? [format "%.3f ps" [dict get $baseline $key]] : "none short"}]
+      error "leakage: [llength $bad] checks are worse than before the swaps, with no swap left to undo, after a full timing update (first: $key at [format %.3f $now] ps, before the swaps $before)"
     }
     foreach name [lsort -unique $culprits] {
       undo $name
@@ -356,7 +369,10 @@ proc settle {baseline pool} {
 # Baseline
 # ----------------------------------------------------------------------------
 
-# Checks, slack, leakage and Vt mix before the swaps
+# Checks, slack, leakage and Vt mix before the swaps. Every delay change
+# is propagated to the end of its cone (OpenSTA's own default), so that a
+# swap undone gives back the timing from before it.
+sta::set_delay_calc_incremental_tolerance 0.0
 load_mode shift
 set baseline(shift) [shortfalls]
 set before(shift)   [worst_slacks]
