@@ -30,18 +30,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance, which the extractor refuses.
-# The values are the extraction rules' own. Nets that the edits change are
+# The routed wires are extracted in a session of their own
+# (flow/extract.tcl), since the extraction in this session was followed by
+# crashes in the database's wire reader. Nets that the edits change are
 # estimated from their global routes until the router has run.
 source flow/parasitics.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
-write_spef build/flow/5_eco_before.spef
 foreach corner $corners {
-  read_spef -corner $corner build/flow/5_eco_before.spef
+  read_spef -corner $corner build/flow/5_route.spef
 }
 
 # Port delays count from the mean arrival, measured on these parasitics

@@ -74,6 +74,7 @@ $(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/extract: flow/setup.tcl flow/extract.tcl FORCE ; $(stamp)
 $(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
@@ -163,9 +164,13 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
+# Parasitics of the routed database, extracted in a session of their own
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(STAMPS)/extract
+	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/5_extract.log flow/extract.tcl
+
 # Timing ECO on the routed database: repair on extracted wires, then the
 # changed nets routed again
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(STAMPS)/eco
 	$(ROUTE_GUARD)
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl

@@ -1,0 +1,22 @@
+# ============================================================================
+# extract.tcl  Parasitics of a routed database, in a session of their own
+# ============================================================================
+#
+# Run as: DATABASE=X.odb SPEF=X.spef openroad flow/extract.tcl
+# The ECO stage reads the routed wires' parasitics from this file. With the
+# extraction in its own session, route-11's ECO stopped twice with a
+# segmentation fault in odb::dbNet::getSignalWireCount, once in
+# global_route -start_incremental and once in repair_timing; with the same
+# parasitics read from a file it went on (runs/runs.rst, route-11).
+
+source flow/setup.tcl
+read_db $::env(DATABASE)
+
+# The platform gives M8 and M9 no resistance, which the extractor refuses.
+# The values are the extraction rules' own.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF)
