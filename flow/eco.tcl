@@ -31,9 +31,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 
 # The routed wires are extracted in a session of their own
-# (flow/extract.tcl), since the extraction in this session was followed by
-# crashes in the database's wire reader. Nets that the edits change are
-# estimated from their global routes until the router has run.
+# (flow/extract.tcl). Nets that the edits change are estimated from their
+# global routes until the router has run.
 source flow/parasitics.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0

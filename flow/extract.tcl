@@ -3,11 +3,9 @@
 # ============================================================================
 #
 # Run as: DATABASE=X.odb SPEF=X.spef openroad flow/extract.tcl
-# The ECO stage reads the routed wires' parasitics from this file. With the
-# extraction in its own session, route-11's ECO stopped twice with a
-# segmentation fault in odb::dbNet::getSignalWireCount, once in
-# global_route -start_incremental and once in repair_timing; with the same
-# parasitics read from a file it went on (runs/runs.rst, route-11).
+# The ECO stage reads the routed wires' parasitics from this file, and the
+# record scripts (scripts/path_compare.tcl, scripts/rc_correlate.tcl) can
+# read the same file.
 
 source flow/setup.tcl
 read_db $::env(DATABASE)

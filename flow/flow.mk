@@ -15,7 +15,7 @@ FLOW_THREADS ?= 8
 # an incremental pass that ended with more violations than it started with,
 # so the route runs in one stage.
 # The router's memory grew within its first pass and stayed there (45 GB at
-# 8 and at 14 threads). The routing stages run with jemalloc (Debian package
+# 8 and at 14 threads). The route and fill stages run with jemalloc (Debian package
 # libjemalloc2) in place of the C library's allocator, whose per-thread
 # arenas keep the blocks that worker threads free; runs/runs.rst gives the
 # peak that each route reached.
@@ -169,10 +169,14 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(STAMPS)/extract
 	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/5_extract.log flow/extract.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, then the
-# changed nets routed again
+# changed nets routed again. It runs without jemalloc: with it, at 14
+# threads, three of four runs of the stage on route-11's database stopped
+# with a segmentation fault in odb::dbNet::getSignalWireCount, in
+# global_route -start_incremental or at the start of repair_timing
+# (runs/runs.rst, route-11); without it, the same steps went through.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(STAMPS)/eco
 	$(ROUTE_GUARD)
-	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
 
 # Leakage recovery swaps Vt on the ECO stage's database; ECO=0 takes the
