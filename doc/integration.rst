@@ -21,10 +21,12 @@ The block is hardened flat, as one level with no partitions of its own, so
 there is no hierarchy inside it to time flat. The SoC times it as one macro
 from its timing models, or flat from its netlist and parasitics.
 
-The layout figures below come from run route-6 (commit ``2775a82``), the
-latest complete run of the flow and of the sign-off command. That run is not
-signed off. Each figure names its run, so that it can be replaced by the
-figure of the closing run.
+The layout figures below come from run route-11b (commit ``33241af``): the
+routed database of route-11 (``make signoff`` from an empty build folder on
+``4707d4d``) with the leakage recovery, the final stage, the views and a
+full sign-off run, but without the timing ECO stage. That run is not signed
+off: setup at SS misses by 71.8 ps (section 12). Each figure names its run,
+so that it can be replaced by the figure of the closing run.
 
 2 Hand-off views
 ================
@@ -108,11 +110,22 @@ edge, which the port budgets of section 5 assume.
 ``scripts/check_views.tcl`` prints the four values of both clocks for every
 corner.
 
-On route-6 the insertion delay of ``clk`` was about 970 ps at SS, through
-two levels of clock gates. The records of route-6 give no insertion at TT
-or FF and none for ``ring_clk``, and its timing models were written before
-the inputs were left undriven. The insertion at every corner must therefore
-be read from the timing models of the closing run.
+The timing models of route-11b give the following insertion, rise and
+fall, in ps.
+
+======  =========================  =========================  =========================  =========================
+Corner  ``clk`` min                ``clk`` max                ``ring_clk`` min           ``ring_clk`` max
+======  =========================  =========================  =========================  =========================
+SS      407.3 / 447.3              497.2 / 533.9              216.9 / 238.2              299.2 / 317.9
+TT      302.9 / 322.8              369.9 / 387.2              163.9 / 173.5              215.4 / 223.5
+FF      240.8 / 249.5              297.4 / 306.8              133.7 / 138.1              167.8 / 171.5
+======  =========================  =========================  =========================  =========================
+
+On the same layout ``scripts/tree_figures.tcl``, which times with the
+``func`` constraints loaded, puts the mean ``clk`` register arrival at
+502.8 ps at SS, 368.0 ps at TT and 291.4 ps at FF; the models leave the
+constraints' derates out (section 12), and the two have not been
+reconciled arc by arc. Route-6's tree had about 970 ps at SS.
 
 5 Port timing
 =============
@@ -305,8 +318,8 @@ centres). The block has no other supply pin, and the SoC's grid connects to
 these straps.
 
 The static drop allowed inside the block is 3% per rail, measured from the
-M9 pins. Route-6 gives 2.04% on VDD and 2.14% on VSS, both at the
-edge-context SRAM (``u_hscale.ec_ram``). That figure assumes that every
+M9 pins. Route-11b gives 2.28% on VDD and 2.17% on VSS (route-6: 2.04% and
+2.14%, both at the edge-context SRAM ``u_hscale.ec_ram``). That figure assumes that every
 strap is fed at four points 48 um apart, at y = 26, 74, 122 and 170 um, and
 holds only if the SoC feeds the straps at least as densely. The drop of the
 SoC's grid up to the pins adds to the block's own, so the chip's limit must
@@ -334,10 +347,15 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. On route-6, setup misses by 85.4 ps at SS
-  on 526 endpoints in ``func``, hold by 24.0 ps at SS, 14.7 ps at TT and
-  13.9 ps at FF, and 319 pins break the slew limit at SS. Timing models
-  written from such a layout carry these misses.
+* The design is not signed off. On route-11b, setup misses by 71.8 ps at
+  SS on 431 endpoints in ``func`` (vertical scaler lanes and line-context
+  bank write data), 37 pins break the slew limit at SS, one pin the
+  capacitance limit, seven ``ring_clk`` register pins the 60 ps clock slew
+  limit at TT, and the lvs check finds 20 short M2 pieces of the database
+  missing from the GDS. Hold is met at every corner in both modes. Timing
+  models written from such a layout carry these misses; the timing ECO
+  stage, which repairs the setup miss on the extracted wires, had not
+  completed a route when these views were written.
 * The SRAM macros have a typical view only, so every figure of a path
   through an SRAM is an estimate.
 * The timing models describe ``func`` alone, with ``scan_en`` and
@@ -349,9 +367,8 @@ following.
 * The setup and hold arcs of the model's inputs are single values, which do
   not vary with the transition at the pin. The clock to output arcs are
   tables in the output load.
-* No routed database has gone through the current views script. The views
-  of route-6 were written with the ``func`` constraints only and with the
-  input driver counted in every arc of the models.
+* The views of route-11b are the first from a routed database through the
+  current views script (one session a corner, inputs undriven).
 * The abstract gives no antenna areas for its pins, so nets at the SoC that
   reach the block's pins can break the antenna rule in the GDS while an
   abstract-based check passes.

@@ -9,7 +9,7 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-6 (`2775a82`)](runs/final.png)
+![Routed layout, route-11b (`33241af`)](runs/final.png)
 
 ## Status
 
@@ -18,136 +18,99 @@ The RTL is complete at full size, with every unit and all nine macros and
 since, each time for a reason from a report (section RTL freeze). The
 design is not signed off.
 
-The last full sign-off run is route-6: `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from an empty build folder on a
-clean clone of commit `2775a82`, in one go, in 4 hours 12 minutes. It
-rebuilt every result from synthesis to the routed GDS and the hand-off
-views on the frozen outline, ran `signoff run signoff/rcw.toml` with every
-check in both modes at SS, TT and FF, and then the project's own scripts.
-The sign-off run passed 24 checks, and drc and clocks passed every item
-(`signoff run --only drc,clocks` on the same build at `61aff01`); slack and
-electrical are open, and the layout check failed on utilization. The
-section Targets and results and signoff/pending give route-6's figures,
-each with the run and the commit that produced it; runs/runs.rst has the
-records.
+The latest sign-off run is route-11b's, on the current RTL and tree, and
+it misses setup at SS by 71.8 ps (section Targets and results). It comes
+from two runs on one routed database:
 
-The flow has changed since `2775a82`, and no full run of the current flow
-has reached the sign-off command yet. The changes, each judged at the tree
-or at global route:
+- route-11: `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from an
+  empty build folder on a clean clone of `4707d4d`, stopped once in
+  detailed routing and resumed by the same command on `fdf7825`, whose
+  flow files are the same (make took up again at detailed routing). The
+  router converged with no violation after seven passes in 1 hour 29
+  minutes (peak 43.1 GB), and the fill stage found no antenna violation.
+  Its ECO stage then stopped three times with a segmentation fault inside
+  OpenROAD; since `e1e6f00` it runs without jemalloc and went through its
+  repair: setup at SS from -72.0 ps to 0.0 ps by resizing 634 cells,
+  hold at least +10.1 ps at SS, TT and FF in `func`, 4 slew pins left
+  (runs/runs.rst, route-11's ECO stage). Its incremental detailed route
+  had not ended when this commit was made, so no database of the ECO
+  stage, and no sign-off run with it, exists yet.
+- route-11b: `make signoff ECO=0` on `33241af`, from a copy of route-11's
+  build folder up to the fill stage, in a folder of its own: the leakage
+  recovery, final stage, views, tree figures, `signoff run` with every
+  check, and the project's scripts, all from the fill stage's database
+  without the ECO.
 
-- The clock tree (`03ad391`): gates with many or far-flung sinks are
-  copied at their registers, the builder's own latency balance is off, and
-  the datapath gate hangs from the port.
-- The scan chains are reordered along the tree (`8eb55ed`). The tree's hold
-  repair fell from 12,889 buffers to 1,400 (cts-15 against cts-16) and the
-  hold fix at global route from 10,482 to 531 (route-6 against route-8).
-- The write selects of the line-context banks are registered (RTL,
-  `c63fd15` and `5db7c16`), and the failing paths of route-6 left the list
-  at global route (route-8).
-- The ECO stage on the routed database is part of `make signoff`, the
-  routing stages preload jemalloc and check memory and swap first
-  (`5ca0961`), `make views` writes every hand-off view with its own check,
-  and `make tree` writes the clock figures. The routing retry after
-  `DRT-1231` now reads the router's own lines (`54f53c3`); before, it could
-  not have matched.
-- The tree is LVT, and the gates' own trees lose the builder's
-  double-spacing rule (`4707d4d`). On place-12 the mean `clk` arrival at SS
-  is 538.3 ps on the global routes against 633.7 ps, the spread 70.2 ps
-  against 94.0 ps, and the hold buffers 1,194 against 1,623 (grt-13 against
-  grt-12); setup at global route is -20.1 ps against -12.2 ps.
+What route-11b's sign-off run found (runs/runs.rst, route-11b):
 
-route-10 continued route-9's build (`5db7c16`'s netlist, cts-17's RVT
-tree) into detailed routing. Its router's first two passes took 65 and 100
-minutes (49,586 and 7,247 violations), twice route-5's, and it was stopped
-in the third pass: no routed database of the current flow exists. A
-profile puts 80% of the router's time in setting up its clips. route-11
-ran `make signoff` from an empty build folder on `4707d4d` (LVT tree)
-through global routing (grt-14): setup -18.9 ps (TNS 0.192 ns) and hold
-+12.5 ps in `func`, 57.8% of the core, mean `clk` arrival 538.3 ps at SS
-with a spread of 70.4 ps, and 1,207 hold buffers. Its router's first pass
-took 29 minutes (44,239 violations), against route-10's 65. It was stopped
-in the second pass for lack of time; no routed database, sign-off
-run or own script exists from the current flow.
+- slack: 44 of 45 items pass. Hold passes at every corner in both modes.
+  Setup at SS misses by 71.8 ps on 431 of 48,234 endpoints (TNS 9.87
+  ns), in the vertical scaler's lanes and at the line-context banks'
+  write data. These paths were +2 to +23 ps at global route; their wire
+  capacitance on the extraction is 17% over the estimate (runs/runs.rst,
+  Estimate against extraction). The ECO stage repairs exactly these.
+- electrical: 37 pins over the 320 ps slew limit at SS (worst 379.7 ps)
+  and one pin over the capacitance limit at each corner (23.6 fF against
+  23.04 fF); slew passes at TT and FF. route-6 had 319, 7 and 4 slew pins.
+- lvs: the GDS lacks 20 short pieces of M2 wire that the database holds,
+  each a 6 nm end extension at a scan flop's pin (runs/runs.rst,
+  route-11b). Both the check and the cause are open.
+- clocks: clock slew 68.9 ps at TT against 60 ps on the seven
+  `ring_clk` registers of one leaf net, driven by the last BUFx2 of a
+  balance delay chain (runs/runs.rst, route-11b).
+- These checks had passed when this commit was made: size, structure,
+  design, bench, equiv, coverage, crossings, placement, grid, parasitics,
+  corners, power, macros, ir, gatesim, exceptions, constrained and sdc.
+  drc, routing and mutants were still running, and the project's own
+  scripts (`make checks`) had not started; their results are not part of
+  this commit.
 
-Closed so far:
+Closed on the current RTL:
 
-- All twelve testbench runs pass on the RTL under `signoff` (16 items on
-  `5db7c16`). They include the exact pacing of the specification at
-  ratio 1.0 and the throughput figure `ctu_cycles` of 1,536 at the 8K
-  operating point.
-- The mutants check passes with 28 of 30 caught over all modules (93.3%)
-  and 20 of 20 in control logic (100%), and the coverage check with 99.6%
-  of lines and 99.0% of branches (`5db7c16`). The two survivors change
-  nothing at the ports, for the reasons given in the verification
-  document, section 6.
+- All twelve testbench runs pass on the RTL (16 items), the mutants check
+  catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic,
+  and coverage is 99.6% of lines and 99.0% of branches (`signoff run
+  --only` on `5db7c16`; the bench, 16 of 16, again in route-11b). The two
+  surviving mutants change nothing at the ports, for the reasons given in
+  the verification document, section 6.
 - Synthesis gives 120,175 cells (synth-5), within the size check's
   150,000.
-- route-6's route converged with 0 violations after eight router
-  iterations. LVS found no short or open, the routing check passed, and
-  the drc check found no violation in the 118 of the die's 589 windows
-  that its seed draws. The other 471 windows have not been checked.
-- Static IR drop is 2.04% on VDD and 2.14% on VSS, both at
-  `u_hscale.ec_ram` (route-6, limit 3%).
-- Clock slew is within 60 ps at TT (57.5 ps, route-6) after repeaters on
-  clock wires longer than 60 um; port skew passes at every corner (25.2 ps
-  at SS against 50 ps).
-- Every port that meets logic has a buffer (electrical check's
-  port_buffers, route-6).
-- Removal in `shift` at the reset synchronizers passes at every corner
-  (route-6).
-- In the full run on route-6, gatesim passes 24 of 24, and structure,
-  rtl, crossings, equiv, macros, grid, power (65.75 mW on the workload) and
-  the constraint checks pass.
-- On route-6's final database the project's scan shift (eight chains,
-  23,028 flops), four-state run and clock report pass; the layout check
-  fails on utilization alone. Each script fails on its planted fault, and
-  so does the new views check (on a model written from a placed
-  database).
+- The clock tree (LVT, gates copied at their registers, scan chains
+  reordered along it): mean `clk` register arrival at SS 502.8 ps with a
+  spread of 76.2 ps on the final extracted wires, against route-6's 976.0
+  and 110.6 ps; 1,207 hold buffers against route-6's 24,133 (route-11b).
+- Detailed routing: 0 violations after seven passes (route-11).
+- Leakage recovery on extracted wires: SLVT from 9.9% to 2.8% and RVT
+  from 82.6% to 90.8% of 135,877 placed cells, standard-cell leakage at
+  TT from 0.168 to 0.082 mW, no check worse (route-11b).
+- Hold and removal at every corner in both modes, IR drop, gate-level
+  runs, crossings, equivalence, structure, macros, the grid and the
+  constraint checks pass in route-11b's sign-off run.
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 
 Open:
 
-- Setup at SS: route-6 missed by 85.4 ps on 526 endpoints (TNS 9.81 ns),
-  at the line-context banks' write data. route-8's global route had
-  -35.2 ps (TNS 0.78 ns) on other paths (`u_hscale.hp_valid` into
-  `u_hscale.s1`, then `rec_valid` into `u_input`). Where the 65 ps
-  between route-6's global route and its extracted wires came from has not
-  been measured; `scripts/path_compare.tcl` is written for it.
-- Hold: route-6 missed by 24.0 ps at SS and 14.7 ps at TT on `scan_in[1]`,
-  and by 13.9 ps at FF on 20 endpoints in `u_ref_wr`. The reordered chains
-  have not yet been through a route.
-- Slew and capacitance: route-6 had 319 pins over the 320 ps slew limit at
-  SS (worst 430.4 ps), 7 at TT and 4 at FF, and 3 pins over the
-  capacitance limit. The global-route repair now keeps 20% in hand; not
-  yet routed.
-- Utilization: 58.6% of the core after routing in route-6, and 59.8% at
-  route-8's global route, against the layout check's 58%.
-- The mean `clk` arrival at SS is 538.3 ps on grt-14's global routes
-  (LVT tree, `4707d4d`), under the goal of about 550 ps, against 633.7 ps
-  with the RVT tree (grt-12); no detailed route has confirmed it.
-- The ECO stage has not yet run through its own detailed route. The
-  leakage recovery stage (`flow/leakage.tcl`, between the ECO and final
-  stages) has run only on a placed database with estimated wires, where it
-  took SLVT from 7.8% to 1.6% of the placed cells with every check held to
-  10 ps of setup margin; it has not run on extracted wires. It clears the
-  sign-off constraint helper's record of referenced port delays between
-  modes, which that helper warns may crash OpenSTA; no crash was seen in
-  three loads.
-- The router peaks at 43.4 to 47.8 GB at 14 threads (route-6, route-8,
-  route-9, route-10), whatever the thread count: it holds a quarter of the
-  die's clips until each batch ends, and the batch size is not an option
-  of `detailed_route` (runs/runs.rst, Router memory). A 48 GB machine has
-  about 47 GB; the routing stages stop at once below 46 GB of memory and
-  swap.
-- A full run from an empty build folder has not ended since route-6. With
-  the RVT tree the router's first two passes took 65 and 100 minutes
-  (route-10), against route-5's 37 and 47; with the LVT tree and without
-  the double-spacing rule on the gates' trees the first took 29 minutes
-  (route-11). The whole route, the ECO stage's route and the leakage
-  stage on extracted wires have not been timed.
-- The hand-off views have been written from a placed database only; none
-  exists yet from a routed database of the current flow.
+- Setup at SS (route-11b -71.8 ps without the ECO); the ECO stage's
+  routed result is not yet known.
+- Slew and capacitance: 37 slew pins at SS and one capacitance pin
+  (route-11b); the ECO's repair leaves 4 slew pins on estimated wires.
+- The lvs check's 20 missing M2 pieces, and clock slew at TT on one
+  `ring_clk` leaf net (route-11b).
+- The router peaks at 43 to 48 GB at 14 threads, whatever the thread
+  count, and the ECO stage's incremental route reached 42.8 GB as well:
+  it holds a quarter of the die's clips until each batch ends, and the
+  batch size is not an option of `detailed_route` (runs/runs.rst, Router
+  memory). A 48 GB machine has about 47 GB; the routing stages stop at
+  once below 46 GB of memory and swap.
+- The ECO stage's segmentation fault with jemalloc at 14 threads is in
+  OpenROAD, and its cause has not been found; the stage now runs without
+  jemalloc, which has gone through once.
+- No full `make signoff` run of the current flow has ended in one
+  invocation from an empty build folder; release 1.0 has not been made.
+- The hand-off views exist from route-11b's database (without the ECO);
+  their check against the pin order, and the project's scan shift,
+  four-state, layout and clock report scripts, have not yet run on it.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
@@ -155,38 +118,38 @@ Open:
 ## Targets and results
 
 The following table gives each target against its measured figure. The
-sign-off figures come from the full `signoff run` of route-6, which
-`make signoff` ran from an empty build folder at commit `2775a82`; the
-figures of the current RTL (`5db7c16`) reach global routing (route-9 with
-the RVT tree, grt-13 with the LVT tree of `4707d4d`) and are marked with
-their run.
+sign-off figures come from route-11b's full `signoff run` on `33241af`
+(route-11's routed database with the leakage recovery and without the ECO
+stage); earlier figures are marked with their run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -85.4 ps at SS in `func`, 526 endpoints, TNS -9.81 ns (bank write data behind the write slot select); +144.2 ps at TT, +215.5 ps at FF | route-6 sign-off, `2775a82` | open |
-| Core clock, global route | WNS within 50 ps at SS | -18.9 ps, TNS -0.192 ns, propagated clocks (RVT tree: -12.2 ps, grt-12) | grt-14, `4707d4d` | met |
-| Hold | closed at every corner | -24.0 ps at SS and -14.7 ps at TT (`scan_in[1]` into a scan input), -13.9 ps at FF (20 endpoints in `u_ref_wr`); removal in `shift` met | route-6 sign-off, `2775a82` | open |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -71.8 ps at SS in `func`, 431 of 48,234 endpoints, TNS -9.87 ns (vertical scaler lanes and line-context bank write data); the ECO stage's repair reaches 0.0 ps on the same wires before its route | route-11b sign-off, `33241af`; route-11 ECO, `e1e6f00` | open |
+| Core clock, global route | WNS within 50 ps at SS | -18.9 ps, TNS -0.192 ns, propagated clocks | grt-14, `4707d4d` | met |
+| Hold | closed at every corner | met at SS, TT and FF in `func` and `shift` | route-11b sign-off, `33241af` | met |
 | Routability | no overflow at global routing | 0 overflow | grt-10, `2775a82` | met |
-| Detailed routing | no violation | 0 violations after eight iterations; routing and LVS checks pass, DRC passes on the 118 of 589 windows that the check draws | route-6, `2775a82` | met |
-| Shift mode | 100 MHz, both clocks | setup +291.9 ps at SS; hold as in `func`; removal met | route-6 sign-off, `2775a82` | open (hold) |
-| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-6 sign-off, `2775a82` | met |
-| Port registers | ungated, near the mean arrival | port skew 25.2 ps at SS, 15.2 ps at TT, 14.2 ps at FF against 50 ps | route-6 sign-off, `2775a82` | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | LVT tree: 510.6 / 538.3 / 581.0 ps (min, mean, max) at SS, spread 70.4 ps; TT 54.6 ps, FF 50.1 ps. RVT tree (grt-12, `5db7c16`): 586.3 / 633.7 / 680.2 ps, spread 94.0 ps; route-6's tree 890.3 / 976.0 / 1000.9 ps, spread 110.6 ps at SS | grt-14, `4707d4d` (global routes) | met at global route, not yet routed |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,207 (919 at the tree, 288 at global route) with the LVT tree; 1,623 with the RVT tree (grt-12) | grt-14, `4707d4d` | met |
-| Clock slew | at most 60 ps at TT | 57.5 ps | route-6 sign-off, `2775a82` | met |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-6 sign-off (bench), `2775a82` | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes | route-6 sign-off, `2775a82` | met |
-| Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-6 sign-off, `2775a82` | met |
-| Slew and capacitance | Liberty and SDC limits | 319 pins over 320 ps at SS (worst 430.4 ps), 7 at TT, 4 at FF; 3 pins over 23.04 fF (26.8 fF) | route-6 sign-off, `2775a82` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 58.6% of the core after routing (route-6, `2775a82`); 53.1% at the floorplan and 57.9% after global routing (route-9, `5db7c16`); 57.8% after global routing with the LVT tree (grt-14, `4707d4d`) | route-6, route-9, route-11 | open |
-| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 (layout check) | route-6, `2775a82` | met |
-| Static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.14%, both at `u_hscale.ec_ram` | route-6 sign-off, `2775a82` | met |
-| Power | on the workload at 1.0 GHz | 65.75 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-6 sign-off, `2775a82` | measured |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 89.3%, LVT 2.2%, SLVT 8.4% of placed cells | route-6, `2775a82` | met |
+| Detailed routing | no violation | 0 violations after seven passes | route-11, `4707d4d` | met |
+| Shift mode | 100 MHz, both clocks | setup met, hold and removal met | route-11b sign-off, `33241af` | met |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-11b sign-off, `33241af` | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 470.0 / 502.8 / 546.2 ps (min, mean, max), spread 76.2 ps; TT 343.0 / 368.0 / 402.1 ps (59.0); FF 270.5 / 291.4 / 321.0 ps (50.5); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-11b final wires, `33241af` | met |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,207 (255 at SRAM inputs, 431 between registers, 119 at ports, 402 elsewhere) | route-11b, `33241af` | met |
+| Port registers | ungated, near the mean arrival | port skew passes at SS, TT and FF against 50 ps (clocks check) | route-11b sign-off, `33241af` | met |
+| Clock slew | at most 60 ps at TT | 68.9 ps on 7 `ring_clk` register pins of one leaf net behind a BUFx2 balance buffer; the rest within | route-11b sign-off, `33241af` | open |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-11b sign-off, `33241af` | met |
+| Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-11b sign-off, `33241af` | met |
+| Power | on the workload at 1.0 GHz | power check passes in route-11b; its figure was not read. route-6: 65.75 mW at TT, an estimate (the SRAMs count at the limits file's figures) | route-6 sign-off, `2775a82` | measured |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-11b sign-off (bench), `33241af` | met |
+| Slew and capacitance | Liberty and SDC limits | 37 pins over 320 ps at SS (worst 379.7 ps), none at TT or FF; 1 pin over 23.04 fF at each corner (23.6 fF) | route-11b sign-off, `33241af` | open |
+| Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing (6 nm end extensions at scan flop pins) | route-11b sign-off, `33241af` | open |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d` | met (layout check below) |
+| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 | route-6, `2775a82` | met |
+| Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.8%, LVT 6.4%, SLVT 2.8% of 135,877 placed cells, after the leakage recovery | route-11b, `33241af` | met |
+| Leakage | recovered with every target held | standard cells at TT 0.168 to 0.082 mW, at SS 1.267 to 0.760 mW | route-11b, `33241af` | measured |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,175 | synth-5, `5db7c16` | met |
-| Gate-level runs | every run on both netlists | 24 of 24 | route-6 sign-off, `2775a82` | met |
+| Gate-level runs | every run on both netlists | 24 of 24 | route-11b sign-off, `33241af` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | `signoff run --only` on `5db7c16` | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `signoff run --only` on `5db7c16` | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `signoff run --only` on `5db7c16`; route-11b | met |
 
 ## RTL freeze
 
@@ -237,7 +200,7 @@ The project needs the installed `signoff` command (the sign-off), Verilator 5,
 Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform, KLayout, Python 3.11 with numpy and pytest, and
 rumur for `make model`, and jemalloc (Debian's `libjemalloc2`), which the
-routing stages preload. Only a `signoff` run that ends in SIGNOFF PASS is a
+route and fill stages preload. Only a `signoff` run that ends in SIGNOFF PASS is a
 sign-off.
 
 ## Commands
