@@ -141,7 +141,7 @@ stage); earlier figures are marked with their run.
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-11b sign-off (bench), `33241af` | met |
 | Slew and capacitance | Liberty and SDC limits | 37 pins over 320 ps at SS (worst 379.7 ps), none at TT or FF; 1 pin over 23.04 fF at each corner (23.6 fF) | route-11b sign-off, `33241af` | open |
 | Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing (6 nm end extensions at scan flop pins) | route-11b sign-off, `33241af` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d` | met (layout check below) |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d` | open: under the bound, but the project's layout script has not run on route-11b |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 | route-6, `2775a82` | met |
 | Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.8%, LVT 6.4%, SLVT 2.8% of 135,877 placed cells, after the leakage recovery | route-11b, `33241af` | met |
