@@ -3,7 +3,9 @@
 # ============================================================================
 #
 # Run as: DATABASE=X.odb SPEF=X.spef openroad flow/extract.tcl
-# The ECO stage reads the routed wires' parasitics from this file, and the
+# The ECO and leakage stages read the routed wires' parasitics from this
+# file, since extract_parasitics drops the router's patches from the
+# database of its session, and those stages write their databases. The
 # record scripts (scripts/path_compare.tcl, scripts/rc_correlate.tcl) can
 # read the same file.
 

@@ -164,9 +164,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_fill.log flow/fill.tcl
 
-# Parasitics of the routed database, extracted in a session of their own
-$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(STAMPS)/extract
-	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/5_extract.log flow/extract.tcl
+# Parasitics of a routed database (the fill and ECO stages'), extracted in
+# a session of their own: extract_parasitics drops the router's patches
+# from the database of the session it runs in, and route-11b's final
+# database, written by a stage that had extracted, lost every patch
+$(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
+	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/$*_extract.log flow/extract.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, then the
 # changed nets routed again. It runs without jemalloc: with it, at 14
@@ -183,8 +186,8 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(STAMPS
 # fill stage's instead. The final views come from its database.
 ECO ?= 1
 ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
-$(FLOW_DIR)/5_leak.odb: $(ROUTED) $(STAMPS)/leak
-	ROUTED=$(ROUTED) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl
+$(FLOW_DIR)/5_leak.odb: $(ROUTED) $(ROUTED:.odb=.spef) $(STAMPS)/leak
+	ROUTED=$(ROUTED) SPEF=$(ROUTED:.odb=.spef) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_leak.odb $(STAMPS)/final
 	ROUTED=$(FLOW_DIR)/5_leak.odb $(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl

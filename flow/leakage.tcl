@@ -76,7 +76,7 @@ puts "leakage: [dict size $stems] masters in use have the same size, pins and ob
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The routed wires are extracted as in the ECO stage. A test on a database
+# The routed wires' parasitics are read from a file. A test on a database
 # without detailed routes sets parasitics to placement or global_routing
 # before it sources this script. The estimates are then written out and
 # read back like the extraction, because estimates kept in the session
@@ -87,13 +87,11 @@ if {![info exists parasitics]} {
 source flow/parasitics.tcl
 set spef [dict create]
 if {$parasitics eq "extracted"} {
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
-  write_spef build/flow/5_leak.spef
+  # The routed wires are extracted in a session of their own
+  # (flow/extract.tcl, file SPEF): extract_parasitics drops the router's
+  # patches from the database, and this stage writes its database.
   foreach corner $corners {
-    dict set spef $corner build/flow/5_leak.spef
+    dict set spef $corner $::env(SPEF)
   }
 } else {
   set mode func
