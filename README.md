@@ -58,12 +58,33 @@ What route-11b's sign-off run found (runs/runs.rst, route-11b):
 - clocks: clock slew 68.9 ps at TT against 60 ps on the seven
   `ring_clk` registers of one leaf net, driven by the last BUFx2 of a
   balance delay chain (runs/runs.rst, route-11b).
-- These checks had passed when this commit was made: size, structure,
-  design, bench, equiv, coverage, crossings, placement, grid, parasitics,
-  corners, power, macros, ir, gatesim, exceptions, constrained and sdc.
-  drc, routing and mutants were still running, and the project's own
-  scripts (`make checks`) had not started; their results are not part of
-  this commit.
+- routing: 31,324 Min_Area markers on M2 and thousands of corner-spacing
+  markers, because the leakage stage's in-session extraction dropped every
+  patch of the router from the database it wrote; `c340910` has it read
+  the extraction from a file instead (not yet run).
+- rtl: 30 registers that synthesis named itself have no partner in the
+  RTL, and 489 RTL registers none in the netlist, so 3,413 registers and
+  17 outputs compare as different. The check last passed on route-6,
+  before the two RTL changes; equiv (synthesis against the final netlist)
+  passes. Open.
+- drc: besides the 20 M2 pieces, 36,517 V1 enclosures by M2, 487 and
+  3,313 corner spacings on M2 and M3 and 6 more spacing markers, in the
+  windows that the check draws: the same lost patches.
+- record: cell area, hold slack, power, synthesized cells and wire length
+  differ from runs/signoff.csv, which still holds route-6's figures; the
+  run was not made with `--record`.
+- The verdict: `SIGNOFF FAIL rcw (not signed off): 20 passed; failed: rtl,
+  routing, drc, lvs, clocks, record; open: slack, electrical`. Passed:
+  size, structure, design, bench, equiv, coverage, crossings, placement,
+  grid, parasitics, corners, power (70.78 mW), macros, ir, gatesim,
+  mutants, exceptions, constrained, sdc and goals.
+- The project's own scripts, run on route-11b's final database beside
+  the sign-off run (`make -k checks ECO=0`): scan shift passes (8 chains,
+  23,116 flops, 3,180 shift cycles), four-state passes, the layout check
+  passes (57.3% of the core, Vt mix as above, supply pins on M9), and the
+  clock report passes at SS (1,001 port registers ungated, within 33 ps
+  of the mean); the clock report at TT and FF and the views check had not
+  ended at this commit.
 
 Closed on the current RTL:
 
@@ -95,8 +116,9 @@ Open:
   routed result is not yet known.
 - Slew and capacitance: 37 slew pins at SS and one capacitance pin
   (route-11b); the ECO's repair leaves 4 slew pins on estimated wires.
-- The lvs check's 20 missing M2 pieces, and clock slew at TT on one
-  `ring_clk` leaf net (route-11b).
+- The lvs check's 20 missing M2 pieces, clock slew at TT on one
+  `ring_clk` leaf net, the routing check (patches dropped; fixed in the
+  flow, not yet run) and the rtl check (unmatched registers) (route-11b).
 - The router peaks at 43 to 48 GB at 14 threads, whatever the thread
   count, and the ECO stage's incremental route reached 42.8 GB as well:
   it holds a quarter of the die's clips until each batch ends, and the
@@ -109,8 +131,7 @@ Open:
 - No full `make signoff` run of the current flow has ended in one
   invocation from an empty build folder; release 1.0 has not been made.
 - The hand-off views exist from route-11b's database (without the ECO);
-  their check against the pin order, and the project's scan shift,
-  four-state, layout and clock report scripts, have not yet run on it.
+  their check against the pin order had not ended at this commit.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
@@ -137,11 +158,11 @@ stage); earlier figures are marked with their run.
 | Clock slew | at most 60 ps at TT | 68.9 ps on 7 `ring_clk` register pins of one leaf net behind a BUFx2 balance buffer; the rest within | route-11b sign-off, `33241af` | open |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-11b sign-off, `33241af` | met |
 | Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-11b sign-off, `33241af` | met |
-| Power | on the workload at 1.0 GHz | power check passes in route-11b; its figure was not read. route-6: 65.75 mW at TT, an estimate (the SRAMs count at the limits file's figures) | route-6 sign-off, `2775a82` | measured |
+| Power | on the workload at 1.0 GHz | 70.78 mW at TT, an estimate: the SRAMs count at the limits file's figures (route-6: 65.75 mW) | route-11b sign-off, `33241af` | measured |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-11b sign-off (bench), `33241af` | met |
 | Slew and capacitance | Liberty and SDC limits | 37 pins over 320 ps at SS (worst 379.7 ps), none at TT or FF; 1 pin over 23.04 fF at each corner (23.6 fF) | route-11b sign-off, `33241af` | open |
 | Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing (6 nm end extensions at scan flop pins) | route-11b sign-off, `33241af` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d` | open: under the bound, but the project's layout script has not run on route-11b |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d`; layout script on route-11b | met (57.3% in the layout script) |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 | route-6, `2775a82` | met |
 | Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.8%, LVT 6.4%, SLVT 2.8% of 135,877 placed cells, after the leakage recovery | route-11b, `33241af` | met |
