@@ -18,9 +18,9 @@ The RTL is complete at full size, with every unit and all nine macros and
 since, each time for a reason from a report (section RTL freeze). The
 design is not signed off.
 
-The latest sign-off run is route-11b's, on the current RTL and tree, and
-it misses setup at SS by 71.8 ps (section Targets and results). It comes
-from two runs on one routed database:
+The latest sign-off run is route-11b's, on the current RTL and tree. It
+ends in SIGNOFF FAIL: eight checks fail or are open (below, and section
+Targets and results). It comes from two runs on one routed database:
 
 - route-11: `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from an
   empty build folder on a clean clone of `4707d4d`, stopped once in
@@ -33,8 +33,9 @@ from two runs on one routed database:
   repair: setup at SS from -72.0 ps to 0.0 ps by resizing 634 cells,
   hold at least +10.1 ps at SS, TT and FF in `func`, 4 slew pins left
   (runs/runs.rst, route-11's ECO stage). Its incremental detailed route
-  had not ended when this commit was made, so no database of the ECO
-  stage, and no sign-off run with it, exists yet.
+  was paused in its first pass at 00:50, to leave the memory to
+  route-11b's sign-off run, and stopped before this commit, so no
+  database of the ECO stage, and no sign-off run with it, exists yet.
 - route-11b: `make signoff ECO=0` on `33241af`, from a copy of route-11's
   build folder up to the fill stage, in a folder of its own: the leakage
   recovery, final stage, views, tree figures, `signoff run` with every
@@ -100,7 +101,9 @@ Closed on the current RTL:
   reordered along it): mean `clk` register arrival at SS 502.8 ps with a
   spread of 76.2 ps on the final extracted wires, against route-6's 976.0
   and 110.6 ps; 1,207 hold buffers against route-6's 24,133 (route-11b).
-- Detailed routing: 0 violations after seven passes (route-11).
+- Detailed routing: the router converged with 0 violations after seven
+  passes (route-11); the routing check then failed on route-11b's final
+  database, which had lost the router's patches (see above).
 - Leakage recovery on extracted wires: SLVT from 9.9% to 2.8% and RVT
   from 82.6% to 90.8% of 135,877 placed cells, standard-cell leakage at
   TT from 0.168 to 0.082 mW, no check worse (route-11b).
@@ -149,7 +152,7 @@ stage); earlier figures are marked with their run.
 | Core clock, global route | WNS within 50 ps at SS | -18.9 ps, TNS -0.192 ns, propagated clocks | grt-14, `4707d4d` | met |
 | Hold | closed at every corner | met at SS, TT and FF in `func` and `shift` | route-11b sign-off, `33241af` | met |
 | Routability | no overflow at global routing | 0 overflow | grt-10, `2775a82` | met |
-| Detailed routing | no violation | 0 violations after seven passes | route-11, `4707d4d` | met |
+| Detailed routing | no violation | the router: 0 violations after seven passes (route-11); the routing check on route-11b's final database: 31,324 Min_Area and thousands of spacing markers, from patches dropped by the leakage stage's extraction | route-11, `4707d4d`; route-11b sign-off, `33241af` | open |
 | Shift mode | 100 MHz, both clocks | setup met, hold and removal met | route-11b sign-off, `33241af` | met |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-11b sign-off, `33241af` | met |
 | Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 470.0 / 502.8 / 546.2 ps (min, mean, max), spread 76.2 ps; TT 343.0 / 368.0 / 402.1 ps (59.0); FF 270.5 / 291.4 / 321.0 ps (50.5); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-11b final wires, `33241af` | met |
