@@ -80,12 +80,12 @@ What route-11b's sign-off run found (runs/runs.rst, route-11b):
   grid, parasitics, corners, power (70.78 mW), macros, ir, gatesim,
   mutants, exceptions, constrained, sdc and goals.
 - The project's own scripts, run on route-11b's final database beside
-  the sign-off run (`make -k checks ECO=0`): scan shift passes (8 chains,
-  23,116 flops, 3,180 shift cycles), four-state passes, the layout check
-  passes (57.3% of the core, Vt mix as above, supply pins on M9), and the
-  clock report passes at SS (1,001 port registers ungated, within 33 ps
-  of the mean); the clock report at TT and FF and the views check had not
-  ended at this commit.
+  the sign-off run (`make -k checks ECO=0`), all pass: scan shift (8
+  chains, 23,116 flops, 3,180 shift cycles), four-state, the layout check
+  (57.3% of the core, Vt mix as above, supply pins on M9), the clock
+  report at SS, TT and FF (1,001 port registers ungated, within 33 ps of
+  the mean at SS), and the views check (ports and widths of the LEF,
+  netlist and the three Liberty views as the pin order).
 
 Closed on the current RTL:
 
@@ -133,8 +133,9 @@ Open:
   jemalloc, which has gone through once.
 - No full `make signoff` run of the current flow has ended in one
   invocation from an empty build folder; release 1.0 has not been made.
-- The hand-off views exist from route-11b's database (without the ECO);
-  their check against the pin order had not ended at this commit.
+- The hand-off views exist from route-11b's database (without the ECO),
+  and pass their check against the pin order; views from a signed-off
+  database do not exist.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
