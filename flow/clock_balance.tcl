@@ -20,6 +20,7 @@
 namespace eval clock_balance {
   variable block   [ord::get_db_block]
   variable master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  variable leaf    [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   variable count   0
   variable arrival
   variable latest
@@ -108,6 +109,15 @@ proc clock_balance::insert_group {iterms n} {
   }
   set count [llength $iterms]
   buffer_chain $iterms $n $master clkbal ::clock_balance::count [expr {$sx / $count}] [expr {$sy / $count}] CLOCK
+  # The last buffer drives the whole group. On route-11b a BUFx2 with seven
+  # ring_clk registers over 33 by 22 um gave 68.9 ps of clock slew at TT,
+  # against the 60 ps limit, so a group of three or more gets a BUFx4.
+  if {$count >= 3} {
+    variable leaf
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster $leaf }
+    }
+  }
 }
 
 # Top-down: delay each branch by what its latest sink allows. Registers

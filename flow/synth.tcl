@@ -12,7 +12,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Adders go through the Kogge-Stone carry map. The platform's full-adder map
 # builds ripple chains, which were the worst paths of the first placement.
-set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# -nordff keeps address and data registers out of the read ports of small
+# register arrays. Merged into a port, five registers of the vertical
+# scaler's tables and the retile stage's pointers lost their RTL names, and
+# the final netlist's comparison with the RTL could no longer pair them
+# (route-11b).
+set synth_args [list -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 synth -flatten -run :fine {*}$synth_args
 json -o $::env(RESULTS_DIR)/mem.json
