@@ -223,10 +223,13 @@ $(VIEWS)/rcw.gds: $(FLOW_DIR)/6_final.gds
 
 # The platform's layer map and KLayout technology, with the LEF paths taken
 # from the DEF's folder. The platform's SRAM macros have no layout, so
-# their cells stay empty, as the platform allows.
+# their cells stay empty, as the platform allows. The DEF is streamed with
+# its wires split at extended points (flow/def_segments.py), so that the
+# GDS draws each wire as the database does.
 GDS_DIR := $(FLOW_DIR)/gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/def_segments.py
 	mkdir -p $(GDS_DIR)
+	$(PYTHON) flow/def_segments.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final_gds.def
 	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(GDS_DIR)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -236,7 +239,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
 	  --reference-dir $(abspath $(FLOW_DIR))
 	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=rcw \
-	  -rd in_def=$(abspath $(FLOW_DIR))/6_final.def \
+	  -rd in_def=$(abspath $(FLOW_DIR))/6_final_gds.def \
 	  -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file="" \
 	  -rd out_file=$(abspath $@) \
