@@ -507,13 +507,8 @@ def read_body(path):
     return [line.split() for line in lines[1:]]
 
 
-# Inputs of the flow's own tests, beside the bench's cases
-FLOW_CASES = {"def_segments"}
-
-
 def test_case_files_agree_with_meta():
-    cases = sorted(case for case in (ROOT / "tests" / "cases").iterdir()
-                   if case.name not in FLOW_CASES)
+    cases = sorted((ROOT / "tests" / "cases").iterdir())
     assert cases
     for case in cases:
         meta = {}
