@@ -179,8 +179,11 @@ LVT     32 ps            23
 SLVT    27 ps            28
 ======  ===============  ==================
 
-RTL is written to about 19 RVT levels a stage. The carry-save stage of the
-filter lanes is planned in LVT.
+RTL is written to about 19 RVT levels a stage, and the carry-save stage of
+the filter lanes was planned in LVT. No cell is given its Vt by hand. Timing
+repair moves the cells of failing paths to LVT and SLVT, and the leakage
+recovery moves back those with slack (Monowai-RCW floorplan and clocking,
+section 11).
 
 3.3 SRAM access
 ---------------
@@ -197,7 +200,8 @@ macro, to the register.
 The macro inputs need 50 ps of setup and 50 ps of hold in the typical view.
 In the kit's FF tables an RVT ``DFFHQNx1`` changes its output 35 to 45 ps
 after the clock, before the hold time ends, so hold buffers are expected on
-the address, data and enable inputs of every macro.
+the address, data and enable inputs of every macro. After the global-route
+repair of route-11, 255 hold buffers drive SRAM inputs (grt-14).
 
 3.4 Ports
 ---------
@@ -218,7 +222,7 @@ ring inputs, outputs        10,000 ps     5,000 ps       4,700 ps
 The first three rows lose the 30 ps uncertainty of ``clk`` and the last the
 3% (300 ps) of ``ring_clk``. A ready input drives the load enables of its
 channel's output register and skid buffer within its 470 ps, and every
-output leaves a flop next to its pin.
+output leaves a flop next to its pin through the port's buffer.
 
 4 Outline
 =========
@@ -227,8 +231,8 @@ The nine macros take 8 x 16.72 x 84 = 11,236 um2 for the 256x128 banks and
 8.93 x 42 = 375 um2 for the 256x34, 11,611 um2 in all. The standard cells are
 estimated at 7,000 um2, about 50,000 cells. At 53% utilization, counted as
 cells and macros over the core, the core needs 18,611 / 0.53 = 35,115 um2.
-The floorplan uses a die of 240 by 150 um (1.6:1, long edge north) with a
-core margin of 2.16 um, which gives the core derived in the following table.
+The plan took a die of 240 by 150 um (1.6:1, long edge north) with a core
+margin of 2.16 um, which gives the core derived in the following table.
 
 ==================================  ==========================================
 Quantity                            Value
@@ -246,7 +250,7 @@ leaves 5.9 um of the planned core width for the row ends, and 69.1 um of the
 frozen core width given below.
 
 The synthesized design is larger than the estimate. At RTL freeze the flow
-synthesizes 116,330 cells, and the cells and macros take 28,960.7 um2 at the
+synthesized 116,330 cells, and the cells and macros took 28,960.7 um2 at the
 floorplan. The frozen outline follows from that area as the following table
 gives.
 
@@ -262,3 +266,6 @@ Die area                            57,480.7 um2
 Core                                298.944 x 185.220 um = 55,370.4 um2
 Utilization of this core            28,960.7 / 55,370.4 = 52.3%
 ==================================  ==========================================
+
+This outline stays fixed. The utilization that later netlists give on it
+is listed in Monowai-RCW floorplan and clocking, section 2.

@@ -20,9 +20,12 @@ because its 523 pins and the port registers behind them need the whole
 width. The register ring, scan, clocks and resets enter on the south edge in
 the channel at the centre of the macro row.
 
-The floorplan is built by the flow's floorplan script, which finds every
-macro and port by query. The sizes are derived in Monowai-RCW budgets,
-section 4.
+Every stage after synthesis is a script of the project, which finds each
+macro, port and cell by query, and ``make signoff`` runs them all
+from synthesis to GDS (section 12). The sizes are derived in Monowai-RCW
+budgets, section 4. Each measured figure below names the run of the run
+records that gave it. The latest full sign-off run, route-11b, ended in
+SIGNOFF FAIL, so the block is not signed off.
 
 2 Outline
 =========
@@ -40,14 +43,27 @@ Site                        ``asap7sc7p5t``
 Tracks                      the platform's ``make_tracks.tcl``
 ==========================  ==================================================
 
-The floorplan stage sizes the die from the synthesized area of cells and
-macros, for 53% utilization of the core at 1.6:1, with the height rounded
-to whole rail pairs. The outline above was fixed at RTL freeze from the
-synthesized netlist of 116,330 cells, whose cells and macros take
-28,960.7 um2 at the floorplan, and the layout check holds every later
-database to it. The two flops of the core reset synchronizer are fixed at
-the middle of the north edge, because they gate every north-edge handshake
-output, and the scan enable is buffered in bins of 10 um after placement.
+The outline was fixed at RTL freeze, for 53% utilization of the core by the
+synthesized netlist of 116,330 cells, whose cells and macros took
+28,960.7 um2 at the floorplan. It is a constant of the floorplan stage, which
+stops if the constant is off the rail grid or not 1.6:1, and it reports the
+utilization that the current netlist gives on it. The layout check holds
+every later database to the frozen outline and to a utilization of 48% to
+58%, counted as cells and macros without fill, decap and tap cells over the
+core. The utilization of the current RTL is given in the following table.
+
+=================================  ===========  ==================  ========
+Database                           Run          Cells and macros    Of core
+=================================  ===========  ==================  ========
+Floorplan, synth-5 netlist         route-9      29,374.9 um2        53.1%
+Global-route repair                grt-14       31,952 um2          57.8%
+After detailed routing and fill    route-11     31,952 um2          57.8%
+Final, layout check (no taps)      route-11b    not recorded        57.3%
+=================================  ===========  ==================  ========
+
+The two flops of the core reset synchronizer are fixed in the fifth row
+from the top at the middle of the north edge, because they gate every
+north-edge handshake output. They step over the tap cells of that row.
 
 3 Macros
 ========
@@ -57,12 +73,13 @@ is 16.72 um wide and 84 um high, with all its pins on M4 along its west edge
 in R0. The four line-context banks are all in R0, each with a channel 12 um
 wide on its west side. Their read data, write data and masks go to the
 scalers spread above the row, and two banks sharing one channel overflowed
-M4 and M6 at global routing (run records grt-0, place-5 and place-6). The retile
-banks, whose nets stay near the drain, are mirrored in pairs so that the
-pins of two banks face one channel 12 um wide. A channel 24 um wide at the
-centre of the core takes the south pins and the clock root. The row is laid from the centre channel
-outwards, and each bank is snapped to the site grid away from the centre.
-The following table lists the row from west to east.
+M4 and M6 at global routing (run records grt-0, place-5 and place-6). The
+retile banks, whose nets stay near the drain, are mirrored in pairs so that
+the pins of two banks face one channel 12 um wide. A channel 24 um wide at
+the centre of the core takes the south pins and the clock root. The row is
+laid from the centre channel outwards, and each bank is snapped to the site
+grid away from the centre. The following table lists the row from west to
+east.
 
 =====  ========================  ===========  ============  ==================
 Order  Instance                  Macro        Orientation   Pins face
@@ -77,16 +94,20 @@ Order  Instance                  Macro        Orientation   Pins face
 8      retile bank 3             256x128      R0            west
 =====  ========================  ===========  ============  ==================
 
-A pin channel lies between banks 0 and 1 and between banks 2 and 3 of each
-group, and the centre channel between line-context bank 3 and retile bank 0.
-Banks 1 and 2 of each group stand back to back. The row is 205.8 um long and
-leaves about 15 um of the core at each end. The line-context banks are found
-under ``u_vscale`` and the retile banks under ``u_retile``, each ordered by
-the bank index in its name.
+Pin channels lie west of line-context bank 0 and between every two
+line-context banks. The centre channel lies between line-context bank 3 and
+retile bank 0. In the retile group a pin channel lies between banks 0 and 1
+and between banks 2 and 3, and banks 1 and 2 stand back to back. The row,
+with the channel of line-context bank 0, is 229.8 um long. Because the west
+half holds two more channels than the east half, the row starts about
+22.5 um from the west edge of the core and ends about 46.5 um from its east
+edge. The line-context banks are found under ``u_vscale`` and the retile
+banks under ``u_retile``, each ordered by the bank index in its name.
 
 The 256x34 edge-context macro (8.93 x 42 um) sits against the west edge of
 the core directly above the row, mirrored (MY) so that its pins face east
-towards the horizontal scaler. Every macro is fixed before placement.
+towards the horizontal scaler. Every macro is fixed before placement, and
+the floorplan check keeps the top 15 um of the core free of macros.
 
 A halo of 1.08 um keeps cells off every macro edge. A further soft blockage
 3 um wide runs along the pin edge of every macro. It keeps global placement
@@ -101,13 +122,13 @@ Repair and legalization may still put cells there.
 
 Every signal pin is on M5, 0.024 um wide and 0.4 um deep, on the die edge
 and on an M5 track. The order of both edges is given in Monowai-RCW
-interface, section 2. The placement of the pins is given in the following
-table.
+interface, section 2, and the floorplan stage reads it from that table. The
+placement of the pins is given in the following table.
 
 =====  =====  ========================================  =======================
 Edge   Pins   Span                                      Pitch
 =====  =====  ========================================  =======================
-North  523    the core width, 315.36 um                 about 0.60 um
+North  523    the core width, 298.944 um                about 0.57 um
 South  42     the centre channel less 2 um each side,   about 0.48 um
               20 um
 =====  =====  ========================================  =======================
@@ -137,116 +158,402 @@ Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M6 and M8
 run in the same direction, so M8 is reached from M5 through stacked vias.
 The cuts of the M5 to M8 and M8 to M9 vias are spread to pitches of 0.078 um
 and 0.114 um, because the stock via arrays above M6 break the cut spacing
-rules of the deck. A stacked via from M5 to M8 needs a pad on M6, so an M8
-strap must not lie over an M6 strap of the other net. The M8 pitch is four
-M6 pitches and its offset puts both nets' M8 straps in the 4.7 um gap of
-the M6 pattern. With the first pitch of 24 um, 336 of these vias were
-refused as obstructed and four of the seven VDD straps on M8 reached no M5
-strap, which route-3's sign-off run read as a static drop of 6.16%.
+rules of the deck. A stack from M5 to M8 has at most eight rows of cuts, so
+that its M6 pad (0.6 um) stays within the deck's largest M6 width of
+0.64 um (M6.W.2 on 208 pads in route-5). A stacked via from M5 to M8 needs
+a pad on M6, so an M8 strap must not lie over an M6 strap of the other net.
+The M8 pitch is four M6 pitches and its offset puts both nets' M8 straps in
+the 4.7 um gap of the M6 pattern. On a pitch of 24 um, 336 of these vias
+were refused as obstructed and route-3 read a static drop of 6.16%.
 
 The supply pins of each macro are M4 bars across its width. A separate grid
 over the macros places M5 straps 0.12 um wide at a pitch of 2.7 um, which
 connect down to M4 and up to M6 and M8. Static drop is limited to 3% per
-rail.
+rail. On route-11b the drop is 2.28% on VDD and 2.17% on VSS, an estimate,
+because the SRAMs count at the power figures of the limits file.
 
 6 Routing layers
 ================
 
-Signals are routed on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry
-only power. Before the clock tree exists, clock wires are estimated with the
-resistance and capacitance of M5, and signal wires with the platform's
-estimates.
+Signal wires use M2 to M7 and clock nets M4 to M7, while M1 holds the cells'
+pins and rails. M8 and M9 carry only power. Global routing reduces the
+capacity of M2 and M3 by 40% and of M4 by 20%, and leaves M5 to M7 whole.
+A net that crosses a macro has only M5 to M7, and with those layers reduced
+by 20% the congestion iterations sent clock leaves around the macros on M2
+and M3 (run records grt-3 and grt-4).
+
+Until the wires are routed, clock wires are estimated with the resistance
+and capacitance of M5, and signal wires with the platform's estimates. The
+estimates follow the placement up to global routing and the global routes
+after it. Routed wires are extracted with the platform's extraction rules,
+with M8 and M9 given the rules' own resistance.
 
 7 Clocks
 ========
+
+7.1 Plan
+--------
 
 The clock ``clk`` enters at the centre of the south edge, in the centre
 channel of the macro row, which is the root of its tree. The tree is planned
 as follows.
 
-* The SRAM clock pins are leaves of the register tree, with no tree of their
-  own, so that read data is launched and captured on balanced clocks.
+* The SRAM clock pins hang on the register tree, with no tree of their own,
+  so that read data is launched and captured on balanced clocks.
 * The datapath units (compressor, scalers and retile buffer) run on one gated
   clock from ``rcw_clock_gate``, which is enabled while a beat is waiting, a
   picture is in progress or the core is in reset. The input stage, both
   masters, the scoreboard and the configuration sets run on ``clk`` itself.
-* Synthesis gives every other bank of four or more flops that share a load
-  enable a clock gate of its own. Registers on port paths are left out and
-  keep their enables as logic.
-* Every register on a port path is ungated and sits on the balanced tree,
-  within 30 ps of the mean clock arrival at every corner, because the port
-  budgets count from that mean.
+* Synthesis gives each remaining bank of four or more flops that share a
+  load enable a clock gate of its own. Registers on port paths are left out
+  and keep their enables as logic.
+* Every register on a port path is ungated and sits on the balanced tree
+  near the mean clock arrival, because the port budgets count from that
+  mean. Sign-off's clocks check holds their skew to the mean within 50 ps.
 
 The ring clock ``ring_clk`` enters two pins east of ``clk`` and drives only
 the ring node, the shadow set and the status snapshot. Its tree is small and
 needs no balance with ``clk``, since the two clocks are asynchronous.
 
-The tree is built in the clock tree stage as follows.
+7.2 Tree
+--------
 
+The tree is built in the clock tree stage, with the SS and FF corners
+loaded, as follows.
+
+* The nine SRAM clock pins are taken off their nets before the tree is
+  built.
 * Every gate with more than 48 register sinks, or whose sinks span more than
-  40 um, is split by recursive bisection into copies, each placed at the
-  centroid of its part. All gates are LVT.
+  40 um (half perimeter), is split by recursive bisection into copies, each
+  placed at the centroid of its part. Gates that drive other gates are left
+  whole. All gates are LVT.
 * The tree builder runs on clustered sinks with LVT buffers (BUFx4 to
-  BUFx12) and its own latency balance off,
-  since that balance padded every branch to the deepest gated one (980 ps
-  at SS in route-6). The datapath gate is then moved onto the port net, so
-  that its subtree starts at the root.
+  BUFx12, a BUFx12 at the root) and its own latency balance off, since that
+  balance padded every branch to the deepest gated one (976.0 ps mean
+  arrival at SS in route-6). The datapath gate is then moved onto the port
+  net, so that its subtree starts at the root.
 * The builder's double-spacing rule stays on the upper nets of the trees
   from ``clk``, ``ring_clk`` and the datapath gate, which span the die, and
   is cleared from the short trees below the other gates (1,738 nets).
+* Each SRAM gets an LVT BUFx8 of its own next to its clock pin, driven from
+  the input of the leaf buffer that clocks the nearest register of its
+  original clock net. Its arrival then matches that leaf's, and its 25 fF
+  pin loads no leaf.
 * Clock wires longer than 60 um get repeaters, so that clock slew stays
   within 60 ps at TT.
-* Early branches and early groups of registers get delay buffers up to the
-  latest sink of their clock, in two passes.
+* Early branches and early groups of registers get chains of RVT BUFx2
+  delay buffers up to the latest sink of their clock. ``clk`` is balanced in
+  two passes, the first counting 25 ps for each buffer, so that no branch
+  overshoots, and the second measuring again and filling the rest at 20 ps.
+  ``ring_clk`` gets one pass at 20 ps.
+* The last buffer of a chain that drives a group of three or more registers
+  is a BUFx4. In route-11b, whose tree was built before this rule, a BUFx2
+  at the end of such a chain gave 68.9 ps of clock slew at TT on seven
+  ``ring_clk`` registers spread over 33 by 22 um.
 * The scan chains are reordered along the finished tree (section 8).
+* Slew and capacitance are then repaired, which also buffers the scan
+  enable, held constant until now. Setup is repaired at SS with 10 ps of
+  margin and hold at SS and FF with 15 ps, with propagated clocks on
+  placement parasitics.
 
-In route-11's tree (``4707d4d``) the ``clk`` registers arrive 494.3 to
-560.8 ps after the port at SS, with a mean of 520.4 ps, on placement
-parasitics (cts-19), and 510.6 to 581.0 ps, mean 538.3 ps, on the global
-routes (grt-14). The balance delay buffers are RVT BUFx2 cells. The tree's
-figures at each corner are in the run records.
+7.3 Results
+-----------
+
+The arrival of the ``clk`` registers is given in the following table as
+minimum, mean and maximum, with the spread. The tree of route-11 is that of
+cts-18 and cts-19, which gave the same tree.
+
+============================  ======  =======================  ===========
+Parasitics                    Corner  Arrival (ps)             Spread (ps)
+============================  ======  =======================  ===========
+Placement (cts-19)            SS      494.3 / 520.4 / 560.8    66.5
+Placement (cts-18)            TT      362.4 / 380.0 / 409.4    47.0
+Placement (cts-18)            FF      284.1 / 299.8 / 325.9    41.7
+Global routes (grt-14)        SS      510.6 / 538.3 / 581.0    70.4
+Global routes (grt-14)        TT      371.4 / 393.2 / 426.0    54.6
+Global routes (grt-14)        FF      289.5 / 310.7 / 339.5    50.1
+Final extraction (route-11b)  SS      470.0 / 502.8 / 546.2    76.2
+Final extraction (route-11b)  TT      343.0 / 368.0 / 402.1    59.0
+Final extraction (route-11b)  FF      270.5 / 291.4 / 321.0    50.5
+============================  ======  =======================  ===========
+
+The clock cells of route-11b's final database are given in the following
+table.
+
+==============================  =========
+Cells                           Count
+==============================  =========
+Tree buffers                    4,361
+Wire repeaters                  15
+Balance delay buffers           3,383
+SRAM clock buffers              9
+Clock gates                     886, 627 of them copies
+==============================  =========
+
+On route-11b the 1,001 port registers are ungated and lie within 33 ps of
+the mean arrival at SS, and sign-off's port skew check passes at SS, TT and
+FF. The clocks check fails on the clock slew of the seven ``ring_clk``
+registers above.
 
 8 Placement and scan
 ====================
 
-The flip-flops of the synthesized netlist are swapped for scan flip-flops of
-the same drive and Vt before placement. The flip-flops of the two reset
-synchronizers stay plain, because ``test_mode`` takes both resets from their
-pins. Tap cells are placed every 25 um and at the row ends.
+8.1 Netlist
+-----------
 
-Global placement is routability-driven, with a target density of 60%. No unit is held in a region, so each unit is drawn towards
-its pins and macros by the placer alone. After global placement the scan
-flops are stitched into eight chains by location. The clk flops are sorted
-from west to east and cut into seven strips of equal flop count, and each
-chain runs north through the west half of its strip and back south through
-its east half, so both ends lie near the south pins. Chain 7 holds every
-ring_clk flop. The first stage of each synchronizer is stitched directly
-before its second stage, so that it never ends a chain. Electrical repair
-and detailed placement follow.
+The flow's own Yosys script maps adders through the Kogge-Stone carry map
+and inserts the clock gates of section 7.1. It keeps the address and data
+registers of small register arrays out of memory read ports (``-nordff``),
+so that those registers keep their RTL names for the comparison of the
+final netlist with the RTL. synth-5, run before that option, gave 120,175 cells
+and 27,451.9 um2 of cells and macros.
+
+8.2 Placement
+-------------
+
+The flip-flops of the synthesized netlist are swapped for scan flip-flops of
+the same drive and Vt before placement, and the test enable of every clock
+gate is joined to ``scan_en``. The flip-flops of the two reset synchronizers
+stay plain, because ``test_mode`` takes both resets from their pins. Tap
+cells are placed every 25 um and at the row ends.
+
+Global placement is routability-driven, with a target density of 60%. A
+timing-driven placement took about ten minutes for each pass of its virtual
+repair at this size (run record place-4). No unit is held in a region, so
+each unit is drawn towards its pins and macros by the placer alone.
+
+After global placement every port that meets logic gets a buffer, apart
+from the clocks and including ``scan_en`` and ``test_mode``, so that the
+ports' load and drive do not depend on the cells behind them. Slew,
+capacitance and fanout are then repaired, and setup is repaired at SS with
+an ideal clock and 20 ps of margin. Cells may move to LVT and SLVT here,
+and the leakage recovery moves back those with slack (section 11).
+
+8.3 Scan chains
+---------------
+
+After global placement the scan flops are stitched into eight chains by
+location. The ``clk`` flops are sorted from west to east and cut into seven
+strips of equal flop count, and each chain runs north through the west half
+of its strip and back south through its east half, so both ends lie near
+the south pins. Chain 7 holds every ``ring_clk`` flop. The first stage of
+each synchronizer is stitched directly before its second stage, so that it
+never ends a chain. The scan enable is buffered in bins of 10 um.
 
 Once the clock tree is built, each chain keeps its flops and its two ends,
 and its flops are put in the order of a walk down the clock tree. A flop
 that feeds the next one's D stays next to it. Neighbours in a chain then
 share all but the last stages of their clock paths, so that the 5% derate
-counts on little of the path. Ordered by location alone, 82% of the links
-joined flops on different clock nets, and 8,804 of the tree stage's 12,889
-hold buffers went to scan inputs (route-7). Ordered along the tree, the
-stage inserts 1,400 hold buffers (route-8).
+counts on little of the path. Ordered by location alone, 79% to 86% of the
+links of each core chain joined flops on different clock nets, and 8,804 of
+the tree stage's 12,889 hold buffers went to scan inputs (cts-15). Ordered
+along the LVT tree, the stage inserts 919 hold buffers (cts-19). On
+route-11b's final netlist the eight chains hold 23,116 flops.
 
-9 Vt strategy
+9 Routing
+=========
+
+9.1 Global routing and repair
+-----------------------------
+
+Pin access and global routing run with 50 congestion iterations, and the
+stage stops on any overflow that remains. The repair stage then loads SS,
+TT and FF and works inside an incremental global route, which routes the
+changed nets again at its end. Slew and capacitance are repaired with 20%
+in hand, because the extracted wires are worse than the estimate, and setup
+at SS with no margin and without buffer removal. Hold is repaired by chains
+of RVT BUFx2 at the failing pins alone, in two rounds with 15 ps of margin,
+each chain cut short where the pin's own setup slack at SS would fall under
+20 ps. A last round puts delay buffers at the reset pins that miss removal
+in ``shift``.
+
+The global-route figures of route-11 are given in the following table.
+
+======================================  =====================================
+Figure                                  grt-14
+======================================  =====================================
+Repair buffers                          760 in 376 nets
+Hold buffers                            258 and 22 in the two rounds, 8 at
+                                        4 reset pins in ``shift``
+Setup at SS in ``func``                 -18.9 ps, TNS -0.192 ns
+Hold in ``func``                        +12.5 ps
+Hold buffers in the block               1,207 (255 at SRAM inputs, 431
+                                        between registers, 119 at ports,
+                                        402 elsewhere)
+======================================  =====================================
+
+9.2 Detailed routing, antennas and fill
+---------------------------------------
+
+The router runs in one stage of at most 65 iterations at 14 threads, with
+jemalloc in place of the C library's allocator. A second router run on a
+routed database spent 35 minutes on an incremental pass that ended with
+more violations than it started with (route-4), so the route is not
+continued in a later stage. The router holds a quarter of the die's clips
+until each batch ends, so its peak does not depend on the thread count,
+and a routing stage stops at once when memory and swap together are under
+46 GB.
+
+The fill stage then repairs antennas with diodes and routes the nets they
+touch, for up to three rounds while violations remain. A pin that the
+router cannot reach after an edit (DRT-1231) has the wires of its cell's
+nets removed, and the route runs again, up to four times. Every gap in
+every row is filled, decap first, in the Vt of the row's neighbours, since
+the filler must match their implant.
+
+The routing figures of route-11 are given in the following table.
+
+======================================  =====================================
+Figure                                  route-11
+======================================  =====================================
+Router passes                           7, the last with 0 violations
+Router time                             5,725 s with pin access, 14 threads
+Router peak                             43.1 GB (44.1 GB resident)
+Wire length                             1,080,139 um
+Vias                                    1,543,580
+Antenna violations after routing        0
+Fillers                                 201,352
+======================================  =====================================
+
+On the extraction of the filled database setup at SS is -72.0 ps (TNS
+-9.98 ns), hold at SS -0.5 ps, and 37 pins are over the slew limit. Setup
+lost 53 ps from the global routes. The worst paths lie in the vertical
+scaler's lanes and at the line-context banks' write data, where the wire
+capacitance of the extraction is 17% over the estimate, which is coupling
+to neighbours in the densest routing and not length or layer (run record
+Estimate against extraction).
+
+10 Timing ECO
 =============
+
+The timing ECO repairs the routed database on its extracted wires. The
+wires are extracted by ``flow/extract.tcl`` in a session of its own,
+because ``extract_parasitics`` drops the router's patches from the
+database of its session, and the ECO stage writes its database. The stage
+loads SS, TT and FF, and the nets that it changes are estimated from their
+global routes until the router has run. It runs without jemalloc, because
+three of four runs with it at 14 threads stopped with a segmentation fault
+in OpenROAD's wire reader (run record route-11's ECO stage).
+
+The stage runs as follows.
+
+* Slew and capacitance are repaired with 10% in hand, and setup at SS with
+  no margin and without buffer removal.
+* Hold gets delay buffers at the failing pins in two rounds with 10 ps of
+  margin, each chain cut short where the pin would keep less than 10 ps of
+  setup slack at SS, and then at the reset pins that miss removal in
+  ``shift``.
+* The new and resized cells are legalized while every other cell stays
+  locked in place.
+* Every net whose pins changed loses its wires, the incremental global
+  route routes it, and the router routes it and mends what it must around
+  it, with the retry of section 9.2.
+* Antenna rounds and fill follow, as in the fill stage.
+
+The repair of eco-3 on route-11's routed database, with the changed nets on
+estimated wires before its route, is given in the following table.
+
+======================================  ==================  ==================
+Figure                                  Routed (route-11)   Repaired (eco-3)
+======================================  ==================  ==================
+Setup at SS in ``func``                 -72.0 ps            0.0 ps
+Hold at SS                              -0.5 ps             +17.2 ps
+Hold at TT                              +4.0 ps             +16.9 ps
+Hold at FF                              +4.5 ps             +10.1 ps
+Pins over the slew limit                37                  4
+======================================  ==================  ==================
+
+The repair added 86 cells, resized 508 and changed 1,437 nets. The stage's
+detailed route was stopped in its first pass, so no routed ECO database
+exists, and route-11b's sign-off run was made on the fill stage's database
+without the ECO.
+
+11 Vt strategy and leakage recovery
+===================================
 
 Synthesis reads the RVT, LVT and SLVT libraries of the SS corner, RVT first,
 so that flops and tie cells are RVT. LVT and SLVT cells are allowed wherever
-timing needs them. On the routed database, after the timing ECO, the
-leakage recovery stage swaps each LVT and SLVT cell to the highest Vt that
-keeps 10 ps of setup slack and no hold, slew or capacitance miss at SS, TT
-and FF in both modes. The three Vt flavours of a cell share their size and
-pins, so no wire moves. SLVT must end at most 25% of the cells and RVT at
-least 35%. The count covers the placed standard cells without fill, decap
-and tap cells.
+timing needs them, and the clock tree is LVT (section 7.2). SLVT must end at
+most 25% of the cells and RVT at least 35%. The count covers the placed
+standard cells without fill, decap and tap cells.
+
+The leakage recovery stage swaps Vt on the ECO stage's database, or on the
+fill stage's with ``ECO=0``, using the parasitics that ``flow/extract.tcl``
+wrote for it, and judges every swap at SS, TT and FF. The three Vt flavours
+of a cell share their size, pins and obstructions, which the stage checks
+first, so no wire moves. It swaps every LVT and SLVT cell whose outputs
+have 10 ps of setup slack to RVT, in batches from the highest slack down,
+then tries the refused ones again in small batches, and then swaps the
+SLVT cells left to LVT. Swaps of a batch are undone, those nearest the
+failing check first, until no setup check falls under 10 ps, no hold check
+under 0 ps and no pin over its slew or capacitance limit. A check that was
+already short before the swaps may not get worse. Clock tree cells and
+clock gates are not swapped. The swaps are judged in ``func``, both modes
+are then checked in turn on the final swaps, and the fill and decap cells
+take the implant of their new neighbours.
+
+The Vt mix of route-11b, whose recovery ran on the fill stage's database,
+is given in the following table.
+
+======  ==================  ==================
+Vt      Before recovery     After recovery
+======  ==================  ==================
+RVT     112,243 (82.6%)     123,330 (90.8%)
+LVT     10,223 (7.5%)       8,679 (6.4%)
+SLVT    13,411 (9.9%)       3,868 (2.8%)
+======  ==================  ==================
+
+The count is of 135,877 placed cells. The recovery swapped 8,153 SLVT and
+2,934 LVT cells to RVT and 1,390 SLVT cells to LVT. The standard cells'
+leakage fell from 0.168 to 0.082 mW at TT and from 1.267 to 0.760 mW at SS,
+and setup at SS in ``func`` went from -72.0 to -71.8 ps.
 
 Synthesis does not use the fractional drive strengths of the kit, the scan
 flip-flops (they are swapped in later), the clock gate cells as logic (they
 enter through ``rcw_clock_gate`` and the clock gating pass) or ``DFFHQx4``,
 which has no scan equivalent.
+
+12 Final database and stages
+============================
+
+The final stage writes the leakage recovery's database, its DEF and its
+netlist before it extracts the final parasitics, so that the router's
+patches stay in all three. The GDS is streamed by KLayout from a copy of
+the DEF whose wires are split at every point that carries an explicit
+extension (``flow/def_segments.py``), so that the GDS draws each wire end
+as the database does. route-11b's GDS was streamed before that change, and
+its lvs check found 20 end extensions of 6 nm on M2 missing at scan flop
+pins. Its leakage stage still ran the extraction in the session that
+wrote its database, so the final database had lost every patch of the
+router, and the routing and drc checks failed on the markers that this
+left. The platform's SRAM macros have no layout, so their cells in the GDS
+are empty. The hand-off views are described in Monowai-RCW integration
+notes, section 2.
+
+The stages of ``make signoff`` are given in the following table. Each
+stage reruns when the content of its inputs changes.
+
+================  ====================================  =======================
+Target            Script                                Database
+================  ====================================  =======================
+``synth``         ORFS with ``flow/synth.tcl``          ``1_2_yosys.v``
+``floorplan``     ``flow/floorplan.tcl``                ``2_floorplan.odb``
+``place``         ``flow/global_place.tcl``,            ``3_gplace.odb``,
+                  ``flow/detail_place.tcl``             ``3_place.odb``
+``cts``           ``flow/cts.tcl``                      ``4_cts.odb``
+``grt``           ``flow/global_route.tcl``,            ``5_1_grt.odb``,
+                  ``flow/grt_repair.tcl``               ``5_grt.odb``
+``route``         ``flow/detail_route.tcl``,            ``5_2_route.odb``,
+                  ``flow/fill.tcl``                     ``5_route.odb``
+``eco``           ``flow/extract.tcl``,                 ``5_route.spef``,
+                  ``flow/eco.tcl``                      ``5_eco.odb``
+``leak``          ``flow/extract.tcl``,                 ``5_eco.spef``,
+                  ``flow/leakage.tcl``                  ``5_leak.odb``
+``final``         ``flow/final.tcl``                    ``6_final.odb``, DEF,
+                                                        netlist, SPEF
+``gds``           ``flow/def_segments.py``, KLayout     ``6_final.gds``
+``views``         ``flow/views.tcl``                    ``views/``
+================  ====================================  =======================
+
+``make signoff`` then runs the sign-off command with every check and the
+project's own scripts.

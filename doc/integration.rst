@@ -24,9 +24,9 @@ from its timing models, or flat from its netlist and parasitics.
 The layout figures below come from run route-11b (commit ``33241af``): the
 routed database of route-11 (``make signoff`` from an empty build folder on
 ``4707d4d``) with the leakage recovery, the final stage, the views and a
-full sign-off run, but without the timing ECO stage. That run is not signed
-off: setup at SS misses by 71.8 ps (section 12). Each figure names its run,
-so that it can be replaced by the figure of the closing run.
+full sign-off run, but without the timing ECO stage. That run ended in
+SIGNOFF FAIL, and the block is not signed off (section 12). Each figure
+names its run.
 
 2 Hand-off views
 ================
@@ -40,8 +40,10 @@ table.
 =================  ===========================================================
 File               Content
 =================  ===========================================================
-``rcw.gds``        layout, streamed from the final DEF with the kit's cell
-                   layouts (link to ``build/flow/6_final.gds``)
+``rcw.gds``        layout, streamed with the kit's cell layouts from a copy
+                   of the final DEF whose wires are split at every point
+                   with an explicit extension (link to
+                   ``build/flow/6_final.gds``)
 ``rcw.lef``        abstract with size, signal pins, supply pins and
                    obstructions
 ``rcw_SS.lib``     timing model at SS, 0.63 V, 100 C
@@ -125,7 +127,7 @@ On the same layout ``scripts/tree_figures.tcl``, which times with the
 ``func`` constraints loaded, puts the mean ``clk`` register arrival at
 502.8 ps at SS, 368.0 ps at TT and 291.4 ps at FF; the models leave the
 constraints' derates out (section 12), and the two have not been
-reconciled arc by arc. Route-6's tree had about 970 ps at SS.
+reconciled arc by arc.
 
 5 Port timing
 =============
@@ -158,8 +160,9 @@ are timed as scan inputs.
 
 The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
 output with 10 fF. Every register on a port path is ungated and sits on the
-balanced tree, within 30 ps of the mean arrival at every corner. Route-6
-gives a port skew of 25.2 ps at SS, 15.2 ps at TT and 14.2 ps at FF.
+balanced tree near the mean arrival. The limit on their distance from the
+mean is given in Monowai-RCW floorplan and clocking, section 7.1, and
+route-11b's figures in section 7.3.
 
 6 Resets
 ========
@@ -251,11 +254,11 @@ then. To keep the input at full rate, software commits picture n as soon as
 The tail of each picture keeps its own bases, ratios and coefficients while
 the next picture runs on the other set.
 
-A full set is 57 register writes (25 settings and 2 x ``PHASES`` = 32
-coefficients) and the commit. At 7 bytes a frame and 100 MHz that is 4.06 us
-of ring time, about 2.6 CTU times. A picture that changes only its bases
-needs 8 writes and the commit, 0.63 us. Pictures of fewer than three CTUs
-therefore cannot run back to back when every register is rewritten.
+A full set is 41 register writes (25 settings and 2 x ``PHASES`` = 16
+coefficients) and the commit. At 7 bytes a frame and 100 MHz that is 2.94 us
+of ring time, about 1.9 CTU times. A picture that changes only its bases
+needs 8 writes and the commit, 0.63 us. Pictures of one CTU therefore cannot
+run back to back when every register is rewritten.
 
 7.3 Completion and status
 -------------------------
@@ -303,10 +306,10 @@ In ``shift``, ``test_mode`` and ``scan_en`` are high and both clocks run at
 clock gate. ``test_mode`` takes both resets straight from their pins, because
 the flops of the reset synchronizers are not scanned. The tester holds both
 resets still while it shifts. In ``func`` both ``test_mode`` and ``scan_en``
-are held low. The chains are stitched by location after placement, so their
-lengths are known only from a layout. On route-6 the eight chains hold
-23,028 flops, and the project's scan shift simulation passes through every
-chain.
+are held low. The chains are stitched by location after global placement
+and reordered along the clock tree, so their lengths are known only from a
+layout. On route-11b's final netlist the eight chains hold 23,116 flops,
+and the project's scan shift simulation passes through every chain.
 
 10 Power and supply pins
 ========================
@@ -318,14 +321,13 @@ centres). The block has no other supply pin, and the SoC's grid connects to
 these straps.
 
 The static drop allowed inside the block is 3% per rail, measured from the
-M9 pins. Route-11b gives 2.28% on VDD and 2.17% on VSS (route-6: 2.04% and
-2.14%, both at the edge-context SRAM ``u_hscale.ec_ram``). That figure assumes that every
-strap is fed at four points 48 um apart, at y = 26, 74, 122 and 170 um, and
-holds only if the SoC feeds the straps at least as densely. The drop of the
-SoC's grid up to the pins adds to the block's own, so the chip's limit must
-be shared between the two levels. The SRAM macros are estimated at 2.0 mW
-for each 256x128 and 0.8 mW for the 256x34, and the drop rests on these
-estimates. Route-6 gives 65.75 mW for the whole block at TT on the
+M9 pins. Route-11b gives 2.28% on VDD and 2.17% on VSS. That figure
+assumes that every strap is fed at four points 48 um apart, at y = 26, 74,
+122 and 170 um, and holds only if the SoC feeds the straps at least as
+densely. The drop of the SoC's grid up to the pins adds to the block's own,
+so the chip's limit must be shared between the two levels. The SRAM macros
+are estimated at 2.0 mW for each 256x128 and 0.8 mW for the 256x34, and the
+drop rests on these estimates. Route-11b gives 70.78 mW for the whole block at TT on the
 testbench's sustained workload, an estimate for the same reason.
 
 11 Outline, pins and keep-outs
@@ -352,10 +354,13 @@ following.
   bank write data), 37 pins break the slew limit at SS, one pin the
   capacitance limit, seven ``ring_clk`` register pins the 60 ps clock slew
   limit at TT, and the lvs check finds 20 short M2 pieces of the database
-  missing from the GDS. Hold is met at every corner in both modes. Timing
-  models written from such a layout carry these misses; the timing ECO
-  stage, which repairs the setup miss on the extracted wires, had not
-  completed a route when these views were written.
+  missing from the GDS. Hold is met at every corner in both modes. The
+  final database had lost the router's patches, so the routing and drc
+  checks fail, and the rtl check fails on registers of the netlist that it
+  cannot pair with the RTL. Timing models written from such a layout carry
+  these misses. The views of route-11b come from the fill stage's database
+  without the timing ECO. The ECO's repair reached 0.0 ps of setup at SS
+  before its route (eco-3), and no routed database of that stage exists.
 * The SRAM macros have a typical view only, so every figure of a path
   through an SRAM is an estimate.
 * The timing models describe ``func`` alone, with ``scan_en`` and
@@ -374,5 +379,5 @@ following.
   abstract-based check passes.
 * The platform's SRAM macros have no layout, so their cells in the GDS are
   empty.
-* The drc check of route-6 ran on 118 of the die's 589 windows, which pass.
-  The other windows have not been checked.
+* The drc check runs the deck on a sample of the die's windows (118 of 589
+  on route-6). The other windows have not been checked.

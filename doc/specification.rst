@@ -23,7 +23,8 @@ are listed in the following table.
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Core clock ``clk``              1.0 GHz, closed at SS 0.63 V 100 C
+Core clock ``clk``              1.0 GHz, setup at SS 0.63 V 100 C, hold at
+                                SS, TT and FF
 Ring clock ``ring_clk``         100 MHz, asynchronous to ``clk``
 Modes                           ``func``, ``shift``
 Input rate                      one beat (one row of a 4x4 block) per cycle
@@ -31,7 +32,7 @@ CTU time                        1,536 cycles (256 luma and 128 chroma blocks)
 Picture size                    8 to 7,680 by 8 to 4,320 luma samples
 Display size                    at most 1,920 luma samples wide
 Tile columns                    one or two
-Filter phases                   ``PHASES`` in ``rcw_pkg``, 16
+Filter phases                   ``PHASES`` in ``rcw_pkg``, 8
 Memories                        one 256x34 and eight 256x128 single-port SRAMs
 ==============================  ==============================================
 
@@ -383,12 +384,14 @@ more. The wait after the last edge block of a CTU falls into the next CTU in
 input order. A right-edge CTU in the middle of a picture 64 wide and 192
 high has 32 block rows at 8 cycles each and passes on as much wait as it
 receives, so it takes ``1,536 + 32 * 8 = 1,792`` cycles. A CTU at the top
-right of a picture, after a CTU with no wait to pass on, takes
-``1,536 + (4 + 15 * 8) + 2 * (4 + 7 * 8) - 4 = 1,776`` cycles. The last
-block row of the picture in each component has six output lines, so the
-bottom CTU row costs more again.
+right of a picture, after a CTU with no wait to pass on, is handed to the
+scalers over ``1,536 + (4 + 15 * 8) + 2 * (4 + 7 * 8) - 4 = 1,776``
+cycles. At the port, which can run up to three beats ahead of the scalers
+(section 8.1), the CTU takes 1,773 cycles. The last block row of the
+picture in each component has six output lines, so the bottom CTU row costs
+more again.
 
 As an example, a picture of 192 by 128 luma samples with ``tile_split`` 2,
 whose CTUs arrive in the order (0, 0), (2, 0), (2, 1), (1, 0), (0, 1) and
-(1, 1) as (``ctu_x``, ``ctu_y``), takes 1,536, 1,776, 1,852, 1,784, 1,602
-and 1,849 cycles for its CTUs in input order.
+(1, 1) as (``ctu_x``, ``ctu_y``), takes 1,536, 1,773, 1,852, 1,784, 1,603
+and 1,848 cycles for its CTUs in input order.
