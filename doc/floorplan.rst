@@ -433,7 +433,9 @@ database of its session, and the ECO stage writes its database. The stage
 loads SS, TT and FF, and the nets that it changes are estimated from their
 global routes until the router has run. It runs without jemalloc, because
 three of four runs with it at 14 threads stopped with a segmentation fault
-in OpenROAD's wire reader (run record route-11's ECO stage).
+in OpenROAD's wire reader (run record route-11's ECO stage). The
+router's session, which reads the edited database, uses jemalloc as the
+routing stage does.
 
 The stage runs as follows.
 
@@ -445,9 +447,12 @@ The stage runs as follows.
   ``shift``.
 * The new and resized cells are legalized while every other cell stays
   locked in place.
-* Every net whose pins changed loses its wires, the incremental global
-  route routes it, and the router routes it and mends what it must around
-  it, with the retry of section 9.2.
+* Every net whose pins changed loses its wires and the incremental global
+  route gives it new guides. The database is then written, and the router
+  routes those nets in a session of its own, with jemalloc, and mends what
+  it must around them, with the retry of section 9.2. Routed in the repair
+  session, the router held 37 GB while it read its guides, before its
+  first pass (trial on route-11's database).
 * Antenna rounds and fill follow, as in the fill stage.
 
 The repair of eco-3 on route-11's routed database, with the changed nets on
@@ -546,7 +551,8 @@ Target            Script                                Database
 ``route``         ``flow/detail_route.tcl``,            ``5_2_route.odb``,
                   ``flow/fill.tcl``                     ``5_route.odb``
 ``eco``           ``flow/extract.tcl``,                 ``5_route.spef``,
-                  ``flow/eco.tcl``                      ``5_eco.odb``
+                  ``flow/eco.tcl``,                     ``5_eco_edit.odb``,
+                  ``flow/eco_route.tcl``                ``5_eco.odb``
 ``leak``          ``flow/extract.tcl``,                 ``5_eco.spef``,
                   ``flow/leakage.tcl``                  ``5_leak.odb``
 ``final``         ``flow/final.tcl``                    ``6_final.odb``, DEF,

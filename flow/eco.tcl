@@ -7,9 +7,9 @@
 # setup, and the hold fix (flow/hold_fix.tcl) puts delay buffers at the
 # pins that still miss hold. The cells that the edits leave alone are locked
 # in place while the new and resized ones are legalized, so that their
-# wires stay valid. Only the nets whose pins changed lose their wires; the
-# router routes them and mends what it must around them. Antenna rounds and
-# fill follow, as in the fill stage. The stage writes 5_eco.odb.
+# wires stay valid. Only the nets whose pins changed lose their wires, and
+# the incremental global route gives them new guides. The stage writes
+# 5_eco_edit.odb; flow/eco_route.tcl routes it in a session of its own.
 
 # Sign-off reads hold at TT too, where route-5 missed most (-18.3 ps at TT
 # against -15.7 ps at FF), so the ECO loads all three corners
@@ -176,20 +176,7 @@ puts "eco: $added cells added, $resized resized, $changed nets changed, $created
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# ----------------------------------------------------------------------------
-# Routing, antennas and fill
-# ----------------------------------------------------------------------------
-
-set route_args [list \
-  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
-  -or_seed              1 \
-  -drc_report_iter_step 8 \
-  -verbose              1]
-# A pin left without an access point by the edits is handled by
-# route_retry::route (flow/antenna_fill.tcl)
-source flow/antenna_fill.tcl
-route_retry::route [list -output_drc $reports/eco_drc.rpt {*}$route_args]
-antenna_fill::run $route_args $reports/eco_drc.rpt $reports/eco_antennas.rpt
-
-report_design_area
-write_db build/flow/5_eco.odb
+# The router runs in a session of its own (flow/eco_route.tcl): this
+# session's timer, parasitics and incremental global route would add their
+# memory to the router's peak
+write_db build/flow/5_eco_edit.odb

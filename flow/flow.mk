@@ -75,7 +75,8 @@ $(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/extract: flow/setup.tcl flow/extract.tcl FORCE ; $(stamp)
-$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/antenna_fill.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/eco_route: flow/setup.tcl flow/eco_route.tcl flow/antenna_fill.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -171,16 +172,22 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 $(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
 	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/$*_extract.log flow/extract.tcl
 
-# Timing ECO on the routed database: repair on extracted wires, then the
-# changed nets routed again. It runs without jemalloc: with it, at 14
+# Timing ECO on the routed database: repair on extracted wires, with new
+# guides for the changed nets. It runs without jemalloc: with it, at 14
 # threads, three of four runs of the stage on route-11's database stopped
 # with a segmentation fault in odb::dbNet::getSignalWireCount, in
 # global_route -start_incremental or at the start of repair_timing
 # (runs/runs.rst, route-11); without it, the same steps went through.
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(STAMPS)/eco
+$(FLOW_DIR)/5_eco_edit.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(STAMPS)/eco
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
+
+# The ECO's detailed route, antennas and fill, in a session of their own
+# with the router's allocator. Routed in the repair session, the router
+# held 37 GB while it read its guides (trial on route-11's database).
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_edit.odb $(STAMPS)/eco_route
 	$(ROUTE_GUARD)
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
-	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco.log flow/eco.tcl
+	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco_route.log flow/eco_route.tcl
 
 # Leakage recovery swaps Vt on the ECO stage's database; ECO=0 takes the
 # fill stage's instead. The final views come from its database.
