@@ -108,7 +108,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 eco_summary "after repair_design"
 
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+# The changed nets stay on estimates until the router has run, and on
+# route-11 the worst nets' extracted capacitance was 17% over the estimate,
+# so setup keeps 10 ps in hand
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "after setup repair"
 
 # Hold at the failing pins, two rounds, each cut short by the pin's setup
