@@ -440,7 +440,8 @@ routing stage does.
 The stage runs as follows.
 
 * Slew and capacitance are repaired with 10% in hand, and setup at SS with
-  no margin and without buffer removal.
+  10 ps of margin, because the changed nets stay on estimates until
+  they are routed, and without buffer removal.
 * Hold gets delay buffers at the failing pins in two rounds with 10 ps of
   margin, each chain cut short where the pin would keep less than 10 ps of
   setup slack at SS, and then at the reset pins that miss removal in
