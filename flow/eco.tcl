@@ -108,6 +108,43 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 eco_summary "after repair_design"
 
+# OpenSTA's violator count and repair_design missed a capacitance miss that
+# its verbose report shows (route-11b: the AOI21x1 on u_vscale.item[33],
+# 23.57 fF against 23.04), so the verbose report is read here and each
+# such driver gets a BUFx4 beside it that takes over its loads. The
+# driver's net keeps its extracted parasitics until the router has run.
+proc cap_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -verbose -max_count 500
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Pin (\S+) } $line -> pin]} { continue }
+    if {[regexp {^Slack\s+(-?[0-9.]+) \(VIOLATED\)} $line]} {
+      if {$pin eq ""} { error "eco: capacitance slack before its pin" }
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+set cap_count 0
+foreach name [cap_misses] {
+  set pin [sta::find_pin $name]
+  set term [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if {$term eq "NULL" || ![$term isOutputSignal]} {
+    error "eco: capacitance miss on $name, which is not a cell output"
+  }
+  lassign [[$term getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::Pin_net $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ecocap_buf_$cap_count -net_name ecocap_net_$cap_count
+  puts "eco: capacitance miss on $name, buffered"
+  incr cap_count
+}
+puts "eco: $cap_count capacitance misses buffered"
+
 # The changed nets stay on estimates until the router has run, and on
 # route-11 the worst nets' extracted capacitance was 17% over the estimate,
 # so setup keeps 10 ps in hand
