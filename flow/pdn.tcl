@@ -26,7 +26,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.4  -pitch 24.0 -offset 6.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along every row, and a full via array there
+# put 4,350,815 V1 cuts in 2,899 grid vias on route-12, each one a shape
+# that the detailed router holds in memory (peak 43.3 GB of the 48 GB
+# machine). One cut per 0.54 um of rail, the rails' own pitch, still ties
+# the two rails together at every cell width of a few sites.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
