@@ -16,162 +16,138 @@ The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 The RTL is complete at full size, with every unit and all nine macros and
 `PHASES` = 8. It was frozen at commit `6426048` and has changed twice
 since, each time for a reason from a report (section RTL freeze). The
-design is not signed off.
+design is not signed off, and release 1.0 has not been made.
 
-The latest sign-off run is route-11b's, on the current RTL and tree. It
-ends in SIGNOFF FAIL: eight checks fail or are open (below, and section
-Targets and results). It comes from two runs on one routed database:
+The latest full flow run is route-12: `make signoff` from an empty build
+folder on a clean clone of `b4690ec`, which make took up again twice on
+later commits whose changes were to the ECO stage and the records only
+(`8310b35`, then `ad7f357` before the ECO stage and `f29b793`). Every
+stage ran, from synthesis through detailed routing, the ECO stage and its
+own route, the leakage recovery, the final stage, the views and the tree
+figures, and the project's scripts all passed on its final database. Its
+`signoff run --record` was cut off with its machine after the mutants
+check and before any verdict, and the build folder was lost, so route-12
+has no sign-off figure. The figures below name their run, and every
+sign-off figure still comes from route-11b (`33241af`, route-11's
+database without the ECO stage), whose verdict was `SIGNOFF FAIL rcw (not
+signed off): 20 passed; failed: rtl, routing, drc, lvs, clocks, record;
+open: slack, electrical`.
 
-- route-11: `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14` from an
-  empty build folder on a clean clone of `4707d4d`, stopped once in
-  detailed routing and resumed by the same command on `fdf7825`, whose
-  flow files are the same (make took up again at detailed routing). The
-  router converged with no violation after seven passes in 1 hour 29
-  minutes (peak 43.1 GB), and the fill stage found no antenna violation.
-  Its ECO stage then stopped three times with a segmentation fault inside
-  OpenROAD; since `e1e6f00` it runs without jemalloc and went through its
-  repair: setup at SS from -72.0 ps to 0.0 ps by resizing 634 cells,
-  hold at least +10.1 ps at SS, TT and FF in `func`, 4 slew pins left
-  (runs/runs.rst, route-11's ECO stage). Its incremental detailed route
-  was paused in its first pass at 00:50, to leave the memory to
-  route-11b's sign-off run, and stopped before this commit, so no
-  database of the ECO stage, and no sign-off run with it, exists yet.
-- route-11b: `make signoff ECO=0` on `33241af`, from a copy of route-11's
-  build folder up to the fill stage, in a folder of its own: the leakage
-  recovery, final stage, views, tree figures, `signoff run` with every
-  check, and the project's scripts, all from the fill stage's database
-  without the ECO.
+What route-12 measured (runs/runs.rst, route-12):
 
-What route-11b's sign-off run found (runs/runs.rst, route-11b):
+- Setup at SS in `func` is open. On the extracted wires of the detailed
+  route it was -69.4 ps (TNS -7.97 ns). The ECO stage repaired it to
+  +9.9 ps on its own estimates, and after the ECO's route it read
+  -20.4 ps, -20.5 ps after the leakage recovery. The ECO's repair timed the
+  nets it changed on wire-load estimates, so its 10 ps of margin did not
+  cover their routes. Hold is at least +10.2 ps at SS, TT and FF in both
+  modes.
+- Slew: the ECO stage repaired the 22 slew pins of the extracted wires on
+  its estimates; no sign-off run has read the routed result.
+- Detailed routing converged with 0 violations after nine passes (6,519
+  s, peak 43.1 GB in the router's own count, 45.3 GB in use on the
+  machine), and the ECO's route after five passes (3,396 s, 43.3 GB). No
+  antenna violation remained.
+- The clock tree: mean `clk` register arrival at SS 503.5 ps with a spread
+  of 70.3 ps on the final wires (route-6: 976.0 and 110.6 ps), and 1,054
+  hold buffers (route-6: 24,133).
+- The leakage recovery: SLVT from 9.9% to 2.3% and RVT from 82.4% to
+  90.9% of 136,372 placed cells, standard-cell leakage at TT from 0.1717
+  to 0.0769 mW, setup at SS -20.4 to -20.5 ps and no hold check worse.
+- The project's scripts on the final database: scan shift (8 chains,
+  23,111 flops, 3,179 shift cycles), four-state, the layout check (57.4%
+  of the core), the clock report at SS, TT and FF (1,001 port registers
+  ungated) and the views check (66 ports, 565 pins) all pass.
 
-- slack: 44 of 45 items pass. Hold passes at every corner in both modes.
-  Setup at SS misses by 71.8 ps on 431 of 48,234 endpoints (TNS 9.87
-  ns), in the vertical scaler's lanes and at the line-context banks'
-  write data. These paths were +2 to +23 ps at global route; their wire
-  capacitance on the extraction is 17% over the estimate (runs/runs.rst,
-  Estimate against extraction). The ECO stage repairs exactly these.
-- electrical: 37 pins over the 320 ps slew limit at SS (worst 379.7 ps)
-  and one pin over the capacitance limit at each corner (23.6 fF against
-  23.04 fF); slew passes at TT and FF. route-6 had 319, 7 and 4 slew pins.
-- lvs: the GDS lacks 20 short pieces of M2 wire that the database holds,
-  each a 6 nm end extension at a scan flop's pin (runs/runs.rst,
-  route-11b). Both the check and the cause are open.
-- clocks: clock slew 68.9 ps at TT against 60 ps on the seven
-  `ring_clk` registers of one leaf net, driven by the last BUFx2 of a
-  balance delay chain (runs/runs.rst, route-11b).
-- routing: 31,324 Min_Area markers on M2 and thousands of corner-spacing
-  markers, because the leakage stage's in-session extraction dropped every
-  patch of the router from the database it wrote; `c340910` has it read
-  the extraction from a file instead (not yet run).
-- rtl: 30 registers that synthesis named itself have no partner in the
-  RTL, and 489 RTL registers none in the netlist, so 3,413 registers and
-  17 outputs compare as different. The check last passed on route-6,
-  before the two RTL changes; equiv (synthesis against the final netlist)
-  passes. Open.
-- drc: besides the 20 M2 pieces, 36,517 V1 enclosures by M2, 487 and
-  3,313 corner spacings on M2 and M3 and 6 more spacing markers, in the
-  windows that the check draws: the same lost patches.
-- record: cell area, hold slack, power, synthesized cells and wire length
-  differ from runs/signoff.csv, which still holds route-6's figures; the
-  run was not made with `--record`.
-- The verdict: `SIGNOFF FAIL rcw (not signed off): 20 passed; failed: rtl,
-  routing, drc, lvs, clocks, record; open: slack, electrical`. Passed:
-  size, structure, design, bench, equiv, coverage, crossings, placement,
-  grid, parasitics, corners, power (70.78 mW), macros, ir, gatesim,
-  mutants, exceptions, constrained, sdc and goals.
-- The project's own scripts, run on route-11b's final database beside
-  the sign-off run (`make -k checks ECO=0`), all pass: scan shift (8
-  chains, 23,116 flops, 3,180 shift cycles), four-state, the layout check
-  (57.3% of the core, Vt mix as above, supply pins on M9), the clock
-  report at SS, TT and FF (1,001 port registers ungated, within 33 ps of
-  the mean at SS), and the views check (ports and widths of the LEF,
-  netlist and the three Liberty views as the pin order).
+Three fixes for route-11b's failed checks were in route-12 and have not
+yet been judged by a sign-off run: synthesis with `-nordff`, so that
+every flop keeps its RTL name (rtl), the GDS streamed from a DEF whose
+extended segments are written apart (lvs, which passed with it on
+route-11b's database in `signoff run --only lvs`), and a BUFx4 at the end
+of each balance chain that drives three or more sinks (clock slew). The
+routing and drc checks failed on route-11b because its leakage stage
+dropped the router's patches, which `c340910` fixed before route-12.
 
-Closed on the current RTL:
+Closed:
 
 - All twelve testbench runs pass on the RTL (16 items), the mutants check
   catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic,
   and coverage is 99.6% of lines and 99.0% of branches (`signoff run
-  --only` on `5db7c16`; the bench, 16 of 16, again in route-11b). The two
-  surviving mutants change nothing at the ports, for the reasons given in
-  the verification document, section 6.
-- Synthesis gives 120,175 cells (synth-5), within the size check's
+  --only` on `5db7c16`; the mutants again in route-12's lost run). The
+  two surviving mutants change nothing at the ports, for the reasons given
+  in the verification document, section 6.
+- Synthesis gives 120,392 cells (synth-6), within the size check's
   150,000.
-- The clock tree (LVT, gates copied at their registers, scan chains
-  reordered along it): mean `clk` register arrival at SS 502.8 ps with a
-  spread of 76.2 ps on the final extracted wires, against route-6's 976.0
-  and 110.6 ps; 1,207 hold buffers against route-6's 24,133 (route-11b).
-- Detailed routing: the router converged with 0 violations after seven
-  passes (route-11); the routing check then failed on route-11b's final
-  database, which had lost the router's patches (see above).
-- Leakage recovery on extracted wires: SLVT from 9.9% to 2.8% and RVT
-  from 82.6% to 90.8% of 135,877 placed cells, standard-cell leakage at
-  TT from 0.168 to 0.082 mW, no check worse (route-11b).
 - Hold and removal at every corner in both modes, IR drop, gate-level
   runs, crossings, equivalence, structure, macros, the grid and the
-  constraint checks pass in route-11b's sign-off run.
+  constraint checks, in route-11b's sign-off run.
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 
 Open:
 
-- Setup at SS (route-11b -71.8 ps without the ECO); the ECO stage's
-  routed result is not yet known.
-- Slew and capacitance: 37 slew pins at SS and one capacitance pin
-  (route-11b); the ECO's repair leaves 4 slew pins on estimated wires.
-- The lvs check's 20 missing M2 pieces, clock slew at TT on one
-  `ring_clk` leaf net, the routing check (patches dropped; fixed in the
-  flow, not yet run) and the rtl check (unmatched registers) (route-11b).
-- The router peaks at 43 to 48 GB at 14 threads, whatever the thread
-  count, and the ECO stage's incremental route reached 42.8 GB as well:
-  it holds a quarter of the die's clips until each batch ends, and the
-  batch size is not an option of `detailed_route` (runs/runs.rst, Router
-  memory). A 48 GB machine has about 47 GB; the routing stages stop at
-  once below 46 GB of memory and swap.
+- Setup at SS: -20.4 ps after the ECO's route (route-12). The next fix
+  is to time the ECO's changed nets on their global routes rather than on
+  wire-load estimates, or a second ECO round on the extracted ECO routes.
+- Every check that route-11b failed (rtl, routing, drc, lvs, clocks,
+  record, electrical) until a sign-off run reads a database with the
+  fixes above.
+- Router memory: detailed routing peaks at 43 GB at 14 threads, and the
+  machine had 45.3 GB in use at route-12's peak, which is not well under
+  a 48 GB machine. route-12's grid held 4,350,815 V1 cuts in 2,899 M1 to
+  M2 rail vias; `5fa1800` puts one cut per 0.54 um of rail instead, and
+  no detailed route has run with it yet (run route-13 was started on it,
+  see runs/runs.rst).
 - The ECO stage's segmentation fault with jemalloc at 14 threads is in
-  OpenROAD, and its cause has not been found; the stage now runs without
-  jemalloc, which has gone through once.
-- No full `make signoff` run of the current flow has ended in one
-  invocation from an empty build folder; release 1.0 has not been made.
-- The hand-off views exist from route-11b's database (without the ECO),
-  and pass their check against the pin order; views from a signed-off
-  database do not exist.
+  OpenROAD, and its cause has not been found; the repair session runs
+  without jemalloc.
+- Release 1.0: the release run needs a sign-off run with `--record` on
+  the same build first (the command takes `--record` and `--release`
+  only in separate runs), and neither has finished. The two extra drc
+  seeds on the release database have not been run.
+- The hand-off views exist from route-12's final database and pass their
+  check against the pin order. That database is not signed off, and it
+  was lost with the machine, so `make signoff` must rebuild them.
+- The block is flat. It has no hierarchy, so the flat timing across a
+  hierarchy that a partitioned design needs has nothing to cover here.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
 
 ## Targets and results
 
-The following table gives each target against its measured figure. The
-sign-off figures come from route-11b's full `signoff run` on `33241af`
+The following table gives each target against its measured figure. Flow
+figures come from route-12 (`b4690ec`, with the ECO stage of `ad7f357`),
+and sign-off figures from route-11b's full `signoff run` on `33241af`
 (route-11's routed database with the leakage recovery and without the ECO
-stage); earlier figures are marked with their run.
+stage), the last that finished.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -71.8 ps at SS in `func`, 431 of 48,234 endpoints, TNS -9.87 ns (vertical scaler lanes and line-context bank write data); the ECO stage's repair reaches 0.0 ps on the same wires before its route | route-11b sign-off, `33241af`; route-11 ECO, `e1e6f00` | open |
-| Core clock, global route | WNS within 50 ps at SS | -18.9 ps, TNS -0.192 ns, propagated clocks | grt-14, `4707d4d` | met |
-| Hold | closed at every corner | met at SS, TT and FF in `func` and `shift` | route-11b sign-off, `33241af` | met |
-| Routability | no overflow at global routing | 0 overflow | grt-10, `2775a82` | met |
-| Detailed routing | no violation | the router: 0 violations after seven passes (route-11); the routing check on route-11b's final database: 31,324 Min_Area and thousands of spacing markers, from patches dropped by the leakage stage's extraction | route-11, `4707d4d`; route-11b sign-off, `33241af` | open |
-| Shift mode | 100 MHz, both clocks | setup met, hold and removal met | route-11b sign-off, `33241af` | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -20.4 ps at SS in `func` after the ECO's route, -20.5 ps after the leakage recovery (flow timing on extracted wires); sign-off: -71.8 ps on 431 endpoints without the ECO | route-12, `f29b793`; route-11b sign-off, `33241af` | open |
+| Core clock, global route | WNS within 50 ps at SS | -13.7 ps, TNS -0.058 ns, propagated clocks | grt-15, `b4690ec` | met |
+| Hold | closed at every corner | at least +10.2 ps at SS, TT and FF in `func` and `shift` (flow timing); met in sign-off | route-12, `f29b793`; route-11b sign-off, `33241af` | met |
+| Routability | no overflow at global routing | 0 overflow | route-12, `b4690ec` | met |
+| Detailed routing | no violation | the router: 0 violations after nine passes, and after five in the ECO's route; the routing check on route-11b: 31,324 Min_Area and spacing markers from dropped patches (fixed in `c340910`, not yet checked) | route-12, `f29b793`; route-11b sign-off, `33241af` | open |
+| Shift mode | 100 MHz, both clocks | setup +293.6 ps, hold +10.2 ps at FF after the leakage recovery; met in sign-off | route-12, `f29b793`; route-11b sign-off | met |
 | Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-11b sign-off, `33241af` | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 470.0 / 502.8 / 546.2 ps (min, mean, max), spread 76.2 ps; TT 343.0 / 368.0 / 402.1 ps (59.0); FF 270.5 / 291.4 / 321.0 ps (50.5); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-11b final wires, `33241af` | met |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,207 (255 at SRAM inputs, 431 between registers, 119 at ports, 402 elsewhere) | route-11b, `33241af` | met |
-| Port registers | ungated, near the mean arrival | port skew passes at SS, TT and FF against 50 ps (clocks check) | route-11b sign-off, `33241af` | met |
-| Clock slew | at most 60 ps at TT | 68.9 ps on 7 `ring_clk` register pins of one leaf net behind a BUFx2 balance buffer; the rest within | route-11b sign-off, `33241af` | open |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.8 / 503.5 / 542.0 ps (min, mean, max), spread 70.3 ps; TT 345.9 / 370.7 / 402.4 ps (56.5); FF 273.7 / 294.8 / 323.4 ps (49.7); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-12 final wires, `f29b793` | met |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | grt-15, route-12 | met |
+| Port registers | ungated, near the mean arrival | 1,001 of 1,001 ungated (clock report); port skew passes at SS, TT and FF against 50 ps in sign-off | route-12; route-11b sign-off | met |
+| Clock slew | at most 60 ps at TT | 68.9 ps on 7 `ring_clk` register pins behind a BUFx2 balance buffer (BUFx4 since `b4690ec`, not yet checked) | route-11b sign-off, `33241af` | open |
 | Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-11b sign-off, `33241af` | met |
 | Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-11b sign-off, `33241af` | met |
-| Power | on the workload at 1.0 GHz | 70.78 mW at TT, an estimate: the SRAMs count at the limits file's figures (route-6: 65.75 mW) | route-11b sign-off, `33241af` | measured |
+| Power | on the workload at 1.0 GHz | 70.78 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-11b sign-off, `33241af` | measured |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-11b sign-off (bench), `33241af` | met |
-| Slew and capacitance | Liberty and SDC limits | 37 pins over 320 ps at SS (worst 379.7 ps), none at TT or FF; 1 pin over 23.04 fF at each corner (23.6 fF) | route-11b sign-off, `33241af` | open |
-| Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing (6 nm end extensions at scan flop pins) | route-11b sign-off, `33241af` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 31,952 um2 of cells and macros after routing, 57.8% of the core | route-11, `4707d4d`; layout script on route-11b | met (57.3% in the layout script) |
+| Slew and capacitance | Liberty and SDC limits | sign-off: 37 pins over 320 ps at SS (worst 379.7 ps), 1 pin over 23.04 fF; route-12's ECO repaired its 22 slew pins on estimates, routed result not checked | route-11b sign-off; route-12 | open |
+| Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing on route-11b; 0 missing with the split DEF (`6e4645f`) in `signoff run --only lvs` on route-11b's database | route-11b sign-off, `33241af` | open |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout script | route-12, `f29b793` | met |
 | Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 | route-6, `2775a82` | met |
 | Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.8%, LVT 6.4%, SLVT 2.8% of 135,877 placed cells, after the leakage recovery | route-11b, `33241af` | met |
-| Leakage | recovered with every target held | standard cells at TT 0.168 to 0.082 mW, at SS 1.267 to 0.760 mW | route-11b, `33241af` | measured |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,175 | synth-5, `5db7c16` | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,372 placed cells, after the leakage recovery | route-12, `f29b793` | met |
+| Leakage | recovered with every target held | standard cells at TT 0.1717 to 0.0769 mW, at SS 1.2888 to 0.7327 mW; setup at SS was already open | route-12, `f29b793` | measured |
+| Router memory | a fresh 48 GB machine, no step by hand | peak 43.1 GB (router), 45.3 GB in use on the machine; ran without swap | route-12, `b4690ec` | open |
+| Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,392 | synth-6, `b4690ec` | met |
 | Gate-level runs | every run on both netlists | 24 of 24 | route-11b sign-off, `33241af` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | `signoff run --only` on `5db7c16` | met |
 | Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `signoff run --only` on `5db7c16`; route-11b | met |
