@@ -272,10 +272,13 @@ TREE := $(foreach stage,4_cts 5_grt 6_final,$(foreach corner,SS TT FF,$(FLOW_DIR
 tree: $(TREE)
 
 $(FLOW_DIR)/reports/4_cts_tree_%.rpt: $(FLOW_DIR)/4_cts.odb scripts/tree_figures.tcl
+	@mkdir -p $(@D)
 	DATABASE=$< CORNER=$* $(OPENROAD) scripts/tree_figures.tcl > $@
 $(FLOW_DIR)/reports/5_grt_tree_%.rpt: $(FLOW_DIR)/5_grt.odb scripts/tree_figures.tcl
+	@mkdir -p $(@D)
 	DATABASE=$< CORNER=$* ROUTES=global $(OPENROAD) scripts/tree_figures.tcl > $@
 $(FLOW_DIR)/reports/6_final_tree_%.rpt: $(FLOW_DIR)/6_final.odb scripts/tree_figures.tcl
+	@mkdir -p $(@D)
 	DATABASE=$< CORNER=$* SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) scripts/tree_figures.tcl > $@
 
 # ----------------------------------------------------------------------------
