@@ -21,11 +21,14 @@ width. The register ring, scan, clocks and resets enter on the south edge in
 the channel at the centre of the macro row.
 
 Every stage after synthesis is a script of the project, which finds each
-macro, port and cell by query, and ``make signoff`` runs them all
-from synthesis to GDS (section 12). The sizes are derived in Monowai-RCW
+macro, port and cell by query, and ``make signoff`` runs them all from
+synthesis to GDS (section 12). The sizes are derived in Monowai-RCW
 budgets, section 4. Each measured figure below names the run of the run
-records that gave it. The latest full sign-off run, route-11b, ended in
-SIGNOFF FAIL, so the block is not signed off.
+records that gave it. The layout figures come from route-12, the latest
+full flow run (``b4690ec``, with the ECO stage of ``ad7f357``). Its
+sign-off run stopped with its machine before it gave a verdict, so route-12
+has no sign-off figure. The last sign-off run that finished, route-11b
+(``33241af``), ended in SIGNOFF FAIL, and the block is not signed off.
 
 2 Outline
 =========
@@ -55,10 +58,10 @@ core. The utilization of the current RTL is given in the following table.
 =================================  ===========  ==================  ========
 Database                           Run          Cells and macros    Of core
 =================================  ===========  ==================  ========
-Floorplan, synth-5 netlist         route-9      29,374.9 um2        53.1%
-Global-route repair                grt-14       31,952 um2          57.8%
-After detailed routing and fill    route-11     31,952 um2          57.8%
-Final, layout check (no taps)      route-11b    not recorded        57.3%
+Floorplan, synth-6 netlist         route-12     29,650 um2          53.1%
+After detailed routing and fill    route-12     31,995 um2          58%
+After the ECO's route and fill     route-12e    32,005 um2          58%
+Final, layout check (no taps)      route-12     not recorded        57.4%
 =================================  ===========  ==================  ========
 
 The two flops of the core reset synchronizer are fixed in the fifth row
@@ -154,23 +157,35 @@ M8     straps                     1.6 um     9.2 um     21.6 um   2.5 um
 M9     straps, supply pins        1.6 um     10.4 um    24 um     6 um
 =====  =========================  =========  =========  ========  ============
 
-Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M6 and M8
-run in the same direction, so M8 is reached from M5 through stacked vias.
-The cuts of the M5 to M8 and M8 to M9 vias are spread to pitches of 0.078 um
-and 0.114 um, because the stock via arrays above M6 break the cut spacing
-rules of the deck. A stack from M5 to M8 has at most eight rows of cuts, so
-that its M6 pad (0.6 um) stays within the deck's largest M6 width of
-0.64 um (M6.W.2 on 208 pads in route-5). A stacked via from M5 to M8 needs
-a pad on M6, so an M8 strap must not lie over an M6 strap of the other net.
-The M8 pitch is four M6 pitches and its offset puts both nets' M8 straps in
-the 4.7 um gap of the M6 pattern. On a pitch of 24 um, 336 of these vias
-were refused as obstructed and route-3 read a static drop of 6.16%.
+Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. The M1
+and M2 rails overlap along every row and are joined by one V1 cut per
+0.54 um of rail, the rails' own pitch, so that the current of a cell
+reaches a cut within 0.27 um. The full via arrays used before put
+4,350,815 V1 cuts in the 2,899 rail vias of route-12, each a fixed shape
+that the detailed router holds in memory (run record Router memory). The
+sparser cuts have not yet been through a full run, so no routed, IR-drop
+or memory figure below rests on them.
+
+M6 and M8 run in the same direction, so M8 is reached from M5 through
+stacked vias. The cuts of the M5 to M8 and M8 to M9 vias are spread to
+pitches of 0.078 um and 0.114 um, because the stock via arrays above M6
+break the cut spacing rules of the deck. A stack from M5 to M8 has at most
+eight rows of cuts, so that its M6 pad (0.6 um) stays within the deck's
+largest M6 width of 0.64 um (M6.W.2 on 208 pads in route-5). A stacked via
+from M5 to M8 needs a pad on M6, so an M8 strap must not lie over an M6
+strap of the other net. The M8 pitch is four M6 pitches and its offset
+puts both nets' M8 straps in the 4.7 um gap of the M6 pattern. On a pitch
+of 24 um, 336 of these vias were refused as obstructed and route-3 read a
+static drop of 6.16%.
 
 The supply pins of each macro are M4 bars across its width. A separate grid
 over the macros places M5 straps 0.12 um wide at a pitch of 2.7 um, which
-connect down to M4 and up to M6 and M8. Static drop is limited to 3% per
-rail. On route-11b the drop is 2.28% on VDD and 2.17% on VSS, an estimate,
-because the SRAMs count at the power figures of the limits file.
+connect down to M4 and up to M6 and M8. Static drop is held to the
+specification's limit (Monowai-RCW reconstruction writer, section 1). It
+was last measured by the sign-off run of route-11b, with the full
+M1 to M2 via arrays, at 2.28% on VDD and 2.17% on VSS. That figure is an
+estimate, because the SRAMs count at their estimated power (Monowai-RCW
+integration notes, section 10). route-12 has no IR-drop figure.
 
 6 Routing layers
 ================
@@ -249,7 +264,8 @@ loaded, as follows.
 * The last buffer of a chain that drives a group of three or more registers
   is a BUFx4. In route-11b, whose tree was built before this rule, a BUFx2
   at the end of such a chain gave 68.9 ps of clock slew at TT on seven
-  ``ring_clk`` registers spread over 33 by 22 um.
+  ``ring_clk`` registers spread over 33 by 22 um. route-12 is the first run
+  with the rule, and no sign-off run has judged its clock slew.
 * The scan chains are reordered along the finished tree (section 8).
 * Slew and capacitance are then repaired, which also buffers the scan
   enable, held constant until now. Setup is repaired at SS with 10 ps of
@@ -259,41 +275,43 @@ loaded, as follows.
 7.3 Results
 -----------
 
-The arrival of the ``clk`` registers is given in the following table as
-minimum, mean and maximum, with the spread. The tree of route-11 is that of
-cts-18 and cts-19, which gave the same tree.
+The arrival of the 21,947 ``clk`` registers in route-12 is given in the
+following table as minimum, mean and maximum, with the spread, each
+measured by the tree figures script at one corner a session.
 
 ============================  ======  =======================  ===========
 Parasitics                    Corner  Arrival (ps)             Spread (ps)
 ============================  ======  =======================  ===========
-Placement (cts-19)            SS      494.3 / 520.4 / 560.8    66.5
-Placement (cts-18)            TT      362.4 / 380.0 / 409.4    47.0
-Placement (cts-18)            FF      284.1 / 299.8 / 325.9    41.7
-Global routes (grt-14)        SS      510.6 / 538.3 / 581.0    70.4
-Global routes (grt-14)        TT      371.4 / 393.2 / 426.0    54.6
-Global routes (grt-14)        FF      289.5 / 310.7 / 339.5    50.1
-Final extraction (route-11b)  SS      470.0 / 502.8 / 546.2    76.2
-Final extraction (route-11b)  TT      343.0 / 368.0 / 402.1    59.0
-Final extraction (route-11b)  FF      270.5 / 291.4 / 321.0    50.5
+Placement (cts-20)            SS      490.9 / 519.2 / 552.9    62.1
+Placement (cts-20)            TT      360.7 / 381.0 / 408.7    47.9
+Placement (cts-20)            FF      283.2 / 302.2 / 327.3    44.1
+Global routes (grt-15)        SS      500.1 / 536.1 / 574.2    74.1
+Global routes (grt-15)        TT      366.9 / 393.8 / 424.6    57.7
+Global routes (grt-15)        FF      290.6 / 312.8 / 339.9    49.3
+Final extraction (route-12)   SS      471.8 / 503.5 / 542.0    70.3
+Final extraction (route-12)   TT      345.9 / 370.7 / 402.4    56.5
+Final extraction (route-12)   FF      273.7 / 294.8 / 323.4    49.7
 ============================  ======  =======================  ===========
 
-The clock cells of route-11b's final database are given in the following
-table.
+The tree stage (cts-20) balanced ``clk`` with 2,723 and 983 delay buffers
+in its two passes and ``ring_clk`` with 47. The clock cells of route-12's
+final database are given in the following table.
 
 ==============================  =========
 Cells                           Count
 ==============================  =========
-Tree buffers                    4,361
-Wire repeaters                  15
-Balance delay buffers           3,383
+Tree buffers                    4,352
+Wire repeaters                  19
+Builder delay buffers           0
+Balance delay buffers           3,753
 SRAM clock buffers              9
-Clock gates                     886, 627 of them copies
+Clock gates                     861, 602 of them copies
 ==============================  =========
 
-On route-11b the 1,001 port registers are ungated and lie within 33 ps of
-the mean arrival at SS, and sign-off's port skew check passes at SS, TT and
-FF. The clocks check fails on the clock slew of the seven ``ring_clk``
-registers above.
+On route-12's final database the project's clock report found all 1,001
+port registers ungated at SS, TT and FF. Their skew to the mean was last
+judged by the sign-off run of route-11b, whose clocks check passed port
+skew at SS, TT and FF and failed on the clock slew of section 7.2.
 
 8 Placement and scan
 ====================
@@ -305,8 +323,9 @@ The flow's own Yosys script maps adders through the Kogge-Stone carry map
 and inserts the clock gates of section 7.1. It keeps the address and data
 registers of small register arrays out of memory read ports (``-nordff``),
 so that those registers keep their RTL names for the comparison of the
-final netlist with the RTL. synth-5, run before that option, gave 120,175 cells
-and 27,451.9 um2 of cells and macros.
+final netlist with the RTL. With it, synth-6 (route-12) gave 120,392 cells
+and 27,483.5 um2 of cells and macros, and every flop carries the name of its
+RTL register. synth-5, run before the option, gave 120,175 cells.
 
 8.2 Placement
 -------------
@@ -327,7 +346,8 @@ from the clocks and including ``scan_en`` and ``test_mode``, so that the
 ports' load and drive do not depend on the cells behind them. Slew,
 capacitance and fanout are then repaired, and setup is repaired at SS with
 an ideal clock and 20 ps of margin. Cells may move to LVT and SLVT here,
-and the leakage recovery moves back those with slack (section 11).
+and the leakage recovery moves back those with slack (section 11). The
+placement of route-12 ended with setup +20.2 ps at SS on an ideal clock.
 
 8.3 Scan chains
 ---------------
@@ -347,8 +367,8 @@ share all but the last stages of their clock paths, so that the 5% derate
 counts on little of the path. Ordered by location alone, 79% to 86% of the
 links of each core chain joined flops on different clock nets, and 8,804 of
 the tree stage's 12,889 hold buffers went to scan inputs (cts-15). Ordered
-along the LVT tree, the stage inserts 919 hold buffers (cts-19). On
-route-11b's final netlist the eight chains hold 23,116 flops.
+along the LVT tree, the database of cts-20 holds 884 hold buffers. On
+route-12's final netlist the eight chains hold 23,111 flops.
 
 9 Routing
 =========
@@ -367,19 +387,21 @@ each chain cut short where the pin's own setup slack at SS would fall under
 20 ps. A last round puts delay buffers at the reset pins that miss removal
 in ``shift``.
 
-The global-route figures of route-11 are given in the following table.
+Global routing of route-12 took 1,415 s at 6 threads and left no overflow,
+and the repair stage (grt-15) took 1,155 s at 8 threads. Its figures are
+given in the following table.
 
 ======================================  =====================================
-Figure                                  grt-14
+Figure                                  grt-15
 ======================================  =====================================
-Repair buffers                          760 in 376 nets
-Hold buffers                            258 and 22 in the two rounds, 8 at
+Repair buffers                          691 in 338 nets
+Hold buffers                            147 and 5 in the two rounds, 5 at
                                         4 reset pins in ``shift``
-Setup at SS in ``func``                 -18.9 ps, TNS -0.192 ns
-Hold in ``func``                        +12.5 ps
-Hold buffers in the block               1,207 (255 at SRAM inputs, 431
-                                        between registers, 119 at ports,
-                                        402 elsewhere)
+Setup at SS in ``func``                 -13.7 ps, TNS -0.058 ns
+Hold, worst of SS, TT and FF            +15.0 ps
+Hold buffers in the block               1,041 (41 at SRAM inputs, 534
+                                        between registers, 133 at ports,
+                                        333 elsewhere)
 ======================================  =====================================
 
 9.2 Detailed routing, antennas and fill
@@ -388,11 +410,12 @@ Hold buffers in the block               1,207 (255 at SRAM inputs, 431
 The router runs in one stage of at most 65 iterations at 14 threads, with
 jemalloc in place of the C library's allocator. A second router run on a
 routed database spent 35 minutes on an incremental pass that ended with
-more violations than it started with (route-4), so the route is not
-continued in a later stage. The router holds a quarter of the die's clips
-until each batch ends, so its peak does not depend on the thread count,
-and a routing stage stops at once when memory and swap together are under
-46 GB.
+more violations than it started with (route-4), so the full route is not
+continued in a later stage. Only the timing ECO routes again, and then
+only the nets that it changed (section 10). The router holds a quarter of
+the die's clips until each batch ends, so its peak does not depend on the
+thread count, and a routing stage stops at once when memory and swap
+together are under 46 GB.
 
 The fill stage then repairs antennas with diodes and routes the nets they
 touch, for up to three rounds while violations remain. A pin that the
@@ -401,27 +424,30 @@ nets removed, and the route runs again, up to four times. Every gap in
 every row is filled, decap first, in the Vt of the row's neighbours, since
 the filler must match their implant.
 
-The routing figures of route-11 are given in the following table.
+The routing figures of route-12 are given in the following table.
 
 ======================================  =====================================
-Figure                                  route-11
+Figure                                  route-12
 ======================================  =====================================
-Router passes                           7, the last with 0 violations
-Router time                             5,725 s with pin access, 14 threads
-Router peak                             43.1 GB (44.1 GB resident)
-Wire length                             1,080,139 um
-Vias                                    1,543,580
+Router passes                           9, the last with 0 violations
+Router time                             6,519 s with pin access, 14 threads
+Router peak                             43.1 GB (44.2 GB resident, 45.3 GB
+                                        in use on the machine, no swap)
+Wire length                             1,077,041 um
+Vias                                    1,552,225
 Antenna violations after routing        0
-Fillers                                 201,352
+Fillers                                 201,675
 ======================================  =====================================
 
-On the extraction of the filled database setup at SS is -72.0 ps (TNS
--9.98 ns), hold at SS -0.5 ps, and 37 pins are over the slew limit. Setup
-lost 53 ps from the global routes. The worst paths lie in the vertical
-scaler's lanes and at the line-context banks' write data, where the wire
-capacitance of the extraction is 17% over the estimate, which is coupling
-to neighbours in the densest routing and not length or layer (run record
-Estimate against extraction).
+On the extraction of the filled database setup at SS is -69.4 ps (TNS
+-7.97 ns), hold is -1.2 ps at SS, +5.5 ps at TT and +5.4 ps at FF, and 22
+pins are over the slew limit. Setup lost 56 ps from the global routes.
+route-11 lost 53 ps in the same way, and there the worst paths lay in the
+vertical scaler's lanes and at the line-context banks' write data, where
+the wire capacitance of the extraction is 17% over the estimate. That is
+coupling to neighbours in the densest routing, not length or layer (run
+record Estimate against extraction). The paths of route-12 have not been
+compared in this way.
 
 10 Timing ECO
 =============
@@ -439,9 +465,14 @@ routing stage does.
 
 The stage runs as follows.
 
-* Slew and capacitance are repaired with 10% in hand, and setup at SS with
-  10 ps of margin, because the changed nets stay on estimates until
-  they are routed, and without buffer removal.
+* Slew and capacitance are repaired with 10% in hand, and without buffer
+  removal.
+* The verbose capacitance report is read, and every driver that it lists
+  over its limit gets a BUFx4 beside it that takes over its loads, because
+  the violator count that the repair works from missed such a pin on
+  route-11b.
+* Setup is repaired at SS with 10 ps of margin, because the changed nets
+  stay on estimates until they are routed.
 * Hold gets delay buffers at the failing pins in two rounds with 10 ps of
   margin, each chain cut short where the pin would keep less than 10 ps of
   setup slack at SS, and then at the reset pins that miss removal in
@@ -456,32 +487,42 @@ The stage runs as follows.
   first pass (trial on route-11's database).
 * Antenna rounds and fill follow, as in the fill stage.
 
-The repair of eco-3 on route-11's routed database, with the changed nets on
-estimated wires before its route, is given in the following table.
+The figures of the ECO on route-12 are given in the following table. The
+repaired figures (eco-4) are those of the repair session, with the changed
+nets on estimated wires. The routed ECO (route-12e) is timed on its own
+extraction, as the leakage recovery read it before its first swap.
 
-======================================  ==================  ==================
-Figure                                  Routed (route-11)   Repaired (eco-3)
-======================================  ==================  ==================
-Setup at SS in ``func``                 -72.0 ps            0.0 ps
-Hold at SS                              -0.5 ps             +17.2 ps
-Hold at TT                              +4.0 ps             +16.9 ps
-Hold at FF                              +4.5 ps             +10.1 ps
-Pins over the slew limit                37                  4
-======================================  ==================  ==================
+=================================  ============  ============  ============
+Figure                             Routed        Repaired      ECO routed
+                                   (route-12)    (eco-4)       (route-12e)
+=================================  ============  ============  ============
+Setup at SS in ``func``            -69.4 ps      +9.9 ps       -20.4 ps
+Hold at SS in ``func``             -1.2 ps       +19.2 ps      +19.1 ps
+Hold at TT in ``func``             +5.5 ps       +14.4 ps      +14.4 ps
+Hold at FF in ``func``             +5.4 ps       +10.2 ps      +10.2 ps
+Hold at FF in ``shift``            not read      +7.6 ps       +7.5 ps
+Pins over the slew limit           22            0             not read
+Pins over the capacitance limit    0             0             not read
+=================================  ============  ============  ============
 
-The repair added 86 cells, resized 508 and changed 1,437 nets. The stage's
-detailed route was stopped in its first pass, so no routed ECO database
-exists, and route-11b's sign-off run was made on the fill stage's database
-without the ECO.
+The repair resized 5 cells and inserted 49 buffers in 39 nets for slew,
+found no capacitance miss to buffer, and put in 8 hold buffers in its
+first hold round. In all it added 68 cells, resized 736 and changed 2,050
+nets. The ECO's route converged in five passes in 3,396 s (43.3 GB in the
+router's own count, 44.3 GB resident), found no antenna violation and
+placed 201,660 fillers. On the routed ECO setup at SS fell back to
+-20.4 ps, so the 10 ps of margin did not cover the routes of the nets that
+the repair had timed on estimates. Setup at SS is therefore still open.
 
 11 Vt strategy and leakage recovery
 ===================================
 
 Synthesis reads the RVT, LVT and SLVT libraries of the SS corner, RVT first,
 so that flops and tie cells are RVT. LVT and SLVT cells are allowed wherever
-timing needs them, and the clock tree is LVT (section 7.2). SLVT must end at
-most 25% of the cells and RVT at least 35%. The count covers the placed
-standard cells without fill, decap and tap cells.
+timing needs them, and the clock tree is LVT (section 7.2). The Vt mix at
+hand-off must meet the specification's limits (Monowai-RCW reconstruction
+writer, section 1), counted over the placed standard cells without fill,
+decap and tap cells.
 
 The leakage recovery stage swaps Vt on the ECO stage's database, or on the
 fill stage's with ``ECO=0``, using the parasitics that ``flow/extract.tcl``
@@ -498,21 +539,50 @@ clock gates are not swapped. The swaps are judged in ``func``, both modes
 are then checked in turn on the final swaps, and the fill and decap cells
 take the implant of their new neighbours.
 
-The Vt mix of route-11b, whose recovery ran on the fill stage's database,
-is given in the following table.
+The recovery of route-12 ran on the routed ECO and took 2,196 s and
+6.5 GB. Before its first swap, 54 checks in ``func`` and 3 in ``shift``
+were already short of their bound. Its Vt mix is given in the following
+table.
 
 ======  ==================  ==================
 Vt      Before recovery     After recovery
 ======  ==================  ==================
-RVT     112,243 (82.6%)     123,330 (90.8%)
-LVT     10,223 (7.5%)       8,679 (6.4%)
-SLVT    13,411 (9.9%)       3,868 (2.8%)
+RVT     112,342 (82.4%)     123,955 (90.9%)
+LVT     10,476 (7.7%)       9,299 (6.8%)
+SLVT    13,554 (9.9%)       3,118 (2.3%)
 ======  ==================  ==================
 
-The count is of 135,877 placed cells. The recovery swapped 8,153 SLVT and
-2,934 LVT cells to RVT and 1,390 SLVT cells to LVT. The standard cells'
-leakage fell from 0.168 to 0.082 mW at TT and from 1.267 to 0.760 mW at SS,
-and setup at SS in ``func`` went from -72.0 to -71.8 ps.
+The count is of 136,372 placed cells, so the mix meets the specification's
+limits. The recovery swapped 8,546 SLVT and 3,067 LVT cells to RVT and
+1,890 SLVT cells to LVT. The leakage that ``report_power`` gives is listed
+in the following table, in mW.
+
+======  ================  ================  ================  ================
+Corner  Standard cells    Standard cells    Block before      Block after
+        before            after
+======  ================  ================  ================  ================
+SS      1.2888            0.7327            2.4489            1.8928
+TT      0.1717            0.0769            1.3318            1.2370
+======  ================  ================  ================  ================
+
+The remainder, 1.1601 mW at both corners before and after, is the SRAMs'
+leakage, which the swaps do not change. The worst slack before and after
+the swaps is given in the following table, in ps.
+
+======  ======  =============  ============  ============  ===========
+Mode    Corner  Setup before   Setup after   Hold before   Hold after
+======  ======  =============  ============  ============  ===========
+func    SS      -20.4          -20.5         19.1          30.7
+func    TT      145.8          140.8         14.4          19.7
+func    FF      215.7          211.0         10.2          10.2
+shift   SS      354.4          293.6         20.8          32.4
+shift   TT      455.8          424.6         12.9          18.3
+shift   FF      516.3          498.8         7.5           10.2
+======  ======  =============  ============  ============  ===========
+
+Setup at SS in ``func``, short before the swaps, reads 0.1 ps lower after
+them. Hold is at least +10.2 ps at every corner in both modes after the
+recovery.
 
 Synthesis does not use the fractional drive strengths of the kit, the scan
 flip-flops (they are swapped in later), the clock gate cells as logic (they
@@ -524,26 +594,28 @@ which has no scan equivalent.
 
 The final stage writes the leakage recovery's database, its DEF and its
 netlist before it extracts the final parasitics, so that the router's
-patches stay in all three. The GDS is streamed by KLayout from a copy of
-the DEF whose wires are split at every point that carries an explicit
-extension (``flow/def_segments.py``), so that the GDS draws each wire end
-as the database does. route-11b's GDS was streamed before that change, and
-its lvs check found 20 end extensions of 6 nm on M2 missing at scan flop
-pins. Its leakage stage still ran the extraction in the session that
-wrote its database, so the final database had lost every patch of the
-router, and the routing and drc checks failed on the markers that this
-left. The platform's SRAM macros have no layout, so their cells in the GDS
-are empty. The hand-off views are described in Monowai-RCW integration
-notes, section 2.
+patches stay in all three. The leakage stage reads the routed parasitics
+from the file of ``flow/extract.tcl`` for the same reason. The GDS is
+streamed by KLayout from a copy of the DEF whose wires are split at every
+point that carries an explicit extension (``flow/def_segments.py``), so
+that the GDS draws each wire end as the database does. route-11b had
+neither change. Its lvs check found 20 end extensions of 6 nm on M2
+missing from the GDS at scan flop pins, and its routing and drc checks
+failed on the markers that the lost patches left. route-12 had both, and
+no sign-off run has read its database. The platform's SRAM macros have no
+layout, so their cells in the GDS are empty. The hand-off views are
+described in Monowai-RCW integration notes, section 2.
 
-The stages of ``make signoff`` are given in the following table. Each
-stage reruns when the content of its inputs changes.
+The stages of ``make signoff`` are given in the following table in the
+order in which they run. Each stage reruns when the content of its inputs
+changes.
 
 ================  ====================================  =======================
-Target            Script                                Database
+Target            Script                                Output
 ================  ====================================  =======================
 ``synth``         ORFS with ``flow/synth.tcl``          ``1_2_yosys.v``
-``floorplan``     ``flow/floorplan.tcl``                ``2_floorplan.odb``
+``floorplan``     ``flow/floorplan.tcl``,               ``2_floorplan.odb``
+                  ``flow/pdn.tcl``
 ``place``         ``flow/global_place.tcl``,            ``3_gplace.odb``,
                   ``flow/detail_place.tcl``             ``3_place.odb``
 ``cts``           ``flow/cts.tcl``                      ``4_cts.odb``
@@ -560,7 +632,11 @@ Target            Script                                Database
                                                         netlist, SPEF
 ``gds``           ``flow/def_segments.py``, KLayout     ``6_final.gds``
 ``views``         ``flow/views.tcl``                    ``views/``
+``tree``          ``scripts/tree_figures.tcl``          tree reports after the
+                                                        ``cts``, ``grt`` and
+                                                        ``final`` stages
 ================  ====================================  =======================
 
-``make signoff`` then runs the sign-off command with every check and the
-project's own scripts.
+With ``ECO=0`` the ``leak`` stage reads the fill stage's database and its
+extraction instead of the ECO's. ``make signoff`` then runs the sign-off
+command with every check and the project's own scripts.

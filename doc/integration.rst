@@ -21,12 +21,15 @@ The block is hardened flat, as one level with no partitions of its own, so
 there is no hierarchy inside it to time flat. The SoC times it as one macro
 from its timing models, or flat from its netlist and parasitics.
 
-The layout figures below come from run route-11b (commit ``33241af``): the
-routed database of route-11 (``make signoff`` from an empty build folder on
-``4707d4d``) with the leakage recovery, the final stage, the views and a
-full sign-off run, but without the timing ECO stage. That run ended in
-SIGNOFF FAIL, and the block is not signed off (section 12). Each figure
-names its run.
+The layout figures below come from run route-12, ``make signoff`` from an
+empty build folder on ``b4690ec`` with the ECO stage of ``ad7f357``. Every
+flow stage, the views and the project's own scripts ran on it. Its sign-off
+run stopped with its machine before it gave a verdict, and its build
+folder, the views included, was lost with the machine. route-12 therefore
+has no sign-off figure. The sign-off figures quoted below come from
+route-11b (``33241af``), the last sign-off run that finished, which read
+route-11's routed database without the timing ECO and ended in SIGNOFF
+FAIL. The block is not signed off (section 12). Each figure names its run.
 
 2 Hand-off views
 ================
@@ -76,7 +79,9 @@ directions and bus widths with the pin order and the port tables of the
 interface. It fails on any difference, on a missing view and on a table line
 that it cannot read. ``PLANT=name``, ``PLANT=direction`` and ``PLANT=width``
 make it compare a copy of one view with one port renamed, turned round or
-widened, and it must then fail.
+widened, and it must then fail. On route-12's views it found 66 ports and
+565 pins as the pin order gives them. Those views were lost with the build
+folder, so ``make signoff`` must build them again for a hand-off.
 
 3 Clocks and modes
 ==================
@@ -112,20 +117,20 @@ edge, which the port budgets of section 5 assume.
 ``scripts/check_views.tcl`` prints the four values of both clocks for every
 corner.
 
-The timing models of route-11b give the following insertion, rise and
+The timing models of route-12 give the following insertion, rise and
 fall, in ps.
 
-======  =========================  =========================  =========================  =========================
-Corner  ``clk`` min                ``clk`` max                ``ring_clk`` min           ``ring_clk`` max
-======  =========================  =========================  =========================  =========================
-SS      407.3 / 447.3              497.2 / 533.9              216.9 / 238.2              299.2 / 317.9
-TT      302.9 / 322.8              369.9 / 387.2              163.9 / 173.5              215.4 / 223.5
-FF      240.8 / 249.5              297.4 / 306.8              133.7 / 138.1              167.8 / 171.5
-======  =========================  =========================  =========================  =========================
+======  ==============  ==============  ================  ================
+Corner  ``clk`` min     ``clk`` max     ``ring_clk`` min  ``ring_clk`` max
+======  ==============  ==============  ================  ================
+SS      419.0 / 458.4   502.0 / 546.9   225.0 / 246.4     286.5 / 315.4
+TT      309.7 / 329.2   374.5 / 395.8   169.6 / 179.0     209.6 / 222.5
+FF      246.7 / 254.7   302.1 / 313.1   137.1 / 141.6     164.7 / 171.3
+======  ==============  ==============  ================  ================
 
 On the same layout ``scripts/tree_figures.tcl``, which times with the
 ``func`` constraints loaded, puts the mean ``clk`` register arrival at
-502.8 ps at SS, 368.0 ps at TT and 291.4 ps at FF; the models leave the
+503.5 ps at SS, 370.7 ps at TT and 294.8 ps at FF. The models leave the
 constraints' derates out (section 12), and the two have not been
 reconciled arc by arc.
 
@@ -161,8 +166,11 @@ are timed as scan inputs.
 The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
 output with 10 fF. Every register on a port path is ungated and sits on the
 balanced tree near the mean arrival. The limit on their distance from the
-mean is given in Monowai-RCW floorplan and clocking, section 7.1, and
-route-11b's figures in section 7.3.
+mean is given in Monowai-RCW floorplan and clocking, section 7.1, and the
+register arrivals of route-12 in section 7.3. The project's clock report
+found all 1,001 port registers of route-12 ungated at SS, TT and FF. Their
+skew to the mean was last checked by sign-off on route-11b, where it
+passed at every corner.
 
 6 Resets
 ========
@@ -308,8 +316,9 @@ the flops of the reset synchronizers are not scanned. The tester holds both
 resets still while it shifts. In ``func`` both ``test_mode`` and ``scan_en``
 are held low. The chains are stitched by location after global placement
 and reordered along the clock tree, so their lengths are known only from a
-layout. On route-11b's final netlist the eight chains hold 23,116 flops,
-and the project's scan shift simulation passes through every chain.
+layout. On route-12's final netlist the eight chains hold 23,111 flops,
+and the project's scan shift simulation passed through every chain in
+3,179 shift cycles.
 
 10 Power and supply pins
 ========================
@@ -320,14 +329,28 @@ running the height of the core. Each net has a strap every 24 um, VSS with
 centres). The block has no other supply pin, and the SoC's grid connects to
 these straps.
 
-The static drop allowed inside the block is 3% per rail, measured from the
-M9 pins. Route-11b gives 2.28% on VDD and 2.17% on VSS. That figure
-assumes that every strap is fed at four points 48 um apart, at y = 26, 74,
-122 and 170 um, and holds only if the SoC feeds the straps at least as
-densely. The drop of the SoC's grid up to the pins adds to the block's own,
-so the chip's limit must be shared between the two levels. The SRAM macros
-are estimated at 2.0 mW for each 256x128 and 0.8 mW for the 256x34, and the
-drop rests on these estimates. Route-11b gives 70.78 mW for the whole block at TT on the
+The block's own static drop is measured from the M9 pins and held to the
+specification's limit (Monowai-RCW reconstruction writer, section 1). The
+drop of the SoC's grid up to the pins adds to the block's own, so the
+chip's limit must be shared between the two levels. The block's drop was
+last measured by the sign-off run of route-11b, as given in the following
+table.
+
+======  ===========  =============================================
+Rail    Drop         Run
+======  ===========  =============================================
+VDD     2.28%        route-11b sign-off, full M1 to M2 via arrays
+VSS     2.17%        route-11b sign-off, full M1 to M2 via arrays
+======  ===========  =============================================
+
+The figure assumes that every strap is fed at four points 48 um apart, at
+y = 26, 74, 122 and 170 um, and holds only if the SoC feeds the straps at
+least as densely. The SRAM macros are estimated at 2.0 mW for each 256x128
+and 0.8 mW for the 256x34, and the drop rests on these estimates. The grid
+now joins the M1 and M2 rails with one V1 cut per 0.54 um of rail in place
+of full via arrays (Monowai-RCW floorplan and clocking, section 5). No full
+run has been made with that grid, and route-12 has no IR-drop figure.
+route-11b's sign-off run gave 70.78 mW for the whole block at TT on the
 testbench's sustained workload, an estimate for the same reason.
 
 11 Outline, pins and keep-outs
@@ -349,18 +372,21 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. On route-11b, setup misses by 71.8 ps at
-  SS on 431 endpoints in ``func`` (vertical scaler lanes and line-context
-  bank write data), 37 pins break the slew limit at SS, one pin the
-  capacitance limit, seven ``ring_clk`` register pins the 60 ps clock slew
-  limit at TT, and the lvs check finds 20 short M2 pieces of the database
-  missing from the GDS. Hold is met at every corner in both modes. The
-  final database had lost the router's patches, so the routing and drc
-  checks fail, and the rtl check fails on registers of the netlist that it
-  cannot pair with the RTL. Timing models written from such a layout carry
-  these misses. The views of route-11b come from the fill stage's database
-  without the timing ECO. The ECO's repair reached 0.0 ps of setup at SS
-  before its route (eco-3), and no routed database of that stage exists.
+* The design is not signed off. route-12's sign-off run stopped before a
+  verdict, and the last verdict, route-11b's, was SIGNOFF FAIL. No release
+  has been made, because the command's release run needs a recorded run
+  on the same build first.
+* Setup at SS in ``func`` is open. On route-12 it is -20.4 ps after the
+  ECO's route and -20.5 ps after the leakage recovery, in the flow's own
+  timing on extracted wires. Hold is at least +10.2 ps at SS, TT and FF in
+  both modes. Timing models written from this layout carry the setup miss.
+* The checks that route-11b failed (rtl, routing, drc, lvs, clocks) have
+  had their fixes in the flow since, and route-12 ran with every one of
+  them, but no sign-off run has yet judged them. route-11b also left 37
+  pins over the slew limit at SS and one pin over the capacitance limit.
+  On route-12 the ECO repaired the 22 slew pins of the routed database on
+  estimated wires before its own route, and the routed result has not
+  been checked.
 * The SRAM macros have a typical view only, so every figure of a path
   through an SRAM is an estimate.
 * The timing models describe ``func`` alone, with ``scan_en`` and
@@ -372,8 +398,6 @@ following.
 * The setup and hold arcs of the model's inputs are single values, which do
   not vary with the transition at the pin. The clock to output arcs are
   tables in the output load.
-* The views of route-11b are the first from a routed database through the
-  current views script (one session a corner, inputs undriven).
 * The abstract gives no antenna areas for its pins, so nets at the SoC that
   reach the block's pins can break the antenna rule in the GDS while an
   abstract-based check passes.

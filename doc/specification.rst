@@ -34,6 +34,9 @@ Display size                    at most 1,920 luma samples wide
 Tile columns                    one or two
 Filter phases                   ``PHASES`` in ``rcw_pkg``, 8
 Memories                        one 256x34 and eight 256x128 single-port SRAMs
+Static IR drop                  at most 3% per rail, from the M9 supply pins
+Vt mix at hand-off              SLVT at most 25% and RVT at least 35% of the
+                                placed standard cells
 ==============================  ==============================================
 
 Samples are 10-bit 4:2:0. Component 0 is luma (Y), 1 is Cb and 2 is Cr. In
@@ -306,11 +309,11 @@ before it sends a frame.
 A ``rst_n`` alone aborts the pictures in flight and clears both active sets,
 the scoreboard, the counters and the sticky bits. The shadow set is kept. The
 SoC must reset each master's fabric port together with ``rst_n``. A commit
-request that the core's synchronizer presents in the first four cycles after
-the core leaves reset is
-acknowledged without being copied and counted as dropped, because it may
-have been made for a picture that the reset aborted. Software reads
-``PICTURES`` and ``ERRORS`` after a reset and commits again.
+request that the core's synchronizer presents in the first four cycles
+after the core leaves reset is acknowledged without being copied and
+counted as dropped, because it may have been made for a picture that the
+reset aborted. Software reads ``PICTURES`` and ``ERRORS`` after a reset and
+commits again.
 
 A ``ring_rst_n`` alone clears the ring node, a pending commit request and the
 status snapshot. The core keeps its active sets and the pictures in
@@ -360,9 +363,9 @@ accepted at the port at ``P_i = max(P_{i-1} + 1, F_{i-3} + 1)``, where
 ``F_i`` is the cycle at which beat i is handed on, so the port runs up to
 three beats ahead of the scalers when they idle.
 
-The time of a CTU runs from the acceptance at the port of its first beat to that of the
-first beat of the next CTU in input order. For the last CTU of the stream it
-runs to one cycle after its last beat.
+The time of a CTU runs from the acceptance at the port of its first beat to
+that of the first beat of the next CTU in input order. For the last CTU of
+the stream it runs to one cycle after its last beat.
 
 8.2 Edge costs
 --------------
