@@ -36,6 +36,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source flow/parasitics.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# Every net is estimated from its global route before the SPEF is read, so
+# that the resizer estimates the nets it changes instead of timing them with
+# no wire. read_spef then replaces the estimate of every routed net.
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner build/flow/5_route.spef
 }
