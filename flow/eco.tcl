@@ -17,6 +17,11 @@ set corners {SS TT FF}
 source flow/setup.tcl
 
 read_db build/flow/5_route.odb
+
+# The fillers go before the parasitics are estimated: removing them later
+# leaves the estimator with invalid nets, and the first repair then stops
+# with EST-0104
+remove_fillers
 set reports build/flow/reports
 file mkdir $reports
 
@@ -89,8 +94,6 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-
-remove_fillers
 
 set nets_before [dict create]
 foreach net [$block getNets] {
