@@ -329,7 +329,11 @@ proc settle {baseline pool} {
         set pin [sta::find_pin [lindex $key 2]]
         if {$pin eq "NULL"} { continue }
         foreach cell [get_fanin -to $pin -flat -only_cells] {
-          set name [[sta::sta_to_db_inst $cell] getName]
+          # The fanin of an output port includes the top instance, which
+          # has no database instance
+          set inst [sta::sta_to_db_inst $cell]
+          if {$inst eq "NULL"} { continue }
+          set name [$inst getName]
           if {[dict exists $pool $name]} {
             lappend culprits $name
           }
