@@ -17,10 +17,6 @@ set corners {SS TT FF}
 source flow/setup.tcl
 
 read_db build/flow/5_route.odb
-
-# The fillers go before the parasitics are estimated, because removing them
-# later leaves the estimator with invalid nets (EST-0104 at the first repair)
-remove_fillers
 set reports build/flow/reports
 file mkdir $reports
 
@@ -35,18 +31,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 
 # The routed wires are extracted in a session of their own
-# (flow/extract.tcl). Nets that the edits change are estimated on their
-# placement until the router has run.
+# (flow/extract.tcl). Nets that the edits change are estimated from their
+# global routes until the router has run.
 source flow/parasitics.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-
-# Every net is estimated on its placement before the SPEF is read, so that
-# the resizer estimates the nets it changes instead of timing them with no
-# wire, and read_spef then replaces the estimate of every routed net. The
-# global-route estimate stops at nets whose guides no longer reach every pin
-# after detailed routing (RSZ-0074).
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner build/flow/5_route.spef
 }
@@ -95,6 +84,8 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
+
+remove_fillers
 
 set nets_before [dict create]
 foreach net [$block getNets] {
