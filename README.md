@@ -92,12 +92,16 @@ Open:
 - Every check that route-11b failed (rtl, routing, drc, lvs, clocks,
   record, electrical) until a sign-off run reads a database with the
   fixes above.
-- Router memory: detailed routing peaks at 43 GB at 14 threads, and the
-  machine had 45.3 GB in use at route-12's peak, which is not well under
-  a 48 GB machine. route-12's grid held 4,350,815 V1 cuts in 2,899 M1 to
-  M2 rail vias; `5fa1800` puts one cut per 0.54 um of rail instead, and
-  no detailed route has run with it yet (run route-13 was started on it,
-  see runs/runs.rst).
+- Router memory is closed in the flow but not yet in a finished
+  `make signoff`: route-13 (`5fa1800`, one V1 cut per 0.54 um on the M1
+  to M2 rail vias, 291,873 cuts against 4,350,815) routed the same wires
+  as route-12 with a router peak of 32.1 GB against 43.1 GB, in 2,491 s
+  against 6,519 s, on a 48 GB machine without swap (runs/runs.rst,
+  route-13). It was stopped after its leakage stage.
+- route-13's ECO with the changed nets on placement estimates gave -27.7
+  ps at SS after its route, worse than route-12's -20.4 ps, so `6c8d8df`
+  returned the ECO to route-12's session. The worst paths are the
+  line-context banks' write data from `u_vscale.word_slot[0]`.
 - The ECO stage's segmentation fault with jemalloc at 14 threads is in
   OpenROAD, and its cause has not been found; the repair session runs
   without jemalloc.
@@ -146,7 +150,7 @@ stage), the last that finished.
 | Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,372 placed cells, after the leakage recovery | route-12, `f29b793` | met |
 | Leakage | recovered with every target held | standard cells at TT 0.1717 to 0.0769 mW, at SS 1.2888 to 0.7327 mW; setup at SS was already open | route-12, `f29b793` | measured |
-| Router memory | a fresh 48 GB machine, no step by hand | peak 43.1 GB (router), 45.3 GB in use on the machine; ran without swap | route-12, `b4690ec` | open |
+| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB, 32.7 GB in use on the machine, no swap (route-12: 43.1 GB) | route-13, `5fa1800` | met in the flow; no full `make signoff` has finished with it |
 | Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,392 | synth-6, `b4690ec` | met |
 | Gate-level runs | every run on both netlists | 24 of 24 | route-11b sign-off, `33241af` | met |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | `signoff run --only` on `5db7c16` | met |
