@@ -10,13 +10,21 @@
 # wires stay valid. Only the nets whose pins changed lose their wires, and
 # the incremental global route gives them new guides. The stage writes
 # 5_eco_edit.odb; flow/eco_route.tcl routes it in a session of its own.
+#
+# A round starts from a routed database and its extraction (ECO_FROM, by
+# default the fill stage's 5_route) and is named by ECO_NAME (by default
+# eco, which writes 5_eco_edit.odb). flow/flow.mk runs a second round,
+# eco2, on the first round's routed and extracted database.
 
 # Sign-off reads hold at TT too, where route-5 missed most (-18.3 ps at TT
 # against -15.7 ps at FF), so the ECO loads all three corners
 set corners {SS TT FF}
 source flow/setup.tcl
 
-read_db build/flow/5_route.odb
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+puts "eco: round $eco_name from build/flow/$eco_from.odb"
+read_db build/flow/$eco_from.odb
 set reports build/flow/reports
 file mkdir $reports
 
@@ -37,7 +45,7 @@ source flow/parasitics.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 foreach corner $corners {
-  read_spef -corner $corner build/flow/5_route.spef
+  read_spef -corner $corner build/flow/$eco_from.spef
 }
 
 # Port delays count from the mean arrival, measured on these parasitics
@@ -139,7 +147,7 @@ foreach name [cap_misses] {
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::Pin_net $pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name ecocap_buf_$cap_count -net_name ecocap_net_$cap_count
+    -buffer_name ${eco_name}cap_buf_$cap_count -net_name ${eco_name}cap_net_$cap_count
   puts "eco: capacitance miss on $name, buffered"
   incr cap_count
 }
@@ -214,9 +222,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $changed nets changed, $created nets created"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_name.rpt
 
 # The router runs in a session of its own (flow/eco_route.tcl): this
 # session's timer, parasitics and incremental global route would add their
 # memory to the router's peak
-write_db build/flow/5_eco_edit.odb
+write_db build/flow/5_${eco_name}_edit.odb

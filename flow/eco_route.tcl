@@ -4,7 +4,9 @@
 
 source flow/setup.tcl
 
-read_db build/flow/5_eco_edit.odb
+# The round's name (flow/eco.tcl): eco by default, eco2 for the second
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+read_db build/flow/5_${eco_name}_edit.odb
 set reports build/flow/reports
 file mkdir $reports
 
@@ -21,8 +23,8 @@ set route_args [list \
   -drc_report_iter_step 8 \
   -verbose              1]
 source flow/antenna_fill.tcl
-route_retry::route [list -output_drc $reports/eco_drc.rpt {*}$route_args]
-antenna_fill::run $route_args $reports/eco_drc.rpt $reports/eco_antennas.rpt
+route_retry::route [list -output_drc $reports/${eco_name}_drc.rpt {*}$route_args]
+antenna_fill::run $route_args $reports/${eco_name}_drc.rpt $reports/${eco_name}_antennas.rpt
 
 report_design_area
-write_db build/flow/5_eco.odb
+write_db build/flow/5_${eco_name}.odb
