@@ -140,7 +140,6 @@ congestion: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_func_setup.rpt $(FLOW_DIR)/reports/4_cts_shift_setup.rpt
 grt: $(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/reports/5_grt_func_setup.rpt $(FLOW_DIR)/reports/5_grt_shift_setup.rpt
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco.odb
 leak: $(FLOW_DIR)/5_leak.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_setup.rpt $(FLOW_DIR)/reports/6_final_shift_setup.rpt
 gds: $(FLOW_DIR)/6_final.gds
@@ -169,7 +168,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 # a session of their own: extract_parasitics drops the router's patches
 # from the database of the session it runs in, and route-11b's final
 # database, written by a stage that had extracted, lost every patch
-$(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
+$(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef $(FLOW_DIR)/5_eco2.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
 	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/$*_extract.log flow/extract.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, with new
@@ -189,10 +188,28 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_edit.odb $(STAMPS)/eco_route
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco_route.log flow/eco_route.tcl
 
-# Leakage recovery swaps Vt on the ECO stage's database; ECO=0 takes the
-# fill stage's instead. The final views come from its database.
-ECO ?= 1
-ROUTED := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_route.odb)
+# A second round (eco2) repairs on the first round's extracted routes. The
+# first round's repair saw +9.9 ps of setup at SS on route-12 and its
+# routed result read -20.4 ps, since its edits' routes and the router's
+# moves of their neighbours changed the wires it had timed; the second
+# round starts from those wires, and its smaller edits move fewer.
+$(FLOW_DIR)/5_eco2_edit.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(STAMPS)/eco
+	ECO_FROM=5_eco ECO_NAME=eco2 $(OPENROAD) -log $(FLOW_DIR)/logs/5_eco2.log flow/eco.tcl
+
+$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/5_eco2_edit.odb $(STAMPS)/eco_route
+	$(ROUTE_GUARD)
+	$(ROUTE_ENV) ECO_NAME=eco2 ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco2_route.log flow/eco_route.tcl
+
+# Leakage recovery swaps Vt on the last ECO round's database: ECO is the
+# number of rounds (2, 1, or 0 for the fill stage's database). The final
+# views come from its database.
+ECO ?= 2
+ROUTED_0 := 5_route
+ROUTED_1 := 5_eco
+ROUTED_2 := 5_eco2
+ROUTED := $(FLOW_DIR)/$(or $(ROUTED_$(ECO)),$(error ECO is 0, 1 or 2)).odb
+eco: $(ROUTED)
 $(FLOW_DIR)/5_leak.odb: $(ROUTED) $(ROUTED:.odb=.spef) $(STAMPS)/leak
 	ROUTED=$(ROUTED) SPEF=$(ROUTED:.odb=.spef) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl
 
