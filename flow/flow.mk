@@ -168,7 +168,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 # a session of their own: extract_parasitics drops the router's patches
 # from the database of the session it runs in, and route-11b's final
 # database, written by a stage that had extracted, lost every patch
-$(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef $(FLOW_DIR)/5_eco2.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
+$(FLOW_DIR)/5_route.spef $(foreach round,eco eco2 eco3,$(FLOW_DIR)/5_$(round).spef): $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
 	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/$*_extract.log flow/extract.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, with new
@@ -188,27 +188,35 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_edit.odb $(STAMPS)/eco_route
 	$(ROUTE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
 	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco_route.log flow/eco_route.tcl
 
-# A second round (eco2) repairs on the first round's extracted routes. The
-# first round's repair saw +9.9 ps of setup at SS on route-12 and its
-# routed result read -20.4 ps, since its edits' routes and the router's
-# moves of their neighbours changed the wires it had timed; the second
-# round starts from those wires, and its smaller edits move fewer.
-$(FLOW_DIR)/5_eco2_edit.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(STAMPS)/eco
-	ECO_FROM=5_eco ECO_NAME=eco2 $(OPENROAD) -log $(FLOW_DIR)/logs/5_eco2.log flow/eco.tcl
+# Later rounds repair on the previous round's routed and extracted
+# database. Each round's route moves wires that its repair had timed: on
+# route-12 the first round repaired setup at SS to +9.9 ps and its route
+# read -20.4 ps; on route-15 the second round (181 nets changed, against
+# 2,050) repaired to +10.1 ps and its route read -4.3 ps, and a net that it
+# had not changed, rerouted beside its edits, went from 16.0 to 22.1 fF of
+# wire and over the slew limit. Each round's edits are smaller, and so are
+# the moves of their neighbours.
+define eco_round
+$(FLOW_DIR)/5_eco$(1)_edit.odb: $(FLOW_DIR)/5_eco$(2).odb $(FLOW_DIR)/5_eco$(2).spef $(STAMPS)/eco
+	ECO_FROM=5_eco$(2) ECO_NAME=eco$(1) $$(OPENROAD) -log $(FLOW_DIR)/logs/5_eco$(1).log flow/eco.tcl
 
-$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/5_eco2_edit.odb $(STAMPS)/eco_route
-	$(ROUTE_GUARD)
-	$(ROUTE_ENV) ECO_NAME=eco2 ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
-	  $(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco2_route.log flow/eco_route.tcl
+$(FLOW_DIR)/5_eco$(1).odb: $(FLOW_DIR)/5_eco$(1)_edit.odb $(STAMPS)/eco_route
+	$$(ROUTE_GUARD)
+	$$(ROUTE_ENV) ECO_NAME=eco$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	  $$(TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/logs/5_eco$(1)_route.log flow/eco_route.tcl
+endef
+$(eval $(call eco_round,2,))
+$(eval $(call eco_round,3,2))
 
 # Leakage recovery swaps Vt on the last ECO round's database: ECO is the
-# number of rounds (2, 1, or 0 for the fill stage's database). The final
+# number of rounds (3, 2, 1, or 0 for the fill stage's database). The final
 # views come from its database.
-ECO ?= 2
+ECO ?= 3
 ROUTED_0 := 5_route
 ROUTED_1 := 5_eco
 ROUTED_2 := 5_eco2
-ROUTED := $(FLOW_DIR)/$(or $(ROUTED_$(ECO)),$(error ECO is 0, 1 or 2)).odb
+ROUTED_3 := 5_eco3
+ROUTED := $(FLOW_DIR)/$(or $(ROUTED_$(ECO)),$(error ECO is 0, 1, 2 or 3)).odb
 eco: $(ROUTED)
 $(FLOW_DIR)/5_leak.odb: $(ROUTED) $(ROUTED:.odb=.spef) $(STAMPS)/leak
 	ROUTED=$(ROUTED) SPEF=$(ROUTED:.odb=.spef) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl
