@@ -24,11 +24,12 @@ Every stage after synthesis is a script of the project, which finds each
 macro, port and cell by query, and ``make signoff`` runs them all from
 synthesis to GDS (section 12). The sizes are derived in Monowai-RCW
 budgets, section 4. Each measured figure below names the run of the run
-records that gave it. The layout figures come from route-12, the latest
-full flow run (``b4690ec``, with the ECO stage of ``ad7f357``). Its
-sign-off run stopped with its machine before it gave a verdict, so route-12
-has no sign-off figure. The last sign-off run that finished, route-11b
-(``33241af``), ended in SIGNOFF FAIL, and the block is not signed off.
+records that gave it. Up to the first ECO round the layout figures come
+from route-12 (``b4690ec``), which route-13 and route-14 repeated to the
+digit. The closing run is route-16 (``e65e3ef``, three ECO rounds), whose
+sign-off run passed every check of timing, electrical limits, clocks,
+routing, DRC, LVS and IR drop. Its one open check is rtl, so the block is
+not signed off (Monowai-RCW verification, section 7).
 
 2 Outline
 =========
@@ -182,10 +183,10 @@ The supply pins of each macro are M4 bars across its width. A separate grid
 over the macros places M5 straps 0.12 um wide at a pitch of 2.7 um, which
 connect down to M4 and up to M6 and M8. Static drop is held to the
 specification's limit (Monowai-RCW reconstruction writer, section 1). It
-was last measured by the sign-off run of route-11b, with the full
-M1 to M2 via arrays, at 2.28% on VDD and 2.17% on VSS. That figure is an
-estimate, because the SRAMs count at their estimated power (Monowai-RCW
-integration notes, section 10). route-12 has no IR-drop figure.
+is 2.39% in the sign-off run of route-16, with one V1 cut per 0.54 um
+in the M1 to M2 rail vias. That figure is an estimate, because the SRAMs
+count at their estimated power (Monowai-RCW integration notes, section
+10).
 
 6 Routing layers
 ================
@@ -264,8 +265,8 @@ loaded, as follows.
 * The last buffer of a chain that drives a group of three or more registers
   is a BUFx4. In route-11b, whose tree was built before this rule, a BUFx2
   at the end of such a chain gave 68.9 ps of clock slew at TT on seven
-  ``ring_clk`` registers spread over 33 by 22 um. route-12 is the first run
-  with the rule, and no sign-off run has judged its clock slew.
+  ``ring_clk`` registers spread over 33 by 22 um. With the rule, clock
+  slew is at most 38.7 ps at TT in route-16's sign-off run.
 * The scan chains are reordered along the finished tree (section 8).
 * Slew and capacitance are then repaired, which also buffers the scan
   enable, held constant until now. Setup is repaired at SS with 10 ps of
@@ -275,7 +276,7 @@ loaded, as follows.
 7.3 Results
 -----------
 
-The arrival of the 21,947 ``clk`` registers in route-12 is given in the
+The arrival of the 21,947 ``clk`` registers is given in the
 following table as minimum, mean and maximum, with the spread, each
 measured by the tree figures script at one corner a session.
 
@@ -288,9 +289,9 @@ Placement (cts-20)            FF      283.2 / 302.2 / 327.3    44.1
 Global routes (grt-15)        SS      500.1 / 536.1 / 574.2    74.1
 Global routes (grt-15)        TT      366.9 / 393.8 / 424.6    57.7
 Global routes (grt-15)        FF      290.6 / 312.8 / 339.9    49.3
-Final extraction (route-12)   SS      471.8 / 503.5 / 542.0    70.3
-Final extraction (route-12)   TT      345.9 / 370.7 / 402.4    56.5
-Final extraction (route-12)   FF      273.7 / 294.8 / 323.4    49.7
+Final extraction (route-16)   SS      471.6 / 503.5 / 541.9    70.3
+Final extraction (route-16)   TT      345.7 / 370.7 / 402.4    56.6
+Final extraction (route-16)   FF      273.5 / 294.8 / 323.4    49.8
 ============================  ======  =======================  ===========
 
 The tree stage (cts-20) balanced ``clk`` with 2,723 and 983 delay buffers
@@ -512,7 +513,31 @@ nets. The ECO's route converged in five passes in 3,396 s (43.3 GB in the
 router's own count, 44.3 GB resident), found no antenna violation and
 placed 201,660 fillers. On the routed ECO setup at SS fell back to
 -20.4 ps, so the 10 ps of margin did not cover the routes of the nets that
-the repair had timed on estimates. Setup at SS is therefore still open.
+the repair had timed on estimates.
+
+The stage therefore runs three rounds (``ECO``, default 3). The second and
+third repair the previous round's routed database on its own extraction,
+with the same steps and margins, so that each starts from the wires that
+the last route left. The rounds of route-14 to route-16 are given in the
+following table, each timed on its own extraction after its route.
+
+=================================  ============  ============  ============
+Round                              First         Second        Third
+=================================  ============  ============  ============
+Setup at SS at its start           -69.4 ps      -20.4 ps      -4.3 ps
+Setup at SS on its estimates       +9.9 ps       +10.1 ps      +9.9 ps
+Setup at SS after its route        -20.4 ps      -4.3 ps       +0.9 ps
+Cells added and resized            68, 736       8, 61         1, 64
+Nets changed                       2,050         181           176
+Pins over the slew limit after it  3             3             0
+Route time                         1,403 s       1,391 s       1,490 s
+=================================  ============  ============  ============
+
+The later rounds change a tenth as many nets as the first, and lose less
+in their routes. A net that a round does not change can still move, when
+the router clears room for the changed ones beside it. The second round's
+route took ``_101273_`` from 16.0 to 22.1 fF of wire and over the slew
+limit, and the third repaired it. Each round takes about 30 minutes.
 
 11 Vt strategy and leakage recovery
 ===================================
@@ -524,8 +549,8 @@ hand-off must meet the specification's limits (Monowai-RCW reconstruction
 writer, section 1), counted over the placed standard cells without fill,
 decap and tap cells.
 
-The leakage recovery stage swaps Vt on the ECO stage's database, or on the
-fill stage's with ``ECO=0``, using the parasitics that ``flow/extract.tcl``
+The leakage recovery stage swaps Vt on the last ECO round's database, or
+on the fill stage's with ``ECO=0``, using the parasitics that ``flow/extract.tcl``
 wrote for it, and judges every swap at SS, TT and FF. The three Vt flavours
 of a cell share their size, pins and obstructions, which the stage checks
 first, so no wire moves. It swaps every LVT and SLVT cell whose outputs
@@ -601,8 +626,9 @@ point that carries an explicit extension (``flow/def_segments.py``), so
 that the GDS draws each wire end as the database does. route-11b had
 neither change. Its lvs check found 20 end extensions of 6 nm on M2
 missing from the GDS at scan flop pins, and its routing and drc checks
-failed on the markers that the lost patches left. route-12 had both, and
-no sign-off run has read its database. The platform's SRAM macros have no
+failed on the markers that the lost patches left. With both changes the
+routing, drc and lvs checks pass in the sign-off runs of route-15 and
+route-16. The platform's SRAM macros have no
 layout, so their cells in the GDS are empty. The hand-off views are
 described in Monowai-RCW integration notes, section 2.
 
@@ -625,8 +651,10 @@ Target            Script                                Output
                   ``flow/fill.tcl``                     ``5_route.odb``
 ``eco``           ``flow/extract.tcl``,                 ``5_route.spef``,
                   ``flow/eco.tcl``,                     ``5_eco_edit.odb``,
-                  ``flow/eco_route.tcl``                ``5_eco.odb``
-``leak``          ``flow/extract.tcl``,                 ``5_eco.spef``,
+                  ``flow/eco_route.tcl``,               ``5_eco.odb``, then
+                  three rounds                          ``5_eco2`` and
+                                                        ``5_eco3``
+``leak``          ``flow/extract.tcl``,                 ``5_eco3.spef``,
                   ``flow/leakage.tcl``                  ``5_leak.odb``
 ``final``         ``flow/final.tcl``                    ``6_final.odb``, DEF,
                                                         netlist, SPEF
@@ -637,6 +665,6 @@ Target            Script                                Output
                                                         ``final`` stages
 ================  ====================================  =======================
 
-With ``ECO=0`` the ``leak`` stage reads the fill stage's database and its
-extraction instead of the ECO's. ``make signoff`` then runs the sign-off
+With ``ECO=1`` or ``ECO=2`` the ``leak`` stage reads that round's database
+and its extraction, and with ``ECO=0`` the fill stage's. ``make signoff`` then runs the sign-off
 command with every check and the project's own scripts.

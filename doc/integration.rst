@@ -21,15 +21,14 @@ The block is hardened flat, as one level with no partitions of its own, so
 there is no hierarchy inside it to time flat. The SoC times it as one macro
 from its timing models, or flat from its netlist and parasitics.
 
-The layout figures below come from run route-12, ``make signoff`` from an
-empty build folder on ``b4690ec`` with the ECO stage of ``ad7f357``. Every
-flow stage, the views and the project's own scripts ran on it. Its sign-off
-run stopped with its machine before it gave a verdict, and its build
-folder, the views included, was lost with the machine. route-12 therefore
-has no sign-off figure. The sign-off figures quoted below come from
-route-11b (``33241af``), the last sign-off run that finished, which read
-route-11's routed database without the timing ECO and ended in SIGNOFF
-FAIL. The block is not signed off (section 12). Each figure names its run.
+The layout and sign-off figures below come from run route-16 on
+``e65e3ef``, which continued the build of route-14 and route-15 (run
+record route-14 to route-16). Its flow repairs timing in three ECO
+rounds, each on the previous round's extracted routes, and then runs the
+leakage recovery, the final stage and the views. The sign-off run
+(``signoff run --record``) and the project's own scripts read its final
+database. The sign-off run ended in SIGNOFF FAIL with the rtl check open,
+so the block is not signed off (section 12). Each figure names its run.
 
 2 Hand-off views
 ================
@@ -79,9 +78,9 @@ directions and bus widths with the pin order and the port tables of the
 interface. It fails on any difference, on a missing view and on a table line
 that it cannot read. ``PLANT=name``, ``PLANT=direction`` and ``PLANT=width``
 make it compare a copy of one view with one port renamed, turned round or
-widened, and it must then fail. On route-12's views it found 66 ports and
-565 pins as the pin order gives them. Those views were lost with the build
-folder, so ``make signoff`` must build them again for a hand-off.
+widened, and it must then fail. On route-16's views it found 66 ports and
+565 pins as the pin order gives them, in the netlist, the abstract and the
+three timing models.
 
 3 Clocks and modes
 ==================
@@ -117,15 +116,15 @@ edge, which the port budgets of section 5 assume.
 ``scripts/check_views.tcl`` prints the four values of both clocks for every
 corner.
 
-The timing models of route-12 give the following insertion, rise and
+The timing models of route-16 give the following insertion, rise and
 fall, in ps.
 
 ======  ==============  ==============  ================  ================
 Corner  ``clk`` min     ``clk`` max     ``ring_clk`` min  ``ring_clk`` max
 ======  ==============  ==============  ================  ================
-SS      419.0 / 458.4   502.0 / 546.9   225.0 / 246.4     286.5 / 315.4
-TT      309.7 / 329.2   374.5 / 395.8   169.6 / 179.0     209.6 / 222.5
-FF      246.7 / 254.7   302.1 / 313.1   137.1 / 141.6     164.7 / 171.3
+SS      418.9 / 458.3   501.8 / 546.8   225.0 / 246.4     286.6 / 315.4
+TT      309.6 / 329.1   374.4 / 395.8   169.6 / 179.0     209.6 / 222.5
+FF      246.6 / 254.6   302.0 / 313.0   137.1 / 141.6     164.7 / 171.3
 ======  ==============  ==============  ================  ================
 
 On the same layout ``scripts/tree_figures.tcl``, which times with the
@@ -168,9 +167,10 @@ output with 10 fF. Every register on a port path is ungated and sits on the
 balanced tree near the mean arrival. The limit on their distance from the
 mean is given in Monowai-RCW floorplan and clocking, section 7.1, and the
 register arrivals of route-12 in section 7.3. The project's clock report
-found all 1,001 port registers of route-12 ungated at SS, TT and FF. Their
-skew to the mean was last checked by sign-off on route-11b, where it
-passed at every corner.
+found all 1,001 port registers of route-16 ungated at SS, TT and FF. In the
+sign-off run of route-16 the ``clk`` port registers lie at most 28.5 ps
+from the mean at SS, 22.5 ps at TT and 19.3 ps at FF, against a limit of
+50 ps in ``func``.
 
 6 Resets
 ========
@@ -316,7 +316,7 @@ the flops of the reset synchronizers are not scanned. The tester holds both
 resets still while it shifts. In ``func`` both ``test_mode`` and ``scan_en``
 are held low. The chains are stitched by location after global placement
 and reordered along the clock tree, so their lengths are known only from a
-layout. On route-12's final netlist the eight chains hold 23,111 flops,
+layout. On route-16's final netlist the eight chains hold 23,111 flops,
 and the project's scan shift simulation passed through every chain in
 3,179 shift cycles.
 
@@ -333,25 +333,24 @@ The block's own static drop is measured from the M9 pins and held to the
 specification's limit (Monowai-RCW reconstruction writer, section 1). The
 drop of the SoC's grid up to the pins adds to the block's own, so the
 chip's limit must be shared between the two levels. The block's drop was
-last measured by the sign-off run of route-11b, as given in the following
-table.
+measured by the sign-off run of route-16, as given in the following table.
 
 ======  ===========  =============================================
 Rail    Drop         Run
 ======  ===========  =============================================
-VDD     2.28%        route-11b sign-off, full M1 to M2 via arrays
-VSS     2.17%        route-11b sign-off, full M1 to M2 via arrays
+VDD     2.39%        route-16 sign-off
+VSS     2.18%        route-16 sign-off
 ======  ===========  =============================================
 
 The figure assumes that every strap is fed at four points 48 um apart, at
 y = 26, 74, 122 and 170 um, and holds only if the SoC feeds the straps at
 least as densely. The SRAM macros are estimated at 2.0 mW for each 256x128
 and 0.8 mW for the 256x34, and the drop rests on these estimates. The grid
-now joins the M1 and M2 rails with one V1 cut per 0.54 um of rail in place
-of full via arrays (Monowai-RCW floorplan and clocking, section 5). No full
-run has been made with that grid, and route-12 has no IR-drop figure.
-route-11b's sign-off run gave 70.78 mW for the whole block at TT on the
-testbench's sustained workload, an estimate for the same reason.
+joins the M1 and M2 rails with one V1 cut per 0.54 um of rail in place of
+full via arrays (Monowai-RCW floorplan and clocking, section 5), and the
+figures above were measured with that grid. route-16's sign-off run gave
+71.43 mW for the whole block at TT on the testbench's sustained workload,
+an estimate for the same reason.
 
 11 Outline, pins and keep-outs
 ==============================
@@ -372,21 +371,22 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. route-12's sign-off run stopped before a
-  verdict, and the last verdict, route-11b's, was SIGNOFF FAIL. No release
-  has been made, because the command's release run needs a recorded run
-  on the same build first.
-* Setup at SS in ``func`` is open. On route-12 it is -20.4 ps after the
-  ECO's route and -20.5 ps after the leakage recovery, in the flow's own
-  timing on extracted wires. Hold is at least +10.2 ps at SS, TT and FF in
-  both modes. Timing models written from this layout carry the setup miss.
-* The checks that route-11b failed (rtl, routing, drc, lvs, clocks) have
-  had their fixes in the flow since, and route-12 ran with every one of
-  them, but no sign-off run has yet judged them. route-11b also left 37
-  pins over the slew limit at SS and one pin over the capacitance limit.
-  On route-12 the ECO repaired the 22 slew pins of the routed database on
-  estimated wires before its own route, and the routed result has not
-  been checked.
+* The design is not signed off. route-16's sign-off run ended in SIGNOFF
+  FAIL with the rtl check open, and release 1.0 has not been made. The
+  check leaves 17 outputs, 1,658 registers and 556 macro inputs not proved
+  equal to the RTL, because synthesis merged equal flip-flops and tied the
+  write-strobe flip-flops, which have no reset, to 1, and the check pairs
+  none of the RTL registers so removed. The gatesim and equiv checks pass
+  on the same netlist (Monowai-RCW verification, section 7.4).
+* Setup at SS in ``func`` is met with a margin of only +1.0 ps in
+  route-16's sign-off run. Hold is +31.3, +20.1 and +10.2 ps at SS, TT and
+  FF in both modes. Timing models written from this layout carry that
+  margin.
+* route-16 failed the routing, drc, lvs, slack, clocks, electrical and
+  record checks only because their rows in the pending list had nothing
+  left under them, and those rows have been removed. Every other item of
+  these checks passed. No pin is over the slew or capacitance limit (worst
+  slew 319.1 ps at SS against 320 ps), and the clock slew is 38.7 ps at TT.
 * The SRAM macros have a typical view only, so every figure of a path
   through an SRAM is an estimate.
 * The timing models describe ``func`` alone, with ``scan_en`` and
@@ -404,4 +404,4 @@ following.
 * The platform's SRAM macros have no layout, so their cells in the GDS are
   empty.
 * The drc check runs the deck on a sample of the die's windows (118 of 589
-  on route-6). The other windows have not been checked.
+  on route-16). The other windows have not been checked.

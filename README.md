@@ -9,152 +9,145 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-11b (`33241af`)](runs/final.png)
+![Routed layout, route-16 (`e65e3ef`)](runs/final.png)
 
 ## Status
 
-The RTL is complete at full size, with every unit and all nine macros and
-`PHASES` = 8. It was frozen at commit `6426048` and has changed twice
-since, each time for a reason from a report (section RTL freeze). The
-design is not signed off, and release 1.0 has not been made.
+The RTL is complete at full size, with every unit, all nine macros and
+`PHASES` = 8. It was frozen at commit `6426048` and has changed twice since,
+each time for a reason from a report (section RTL freeze). The block is
+**not signed off**. Release 1.0 has not been made, because the `rtl` check
+is open and the release bars allow no open item.
 
-The latest full flow run is route-12: `make signoff` from an empty build
-folder on a clean clone of `b4690ec`, which make took up again twice on
-later commits whose changes were to the ECO stage and the records only
-(`8310b35`, then `ad7f357` before the ECO stage and `f29b793`). Every
-stage ran, from synthesis through detailed routing, the ECO stage and its
-own route, the leakage recovery, the final stage, the views and the tree
-figures, and the project's scripts all passed on its final database. Its
-`signoff run --record` was cut off with its machine after the mutants
-check and before any verdict, and the build folder was lost, so route-12
-has no sign-off figure. The figures below name their run, and every
-sign-off figure still comes from route-11b (`33241af`, route-11's
-database without the ECO stage), whose verdict was `SIGNOFF FAIL rcw (not
-signed off): 20 passed; failed: rtl, routing, drc, lvs, clocks, record;
-open: slack, electrical`.
+The closing run is route-16 (runs/runs.rst, route-14 to route-16). Its
+sign-off run, `signoff run --record` on the final database of commit
+`e65e3ef`, passed every check of timing, slew, capacitance, clocks,
+routing, DRC, LVS, IR drop and power. Its verdict was `SIGNOFF FAIL rcw
+(not signed off): 20 passed; failed: routing, drc, lvs, slack, clocks,
+electrical, record; open: rtl`. Seven checks failed only because their
+rows in signoff/pending had nothing left under them, and `0ac2f62`
+removed those rows. The one open check is `rtl`, which does not prove 17
+outputs, 1,658 registers and 556 macro inputs equal to the RTL (signoff/pending).
 
-What route-12 measured (runs/runs.rst, route-12):
+route-16's database was built as follows. route-14 is `make signoff` from
+an empty build folder on a clean clone of `b1de676`, fast-forwarded before
+its ECO stage to `6dab4ef`, whose ECO scripts run the same first round.
+route-15 (`99c97a9`, two ECO rounds) and route-16 (`e65e3ef`, three)
+continued from copies of the previous run's build folder, with every stamp
+of the earlier stages holding. The copies rest on the flow repeating
+itself at a pinned thread count, as stages on unchanged inputs did to the
+digit in route-12, route-13 and route-14. No single `make signoff` of
+`e65e3ef` from an empty folder has been run.
 
-- Setup at SS in `func` is open. On the extracted wires of the detailed
-  route it was -69.4 ps (TNS -7.97 ns). The ECO stage repaired it to
-  +9.9 ps on its own estimates, and after the ECO's route it read
-  -20.4 ps, -20.5 ps after the leakage recovery. The ECO's repair timed the
-  nets it changed on wire-load estimates, so its 10 ps of margin did not
-  cover their routes. Hold is at least +10.2 ps at SS, TT and FF in both
-  modes.
-- Slew: the ECO stage repaired the 22 slew pins of the extracted wires on
-  its estimates; no sign-off run has read the routed result.
-- Detailed routing converged with 0 violations after nine passes (6,519
-  s, peak 43.1 GB in the router's own count, 45.3 GB in use on the
-  machine), and the ECO's route after five passes (3,396 s, 43.3 GB). No
-  antenna violation remained.
-- The clock tree: mean `clk` register arrival at SS 503.5 ps with a spread
-  of 70.3 ps on the final wires (route-6: 976.0 and 110.6 ps), and 1,054
-  hold buffers (route-6: 24,133).
-- The leakage recovery: SLVT from 9.9% to 2.3% and RVT from 82.4% to
-  90.9% of 136,372 placed cells, standard-cell leakage at TT from 0.1717
-  to 0.0769 mW, setup at SS -20.4 to -20.5 ps and no hold check worse.
-- The project's scripts on the final database: scan shift (8 chains,
-  23,111 flops, 3,179 shift cycles), four-state, the layout check (57.4%
-  of the core), the clock report at SS, TT and FF (1,001 port registers
-  ungated) and the views check (66 ports, 565 pins) all pass.
+What route-16 measured (sign-off run unless marked as the flow's):
 
-Three fixes for route-11b's failed checks were in route-12 and have not
-yet been judged by a sign-off run: synthesis with `-nordff`, so that
-every flop keeps its RTL name (rtl), the GDS streamed from a DEF whose
-extended segments are written apart (lvs, which passed with it on
-route-11b's database in `signoff run --only lvs`), and a BUFx4 at the end
-of each balance chain that drives three or more sinks (clock slew). The
-routing and drc checks failed on route-11b because its leakage stage
-dropped the router's patches, which `c340910` fixed before route-12.
-
-Closed:
-
-- All twelve testbench runs pass on the RTL (16 items), the mutants check
-  catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic,
-  and coverage is 99.6% of lines and 99.0% of branches (`signoff run
-  --only` on `5db7c16`; the mutants again in route-12's lost run). The
-  two surviving mutants change nothing at the ports, for the reasons given
-  in the verification document, section 6.
-- Synthesis gives 120,392 cells (synth-6), within the size check's
-  150,000.
-- Hold and removal at every corner in both modes, IR drop, gate-level
-  runs, crossings, equivalence, structure, macros, the grid and the
-  constraint checks, in route-11b's sign-off run.
-- The Murphi models of completion pass, and each fails on its planted
-  faults.
+- Setup at SS in `func` is +1.0 ps, hold at least +10.2 ps at SS, TT and
+  FF in both modes. The third ECO round took setup from -4.3 to +0.9 ps on
+  its own extraction (the flow's), and the leakage recovery kept +1.0 ps.
+- No pin is over the slew or capacitance limit (worst 319.1 ps against 320
+  at SS). Clock slew is at most 38.7 ps at TT.
+- The router left 0 violations, the drc check found no violation in its
+  windows (markers in rules that stock blocks also break are not judged),
+  LVS and the layout against the GDS pass, and static IR drop is 2.39%.
+- The project's scripts on route-16's final database: the scan shift
+  (8 chains, 23,111 flops, 3,179 shift cycles), four-state (18 control
+  outputs known for 60 cycles), the layout check (57.4% of the core), the
+  clock report at SS, TT and FF (1,001 of 1,001 port registers ungated)
+  and the views check (66 ports, 565 pins).
 
 Open:
 
-- Setup at SS: -20.4 ps after the ECO's route (route-12). The next fix
-  is to time the ECO's changed nets on their global routes rather than on
-  wire-load estimates, or a second ECO round on the extracted ECO routes.
-- Every check that route-11b failed (rtl, routing, drc, lvs, clocks,
-  record, electrical) until a sign-off run reads a database with the
-  fixes above.
-- Router memory is closed in the flow but not yet in a finished
-  `make signoff`: route-13 (`5fa1800`, one V1 cut per 0.54 um on the M1
-  to M2 rail vias, 291,873 cuts against 4,350,815) routed the same wires
-  as route-12 with a router peak of 32.1 GB against 43.1 GB, in 2,491 s
-  against 6,519 s, on a 48 GB machine without swap (runs/runs.rst,
-  route-13). It was stopped after its leakage stage.
-- route-13's ECO with the changed nets on placement estimates gave -27.7
-  ps at SS after its route, worse than route-12's -20.4 ps, so `6c8d8df`
-  returned the ECO to route-12's session. The worst paths are the
-  line-context banks' write data from `u_vscale.word_slot[0]`.
+- The `rtl` check (signoff/pending). The RTL registers that it pairs with
+  nothing are flip-flops that synthesis merged with equal ones or tied to a
+  constant, as traced in the fan-in cones of the netlist: `u_vscale`'s
+  `read_slot`, `copy_slot[0]` and `word_slot[1]` and `word_slot[2]` into
+  `word_slot[0]`, `u_hscale.context_flops` into `u_compress.sample`, the
+  two AXI masters' `bready` registers, and the write strobe registers,
+  which have no reset and only ever load ones. Every point in their
+  fan-out stays unproved. The gatesim check (24 runs on both netlists)
+  and the equiv check pass on the same netlist. The fix, synthesis with
+  `opt -keepdc` or the vertical scaler reusing its `copy_delay` and
+  `copy_slot` registers, needs a new synthesis and a full run, and has
+  not been tried.
+- The same merge undoes the three registered copies of the write slot
+  that `5db7c16` added for timing: `(* keep *)` reached the register but
+  not the merge, and `word_slot[0]` drives the write data of all four
+  line-context banks. Those paths were closed by the ECO rounds instead.
+- Release 1.0 (section Release run below).
 - The ECO stage's segmentation fault with jemalloc at 14 threads is in
   OpenROAD, and its cause has not been found; the repair session runs
   without jemalloc.
-- Release 1.0: the release run needs a sign-off run with `--record` on
-  the same build first (the command takes `--record` and `--release`
-  only in separate runs), and neither has finished. The two extra drc
-  seeds on the release database have not been run.
-- The hand-off views exist from route-12's final database and pass their
-  check against the pin order. That database is not signed off, and it
-  was lost with the machine, so `make signoff` must rebuild them.
 - The block is flat. It has no hierarchy, so the flat timing across a
   hierarchy that a partitioned design needs has nothing to cover here.
 - Below ratio 1.5 the right edge of each tile column and the bottom edge of
   the picture cost extra cycles (a known limitation, exact costs in the
   specification, section 8.2).
 
+Closed:
+
+- Every timing, electrical, clock, routing, DRC, LVS, IR drop, power,
+  crossings, equivalence, gate-level, structure, macro and constraint
+  check of the sign-off, in route-16's run.
+- All twelve testbench runs pass on the RTL (16 items), the mutants check
+  catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic,
+  and coverage is 99.6% of lines and 99.0% of branches (route-16's run).
+  The two surviving mutants change nothing at the ports, for the reasons
+  given in the verification document, section 6.
+- Router memory on a 48 GB machine without swap: 32.1 GB in the router's
+  own count in route-13 and route-14, 33.2 GB resident in each ECO route.
+- The Murphi models of completion pass, and each fails on its planted
+  faults.
+
 ## Targets and results
 
-The following table gives each target against its measured figure. Flow
-figures come from route-12 (`b4690ec`, with the ECO stage of `ad7f357`),
-and sign-off figures from route-11b's full `signoff run` on `33241af`
-(route-11's routed database with the leakage recovery and without the ECO
-stage), the last that finished.
+The following table gives each target against its measured figure, from
+route-16's sign-off run on `e65e3ef` unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -20.4 ps at SS in `func` after the ECO's route, -20.5 ps after the leakage recovery (flow timing on extracted wires); sign-off: -71.8 ps on 431 endpoints without the ECO | route-12, `f29b793`; route-11b sign-off, `33241af` | open |
-| Core clock, global route | WNS within 50 ps at SS | -13.7 ps, TNS -0.058 ns, propagated clocks | grt-15, `b4690ec` | met |
-| Hold | closed at every corner | at least +10.2 ps at SS, TT and FF in `func` and `shift` (flow timing); met in sign-off | route-12, `f29b793`; route-11b sign-off, `33241af` | met |
-| Routability | no overflow at global routing | 0 overflow | route-12, `b4690ec` | met |
-| Detailed routing | no violation | the router: 0 violations after nine passes, and after five in the ECO's route; the routing check on route-11b: 31,324 Min_Area and spacing markers from dropped patches (fixed in `c340910`, not yet checked) | route-12, `f29b793`; route-11b sign-off, `33241af` | open |
-| Shift mode | 100 MHz, both clocks | setup +293.6 ps, hold +10.2 ps at FF after the leakage recovery; met in sign-off | route-12, `f29b793`; route-11b sign-off | met |
-| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-11b sign-off, `33241af` | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.8 / 503.5 / 542.0 ps (min, mean, max), spread 70.3 ps; TT 345.9 / 370.7 / 402.4 ps (56.5); FF 273.7 / 294.8 / 323.4 ps (49.7); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-12 final wires, `f29b793` | met |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | grt-15, route-12 | met |
-| Port registers | ungated, near the mean arrival | 1,001 of 1,001 ungated (clock report); port skew passes at SS, TT and FF against 50 ps in sign-off | route-12; route-11b sign-off | met |
-| Clock slew | at most 60 ps at TT | 68.9 ps on 7 `ring_clk` register pins behind a BUFx2 balance buffer (BUFx4 since `b4690ec`, not yet checked) | route-11b sign-off, `33241af` | open |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-11b sign-off, `33241af` | met |
-| Port buffers | sign-off's electrical check: a buffer at each port that meets logic | port_buffers passes | route-11b sign-off, `33241af` | met |
-| Power | on the workload at 1.0 GHz | 70.78 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-11b sign-off, `33241af` | measured |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-11b sign-off (bench), `33241af` | met |
-| Slew and capacitance | Liberty and SDC limits | sign-off: 37 pins over 320 ps at SS (worst 379.7 ps), 1 pin over 23.04 fF; route-12's ECO repaired its 22 slew pins on estimates, routed result not checked | route-11b sign-off; route-12 | open |
-| Layout against GDS | every wire of the database in the GDS | 20 M2 pieces missing on route-11b; 0 missing with the split DEF (`6e4645f`) in `signoff run --only lvs` on route-11b's database | route-11b sign-off, `33241af` | open |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout script | route-12, `f29b793` | met |
-| Signal layers | M1 to M7 | signal wires on M1 to M7 only, supplies on M8 and M9 | route-6, `2775a82` | met |
-| Static IR drop | at most 3% per rail | VDD 2.28%, VSS 2.17% | route-11b sign-off, `33241af` | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,372 placed cells, after the leakage recovery | route-12, `f29b793` | met |
-| Leakage | recovered with every target held | standard cells at TT 0.1717 to 0.0769 mW, at SS 1.2888 to 0.7327 mW; setup at SS was already open | route-12, `f29b793` | measured |
-| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB, 32.7 GB in use on the machine, no swap (route-12: 43.1 GB) | route-13, `5fa1800` | met in the flow; no full `make signoff` has finished with it |
-| Cells | at most 150,000 synthesized (1.5 times 100,000) | 120,392 | synth-6, `b4690ec` | met |
-| Gate-level runs | every run on both netlists | 24 of 24 | route-11b sign-off, `33241af` | met |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | `signoff run --only` on `5db7c16` | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | `signoff run --only` on `5db7c16`; route-11b | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup +1.0 ps at SS in `func` (worst `u_input.beat[70]` to `u_hscale.candidate[19]`), +141.3 ps at TT, +211.8 ps at FF | route-16, `e65e3ef` | met |
+| Core clock, global route | WNS within 50 ps at SS | -13.7 ps, TNS -0.058 ns, propagated clocks | grt-15, `b4690ec`; repeated in route-14 | met |
+| Hold | closed at every corner | +31.3 ps at SS, +20.1 ps at TT, +10.2 ps at FF in `func` and `shift` | route-16 | met |
+| Routability | no overflow at global routing | 0 overflow: `global_route` runs without `-allow_congestion`, so any overflow stops the stage, and route-14's went through | route-14, `6dab4ef` | met |
+| Detailed routing | no violation | 0 router violations, routing check passes, 1,078,111 um of wire and 1,555,397 vias | route-16 | met |
+| DRC | no error beyond a stock block's | 0 violations in the windows drawn | route-16 | met |
+| LVS and GDS | every wire of the database in the GDS | lvs passes | route-16 | met |
+| Shift mode | 100 MHz, both clocks | setup +293.6 ps at SS, hold +10.2 ps at FF | route-16 | met |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-16 | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.6 / 503.5 / 541.9 ps (min, mean, max), spread 70.3 ps; TT 345.7 / 370.7 / 402.4 ps (56.6); FF 273.5 / 294.8 / 323.4 ps (49.8); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-16 final wires (`make tree`) | met |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | route-14 (grt-15's figures), route-16 | met |
+| Port registers | ungated, near the mean arrival | port skew at most 28.5 ps at SS against 50 ps (970 `clk` port registers) | route-16 | met |
+| Clock slew | at most 60 ps at TT | 38.7 ps | route-16 | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-16 | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst 319.1 ps against 320 ps and 17.84 fF against 23.04 fF | route-16 | met |
+| Port buffers | a buffer at each port that meets logic | port_buffers passes | route-16 | met |
+| Power | on the workload at 1.0 GHz | 71.43 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-16 | measured |
+| Static IR drop | at most 3% per rail | 2.39% | route-16 | met |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-16 (bench) | met |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout check (57.8% in sign-off's count, which includes the taps) | route-16 | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-16 | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,381 placed cells, after the leakage recovery | route-16 | met |
+| Leakage | recovered with every target held | standard cells at TT 0.1727 to 0.0776 mW, at SS 1.2947 to 0.7366 mW; setup at SS +0.9 to +1.0 ps | route-16 | met |
+| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB; each ECO route 33.1 to 33.2 GB resident; no swap | route-14 to route-16 | met |
+| Cells | at most 150,000 synthesized | 120,383 | route-16 | met |
+| Equivalence with the RTL | the rtl check | 17 outputs, 1,658 registers and 556 macro inputs not proved | route-16 | open |
+| Gate-level runs | every run on both netlists | 24 of 24 | route-16 | met |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | route-16 | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | route-16 | met |
+
+## Release run
+
+The release run, `signoff run signoff/rcw.toml --release` from the
+checkout of `0ac2f62` on route-16's build folder, ended in `SIGNOFF FAIL
+rcw (not signed off): 28 passed; failed: rtl`. Every check but rtl passed,
+the lock check among them, and the release bars fail an open item.
+Release 1.0 is therefore not made. When the rtl check is closed, the
+release needs `make signoff` from an empty build folder on the release
+commit and then the release run on that build.
+
+The drc check draws 118 of the die's 589 windows for each seed. On
+route-16's database it passed with the default seed and with seeds 2 and
+3 (`signoff run --only drc --seed N`, each with its own `--out`).
 
 ## RTL freeze
 
@@ -215,7 +208,7 @@ sign-off.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route eco leak final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database and `leak` the leakage recovery by Vt swaps on it, from which the final views are taken; `ECO=0` starts the recovery from the fill stage instead |
+| `make synth floorplan place cts grt route eco leak final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database in three rounds, each repairing the previous round's extracted routes, and `leak` the leakage recovery by Vt swaps on the last round's database, from which the final views are taken; `ECO=0`, `1` or `2` sets the number of rounds |
 | `make views` | hand-off views in `build/flow/views/`: Liberty at SS, TT and FF (one session a corner), abstract LEF, the SDC of `func` and `shift`, and links to the GDS, netlist and SPEF |
 | `make tree` | clock insertion, clock cells and hold buffers at SS, TT and FF after the tree, after the global-route repair and on the final wires (`build/flow/reports/*_tree_*.rpt`) |
 | `make checks` | the project's own scan shift, four-state, layout, clock report and views scripts on the final database |
