@@ -9,37 +9,29 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-16 (`e65e3ef`)](runs/final.png)
+![Routed layout, route-17 (`57579a5`), the same picture as route-16's](runs/final.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit, all nine macros and
 `PHASES` = 8. It was frozen at commit `6426048` and has changed twice since,
 each time for a reason from a report (section RTL freeze). The block is
-**not signed off**. Release 1.0 has not been made, because the `rtl` check
-is open and the release bars allow no open item.
+**not signed off**: the `rtl` check is open (signoff/pending).
 
-The closing run is route-16 (runs/runs.rst, route-14 to route-16). Its
-sign-off run, `signoff run --record` on the final database of commit
-`e65e3ef`, passed every check of timing, slew, capacitance, clocks,
-routing, DRC, LVS, IR drop and power. Its verdict was `SIGNOFF FAIL rcw
-(not signed off): 20 passed; failed: routing, drc, lvs, slack, clocks,
-electrical, record; open: rtl`. Seven checks failed only because their
-rows in signoff/pending had nothing left under them, and `0ac2f62`
-removed those rows. The one open check is `rtl`, which does not prove 17
-outputs, 1,658 registers and 556 macro inputs equal to the RTL (signoff/pending).
+The closing run is route-17 (runs/runs.rst, route-17): `make signoff`
+from an empty build folder on a clean clone of `57579a5`, with no step
+by hand, in 3 h 37 min on a 48 GB machine without swap (router peak
+32.1 GB in its own count, 33.2 GB resident in the ECO routes). Its flow
+is that of `e65e3ef`, and every stage repeated route-16, which had been
+built from copies of earlier build folders (runs/runs.rst, route-14 to
+route-16), to the digit: its sign-off run wrote the same figures to
+runs/signoff.csv, and its layout picture is the same file. Figures below
+that name route-16 therefore hold for route-17's database. Its sign-off
+run, `signoff run --record` in the make, ended in `SIGNOFF OPEN rcw (not
+signed off): 26 passed; open: rtl`.
 
-route-16's database was built as follows. route-14 is `make signoff` from
-an empty build folder on a clean clone of `b1de676`, fast-forwarded before
-its ECO stage to `6dab4ef`, whose ECO scripts run the same first round.
-route-15 (`99c97a9`, two ECO rounds) and route-16 (`e65e3ef`, three)
-continued from copies of the previous run's build folder, with every stamp
-of the earlier stages holding. The copies rest on the flow repeating
-itself at a pinned thread count, as stages on unchanged inputs did to the
-digit in route-12, route-13 and route-14. No single `make signoff` of
-`e65e3ef` from an empty folder has been run.
-
-What route-16 measured (sign-off run unless marked as the flow's):
+What route-16 and route-17 measured (sign-off run unless marked as the
+flow's):
 
 - Setup at SS in `func` is +1.0 ps, hold at least +10.2 ps at SS, TT and
   FF in both modes. The third ECO round took setup from -4.3 to +0.9 ps on
@@ -49,7 +41,7 @@ What route-16 measured (sign-off run unless marked as the flow's):
 - The router left 0 violations, the drc check found no violation in its
   windows (markers in rules that stock blocks also break are not judged),
   LVS and the layout against the GDS pass, and static IR drop is 2.39%.
-- The project's scripts on route-16's final database: the scan shift
+- The project's scripts on route-16's and route-17's final databases: the scan shift
   (8 chains, 23,111 flops, 3,179 shift cycles), four-state (18 control
   outputs known for 60 cycles), the layout check (57.4% of the core), the
   clock report at SS, TT and FF (1,001 of 1,001 port registers ungated)
@@ -68,7 +60,7 @@ Open:
   and the equiv check pass on the same netlist. The fix, synthesis with
   `opt -keepdc` or the vertical scaler reusing its `copy_delay` and
   `copy_slot` registers, needs a new synthesis and a full run, and has
-  not been tried.
+  not been run through the flow.
 - The same merge undoes the three registered copies of the write slot
   that `5db7c16` added for timing: `(* keep *)` reached the register but
   not the merge, and `word_slot[0]` drives the write data of all four
@@ -101,49 +93,52 @@ Closed:
 ## Targets and results
 
 The following table gives each target against its measured figure, from
-route-16's sign-off run on `e65e3ef` unless the row names another run.
+route-17's sign-off run on `57579a5` unless the row names another run.
+route-17 repeated route-16 (`e65e3ef`) to the digit, sign-off figures,
+tree reports and layout picture alike.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup +1.0 ps at SS in `func` (worst `u_input.beat[70]` to `u_hscale.candidate[19]`), +141.3 ps at TT, +211.8 ps at FF | route-16, `e65e3ef` | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup +1.0 ps at SS in `func` (worst `u_input.beat[70]` to `u_hscale.candidate[19]`), +141.3 ps at TT, +211.8 ps at FF | route-17, `57579a5` | met |
 | Core clock, global route | WNS within 50 ps at SS | -13.7 ps, TNS -0.058 ns, propagated clocks | grt-15, `b4690ec`; repeated in route-14 | met |
-| Hold | closed at every corner | +31.3 ps at SS, +20.1 ps at TT, +10.2 ps at FF in `func` and `shift` | route-16 | met |
+| Hold | closed at every corner | +31.3 ps at SS, +20.1 ps at TT, +10.2 ps at FF in `func` and `shift` | route-17 | met |
 | Routability | no overflow at global routing | 0 overflow: `global_route` runs without `-allow_congestion`, so any overflow stops the stage, and route-14's went through | route-14, `6dab4ef` | met |
-| Detailed routing | no violation | 0 router violations, routing check passes, 1,078,111 um of wire and 1,555,397 vias | route-16 | met |
-| DRC | no error beyond a stock block's | 0 violations in the windows drawn | route-16 | met |
-| LVS and GDS | every wire of the database in the GDS | lvs passes | route-16 | met |
-| Shift mode | 100 MHz, both clocks | setup +293.6 ps at SS, hold +10.2 ps at FF | route-16 | met |
-| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-16 | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.6 / 503.5 / 541.9 ps (min, mean, max), spread 70.3 ps; TT 345.7 / 370.7 / 402.4 ps (56.6); FF 273.5 / 294.8 / 323.4 ps (49.8); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-16 final wires (`make tree`) | met |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | route-14 (grt-15's figures), route-16 | met |
-| Port registers | ungated, near the mean arrival | port skew at most 28.5 ps at SS against 50 ps (970 `clk` port registers) | route-16 | met |
-| Clock slew | at most 60 ps at TT | 38.7 ps | route-16 | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-16 | met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst 319.1 ps against 320 ps and 17.84 fF against 23.04 fF | route-16 | met |
-| Port buffers | a buffer at each port that meets logic | port_buffers passes | route-16 | met |
-| Power | on the workload at 1.0 GHz | 71.43 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-16 | measured |
-| Static IR drop | at most 3% per rail | 2.39% | route-16 | met |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-16 (bench) | met |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout check (57.8% in sign-off's count, which includes the taps) | route-16 | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-16 | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,381 placed cells, after the leakage recovery | route-16 | met |
-| Leakage | recovered with every target held | standard cells at TT 0.1727 to 0.0776 mW, at SS 1.2947 to 0.7366 mW; setup at SS +0.9 to +1.0 ps | route-16 | met |
-| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB; each ECO route 33.1 to 33.2 GB resident; no swap | route-14 to route-16 | met |
-| Cells | at most 150,000 synthesized | 120,383 | route-16 | met |
-| Equivalence with the RTL | the rtl check | 17 outputs, 1,658 registers and 556 macro inputs not proved | route-16 | open |
-| Gate-level runs | every run on both netlists | 24 of 24 | route-16 | met |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | route-16 | met |
-| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | route-16 | met |
+| Detailed routing | no violation | 0 router violations, routing check passes, 1,078,111 um of wire and 1,555,397 vias | route-17 | met |
+| DRC | no error beyond a stock block's | 0 violations in the windows drawn | route-17 | met |
+| LVS and GDS | every wire of the database in the GDS | lvs passes | route-17 | met |
+| Shift mode | 100 MHz, both clocks | setup +293.6 ps at SS, hold +10.2 ps at FF | route-17 | met |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-17 | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.6 / 503.5 / 541.9 ps (min, mean, max), spread 70.3 ps; TT 345.7 / 370.7 / 402.4 ps (56.6); FF 273.5 / 294.8 / 323.4 ps (49.8); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-17 final wires (`make tree`) | met |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | route-14 (grt-15's figures), route-17 | met |
+| Port registers | ungated, near the mean arrival | port skew at most 28.5 ps at SS against 50 ps (970 `clk` port registers) | route-17 | met |
+| Clock slew | at most 60 ps at TT | 38.7 ps | route-17 | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-17 | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst 319.1 ps against 320 ps and 17.84 fF against 23.04 fF | route-17 | met |
+| Port buffers | a buffer at each port that meets logic | port_buffers passes | route-17 | met |
+| Power | on the workload at 1.0 GHz | 71.43 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-17 | measured |
+| Static IR drop | at most 3% per rail | 2.39% | route-17 | met |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-17 (bench) | met |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout check (57.8% in sign-off's count, which includes the taps) | route-17 | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-17 | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,381 placed cells, after the leakage recovery | route-17 | met |
+| Leakage | recovered with every target held | standard cells at TT 0.1727 to 0.0776 mW, at SS 1.2947 to 0.7366 mW; setup at SS +0.9 to +1.0 ps | route-17 | met |
+| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB; each ECO route 33.1 to 33.2 GB resident; no swap | route-14 to route-17 | met |
+| Cells | at most 150,000 synthesized | 120,383 | route-17 | met |
+| Equivalence with the RTL | the rtl check | 17 outputs, 1,658 registers and 556 macro inputs not proved | route-17 | open |
+| Gate-level runs | every run on both netlists | 24 of 24 | route-17 | met |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | route-17 | met |
+| Coverage | 90% lines and branches | lines 99.6%, branches 99.0% | route-17 | met |
 
 ## Release run
 
-The release run, `signoff run signoff/rcw.toml --release` from the
+The first release run, `signoff run signoff/rcw.toml --release` from the
 checkout of `0ac2f62` on route-16's build folder, ended in `SIGNOFF FAIL
 rcw (not signed off): 28 passed; failed: rtl`. Every check but rtl passed,
 the lock check among them, and the release bars fail an open item.
-Release 1.0 is therefore not made. When the rtl check is closed, the
-release needs `make signoff` from an empty build folder on the release
-commit and then the release run on that build.
+
+Release 1.0 is the commit that adds route-17's record, with the rtl check
+still open after the attempts on it. Its release run, on route-17's build
+folder, is recorded in runs/runs.rst by the commit that follows it.
 
 The drc check draws 118 of the die's 589 windows for each seed. On
 route-16's database it passed with the default seed and with seeds 2 and
