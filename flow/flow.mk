@@ -57,9 +57,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The same with a setting of the stage, written only when it is not empty
+define stamp_with
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(1),echo "$(1)";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc FORCE ; $(stamp)
+# SYNTH_KEEP_FLOPS=1 keeps every RTL flip-flop (flow/synth.tcl); the
+# stamp holds the setting when it is not the default
+SYNTH_KEEP_FLOPS ?= 0
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc FORCE ; $(call stamp_with,$(filter-out SYNTH_KEEP_FLOPS=0,SYNTH_KEEP_FLOPS=$(SYNTH_KEEP_FLOPS)))
 $(STAMPS)/floorplan: flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.rst constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/gplace: flow/setup.tcl flow/parasitics.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE ; $(stamp)
 $(STAMPS)/place: flow/setup.tcl flow/parasitics.tcl flow/detail_place.tcl constraints/func.sdc FORCE ; $(stamp)
@@ -109,7 +119,7 @@ synth: $(ORFS_RESULTS)/1_2_yosys.v
 $(ORFS_RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	mkdir -p $(FLOW_DIR)/logs
 	rm -f $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil $@
-	$(TIMED) $(ORFS) $(abspath $@) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	SYNTH_KEEP_FLOPS=$(SYNTH_KEEP_FLOPS) $(TIMED) $(ORFS) $(abspath $@) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and placement

@@ -19,14 +19,62 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # (route-11b).
 set synth_args [list -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
-synth -flatten -run :fine {*}$synth_args
-json -o $::env(RESULTS_DIR)/mem.json
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# SYNTH_KEEP_FLOPS=1 keeps every RTL flip-flop. The preamble removes all
+# init values, so every flip-flop starts undefined, and Yosys's synth then
+# joins flip-flops that have the same next state (opt_merge) and replaces a
+# flip-flop that only ever loads one value by that value (opt_dff). The
+# comparison of the final netlist with the RTL cannot pair an RTL register
+# so removed, since a register without reset starts from a value of its
+# own in each design (route-16: 486 such registers). With the option the
+# steps of Yosys's synth script (begin, coarse and fine, without abc) are
+# written out, every optimisation takes -keepdc, which leaves flip-flops of
+# undefined start alone, and no state machine is extracted, since its
+# recoded state register was copied rather than renamed (rtl-17k). It costs
+# about 700 um2 (synth-17), which takes the tree over the layout check's
+# 58% of the core (cts-17k), so it is off by default.
+set keep_flops [expr {[info exists ::env(SYNTH_KEEP_FLOPS)] && $::env(SYNTH_KEEP_FLOPS)}]
+set keepdc [expr {$keep_flops ? [list -keepdc] : [list]}]
+
+if {$keep_flops} {
+  # begin, coarse
+  hierarchy -check -top $::env(DESIGN_NAME)
+  yosys proc
+  check
+  flatten
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap -nordff
+  opt_clean
+  json -o $::env(RESULTS_DIR)/mem.json
+  # fine
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+  opt -fast -keepdc
+  # check
+  hierarchy -check
+  stat
+  check
+} else {
+  synth -flatten -run :fine {*}$synth_args
+  json -o $::env(RESULTS_DIR)/mem.json
+  synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+}
 
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge {*}$keepdc
 
 techmap -map $::env(LATCH_MAP_FILE)
 
@@ -75,7 +123,7 @@ clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE -m
 # ----------------------------------------------------------------------------
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt {*}$keepdc
 setundef -zero
 
 abc {*}$abc_args

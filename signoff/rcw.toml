@@ -9,9 +9,15 @@ design  = "design.json"
 # every tool's time-out is taken four times over
 patience = 4
 
+# db names the database that the checks read, the final one unless a run
+# sets another (-D db=2_floorplan, say, for the rtl check of a new
+# synthesis before its layout)
+[vars]
+db = "6_final"
+
 [files]
 synth = "build/flow/orfs/results/asap7/rcw/base/1_2_yosys.v"
-odb   = "build/flow/6_final.odb"
+odb   = "build/flow/$db.odb"
 gds   = "build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
