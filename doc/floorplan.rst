@@ -29,7 +29,13 @@ from route-12 (``b4690ec``), which route-13 and route-14 repeated to the
 digit. The closing run is route-16 (``e65e3ef``, three ECO rounds), whose
 sign-off run passed every check of timing, electrical limits, clocks,
 routing, DRC, LVS and IR drop. Its one open check is rtl, so the block is
-not signed off (Monowai-RCW verification, section 7).
+not signed off (Monowai-RCW verification, section 7). route-17, ``make
+signoff`` from an empty build folder with the same flow, repeated route-16
+to the digit and is the build of release 1.0 (``b970b03``), so the
+figures of route-16 hold for it. Synthesis that keeps every RTL
+flip-flop (``SYNTH_KEEP_FLOPS=1``) would close the rtl check, but its cells
+and macros take 58.7% of this core after the tree (grt-17y), over the
+layout check's 58%.
 
 2 Outline
 =========

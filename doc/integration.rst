@@ -23,7 +23,10 @@ from its timing models, or flat from its netlist and parasitics.
 
 The layout and sign-off figures below come from run route-16 on
 ``e65e3ef``, which continued the build of route-14 and route-15 (run
-record route-14 to route-16). Its flow repairs timing in three ECO
+record route-14 to route-16). route-17, ``make signoff`` from an empty
+build folder on ``57579a5`` with the same flow, repeated it to the digit
+and is the build of release 1.0 (``b970b03``), so every figure of
+route-16 holds for the released views. Its flow repairs timing in three ECO
 rounds, each on the previous round's extracted routes, and then runs the
 leakage recovery, the final stage and the views. The sign-off run
 (``signoff run --record``) and the project's own scripts read its final
@@ -371,8 +374,8 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. route-16's sign-off run ended in SIGNOFF
-  FAIL with the rtl check open, and release 1.0 has not been made. The
+* The design is not signed off. Release 1.0 (``b970b03``) is made from
+  route-17's build, and its release run ended in ``SIGNOFF FAIL rcw (not signed off): 28 passed; failed: rtl``. The
   check leaves 17 outputs, 1,658 registers and 556 macro inputs not proved
   equal to the RTL, because synthesis merged equal flip-flops and tied the
   write-strobe flip-flops, which have no reset, to 1, and the check pairs

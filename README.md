@@ -16,7 +16,9 @@ The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 The RTL is complete at full size, with every unit, all nine macros and
 `PHASES` = 8. It was frozen at commit `6426048` and has changed twice since,
 each time for a reason from a report (section RTL freeze). The block is
-**not signed off**: the `rtl` check is open (signoff/pending).
+**not signed off**: the `rtl` check is open (signoff/pending). Release 1.0
+is `b970b03`, made from route-17's build with that check open (section
+Release run).
 
 The closing run is route-17 (runs/runs.rst, route-17): `make signoff`
 from an empty build folder on a clean clone of `57579a5`, with no step
@@ -51,21 +53,28 @@ Open:
 
 - The `rtl` check (signoff/pending). The RTL registers that it pairs with
   nothing are flip-flops that synthesis merged with equal ones or tied to a
-  constant, as traced in the fan-in cones of the netlist: `u_vscale`'s
-  `read_slot`, `copy_slot[0]` and `word_slot[1]` and `word_slot[2]` into
-  `word_slot[0]`, `u_hscale.context_flops` into `u_compress.sample`, the
-  two AXI masters' `bready` registers, and the write strobe registers,
-  which have no reset and only ever load ones. Every point in their
-  fan-out stays unproved. The gatesim check (24 runs on both netlists)
-  and the equiv check pass on the same netlist. The fix, synthesis with
-  `opt -keepdc` or the vertical scaler reusing its `copy_delay` and
-  `copy_slot` registers, needs a new synthesis and a full run, and has
-  not been run through the flow.
+  constant: `u_vscale`'s read and write slots into `word_slot[0]`, its
+  filter lanes 1 to 3's Booth digits of the shared coefficients into lane
+  0's, `u_hscale.context_flops` into `u_compress.sample`, the two AXI
+  masters' `bready` registers, and the write strobe registers, which have
+  no reset and only ever load ones. Every point in their fan-out stays
+  unproved. The gatesim check (24 runs on both netlists) and the equiv
+  check pass on the same netlist. Three fixes were tried (runs/runs.rst,
+  The rtl check: three attempts). Listing the removed registers as moved
+  left the same 17 outputs different (rtl-17a). Keeping them in synthesis,
+  `make synth SYNTH_KEEP_FLOPS=1` (`f1b0c7a`), passes the rtl check on the
+  floorplan's database (rtl-17y), but costs about 700 um2: cells and
+  macros take 58.7% of the core after the tree and 59.0% at global route
+  (grt-17y), over the layout check's 58% on the frozen outline, so the
+  default flow keeps the merges. What remains is RTL in which no register
+  repeats another or holds a constant without reset, the vertical scaler
+  first, which holds most of the kept flip-flops.
 - The same merge undoes the three registered copies of the write slot
   that `5db7c16` added for timing: `(* keep *)` reached the register but
   not the merge, and `word_slot[0]` drives the write data of all four
   line-context banks. Those paths were closed by the ECO rounds instead.
-- Release 1.0 (section Release run below).
+- Release 1.0 (`b970b03`) is made but not signed off, since the release
+  bars fail the open rtl check (section Release run).
 - The ECO stage's segmentation fault with jemalloc at 14 threads is in
   OpenROAD, and its cause has not been found; the repair session runs
   without jemalloc.
@@ -136,9 +145,15 @@ checkout of `0ac2f62` on route-16's build folder, ended in `SIGNOFF FAIL
 rcw (not signed off): 28 passed; failed: rtl`. Every check but rtl passed,
 the lock check among them, and the release bars fail an open item.
 
-Release 1.0 is the commit that adds route-17's record, with the rtl check
-still open after the attempts on it. Its release run, on route-17's build
-folder, is recorded in runs/runs.rst by the commit that follows it.
+**Release 1.0 is commit `b970b03`** (tag `release-1.0`), built by
+route-17, and it is **not signed off**. Its release run, `signoff run
+signoff/rcw.toml --release` from the checkout of `b970b03` on route-17's
+build folder, took 18 min 34 s and ended in `SIGNOFF FAIL rcw (not signed
+off): 28 passed; failed: rtl` (runs/runs.rst, route-17r). Every other
+check passed, the lock and record checks among them. The commits after it
+add the `SYNTH_KEEP_FLOPS` option, off by default, and records; the
+default flow is the release's, and synthesis with it gives the release's
+netlist byte for byte.
 
 The drc check draws 118 of the die's 589 windows for each seed. On
 route-16's database it passed with the default seed and with seeds 2 and
@@ -203,7 +218,7 @@ sign-off.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route eco leak final gds` | the flow stages, each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database in three rounds, each repairing the previous round's extracted routes, and `leak` the leakage recovery by Vt swaps on the last round's database, from which the final views are taken; `ECO=0`, `1` or `2` sets the number of rounds |
+| `make synth floorplan place cts grt route eco leak final gds` | the flow stages (`SYNTH_KEEP_FLOPS=1` keeps every RTL flip-flop in synthesis, off by default: see Status), each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database in three rounds, each repairing the previous round's extracted routes, and `leak` the leakage recovery by Vt swaps on the last round's database, from which the final views are taken; `ECO=0`, `1` or `2` sets the number of rounds |
 | `make views` | hand-off views in `build/flow/views/`: Liberty at SS, TT and FF (one session a corner), abstract LEF, the SDC of `func` and `shift`, and links to the GDS, netlist and SPEF |
 | `make tree` | clock insertion, clock cells and hold buffers at SS, TT and FF after the tree, after the global-route repair and on the final wires (`build/flow/reports/*_tree_*.rpt`) |
 | `make checks` | the project's own scan shift, four-state, layout, clock report and views scripts on the final database |
