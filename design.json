@@ -8,6 +8,7 @@
     "rtl/rcw_sram_256x128.sv",
     "rtl/rcw_sram_256x34.sv",
     "rtl/rcw_retile_fifo.sv",
+    "rtl/rcw_filter_coef.sv",
     "rtl/rcw_filter_lane.sv",
     "rtl/rcw_vscale_lines.sv",
     "rtl/rcw_ring.sv",

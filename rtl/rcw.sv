@@ -104,6 +104,17 @@ module rcw
     .rst         (rst)
   );
 
+  // BREADY of both AXI4 masters, high from the edge after the core reset
+  logic bready_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bready_on <= 1'b0;
+    end else begin
+      bready_on <= 1'b1;
+    end
+  end
+
   rcw_reset_sync u_ring_reset (
     .clk         (ring_clk),
     .test_mode   (test_mode),
@@ -244,12 +255,15 @@ module rcw
   logic [6:0]   word_ctu_x;
   logic [6:0]   word_ctu_y;
 
+  logic [3:0][29:0] row_tail;
+
   rcw_compress u_compress (
     .clk         (dp_clk),
     .rst         (rst),
     .beat        (beat),
     .beat_fire   (beat_fire),
     .beat_ready  (cmp_ready),
+    .row_tail    (row_tail),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_data   (word_data),
@@ -266,6 +280,7 @@ module rcw
     .clk           (clk),
     .rst           (rst),
     .rst_port_n    (rst_port_n),
+    .bready_on     (bready_on),
     .cfg_set0      (cfg_set0),
     .cfg_set1      (cfg_set1),
     .word_valid    (word_valid),
@@ -317,6 +332,7 @@ module rcw
     .beat       (beat),
     .beat_fire  (beat_fire),
     .beat_ready (hsc_ready),
+    .row_tail   (row_tail),
     .hp         (hp),
     .hp_valid   (hp_valid),
     .hp_ready   (hp_ready)
@@ -373,6 +389,7 @@ module rcw
     .clk           (clk),
     .rst           (rst),
     .rst_port_n    (rst_port_n),
+    .bready_on     (bready_on),
     .seg_valid     (seg_valid),
     .seg_ready     (seg_ready),
     .seg_addr      (seg_addr),

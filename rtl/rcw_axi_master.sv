@@ -4,23 +4,32 @@
 
 module rcw_axi_master
   import rcw_pkg::*;
-(
+#(
+  parameter bit PARTIAL_STROBES = 1'b1,
+  parameter int LEN_BITS        = 4,
+  parameter bit MARKERS         = 1'b0
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port_n,
+  input  logic              bready_on,
 
   // Burst commands
   input  logic              cmd_valid,
   output logic              cmd_ready,
-  input  logic [ADDR_W-1:0] cmd_addr,
+  input  logic [ADDR_W-1:4] cmd_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]        cmd_len,
   input  burst_tag_t        cmd_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Write data
   input  logic              wd_valid,
   output logic              wd_ready,
   input  logic [127:0]      wd_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]       wd_strb,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              wd_last,
 
   // AXI4 write channels
@@ -52,8 +61,9 @@ module rcw_axi_master
   output logic              err_stray
 );
 
-  localparam int AW_BITS    = ADDR_W + 4;
-  localparam int W_BITS     = 128 + 16 + 1;
+  localparam int AW_BITS    = ADDR_W - 4 + LEN_BITS;
+  localparam int STRB_BITS  = PARTIAL_STROBES ? 16 : 0;
+  localparam int W_BITS     = 128 + STRB_BITS + 1;
   localparam int QUEUE_BITS = $clog2(OUTSTANDING);
 
   // --------------------------------------------------------------------------
@@ -65,9 +75,14 @@ module rcw_axi_master
   logic                cmd_fire;
   logic                aw_push;
 
-  assign cmd_ready = (queue_count != (QUEUE_BITS+1)'(OUTSTANDING)) && (aw_skid_count != 2'd2);
-  assign cmd_fire  = cmd_valid & cmd_ready;
-  assign aw_push   = cmd_fire & ~cmd_tag.no_burst;
+  // Commands without a burst come only with MARKERS, and then they are
+  // exactly the CTU-last markers, so a tag's no_burst bit is not stored
+  logic cmd_no_burst;
+
+  assign cmd_no_burst = MARKERS & cmd_tag.ctu_last;
+  assign cmd_ready    = (queue_count != (QUEUE_BITS+1)'(OUTSTANDING)) && (aw_skid_count != 2'd2);
+  assign cmd_fire     = cmd_valid & cmd_ready;
+  assign aw_push      = cmd_fire & ~cmd_no_burst;
 
   // --------------------------------------------------------------------------
   // AW output register and skid buffer
@@ -85,7 +100,7 @@ module rcw_axi_master
   logic [1:0]                   aw_count_hold;
   logic                         aw_fire;
 
-  assign aw_in         = {cmd_addr, cmd_len};
+  assign aw_in         = {cmd_addr, cmd_len[LEN_BITS-1:0]};
   assign aw_load       = ~aw_out_valid | axi_awready;
   assign aw_count_load = (aw_skid_count == 2'd2) ? 2'd1 : {1'b0, aw_push & (aw_skid_count == 2'd1)};
   assign aw_count_hold = aw_skid_count + {1'b0, aw_push};
@@ -116,8 +131,8 @@ module rcw_axi_master
   end
 
   assign axi_awid    = 4'd0;
-  assign axi_awaddr  = aw_out[AW_BITS-1:4];
-  assign axi_awlen   = {4'd0, aw_out[3:0]};
+  assign axi_awaddr  = {aw_out[AW_BITS-1:LEN_BITS], 4'h0};
+  assign axi_awlen   = 8'(aw_out[LEN_BITS-1:0]);
   assign axi_awsize  = 3'd4;
   assign axi_awburst = 2'b01;
   assign axi_awlock  = 1'b0;
@@ -159,7 +174,6 @@ module rcw_axi_master
   logic [1:0]                   w_count_load;
   logic [1:0]                   w_count_hold;
 
-  assign w_in         = {wd_data, wd_strb, wd_last};
   assign w_load       = ~w_out_valid | axi_wready;
   assign w_count_load = (w_skid_count == 2'd2) ? 2'd1 : {1'b0, wd_fire & (w_skid_count == 2'd1)};
   assign w_count_hold = w_skid_count + {1'b0, wd_fire};
@@ -188,8 +202,17 @@ module rcw_axi_master
     end
   end
 
-  assign axi_wdata  = w_out[W_BITS-1:17];
-  assign axi_wstrb  = w_out[16:1];
+  // Without partial strobes the strobes are not stored, and WSTRB is tied
+  // high
+  if (PARTIAL_STROBES) begin : g_strobes
+    assign w_in      = {wd_data, wd_strb, wd_last};
+    assign axi_wstrb = w_out[16:1];
+  end else begin : g_full_strobes
+    assign w_in      = {wd_data, wd_last};
+    assign axi_wstrb = 16'hFFFF;
+  end
+
+  assign axi_wdata  = w_out[W_BITS-1 -: 128];
   assign axi_wlast  = w_out[0];
   assign axi_wvalid = w_out_valid & rst_port_n;
 
@@ -198,11 +221,11 @@ module rcw_axi_master
   // --------------------------------------------------------------------------
 
   // Responses never wait, because a retired entry needs only a count of the
-  // responses seen for it. BREADY is therefore high whenever out of reset.
+  // responses seen for it. BREADY is therefore high whenever out of reset,
+  // from a register that both masters share (bready_on).
   // A response is stray when every accepted AW has been answered, counting
   // the response captured in the cycle before, which awaiting does not yet
   // include.
-  logic                bready_reg;
   logic                b_seen;
   logic                b_stray;
   logic                b_error;
@@ -213,39 +236,45 @@ module rcw_axi_master
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bready_reg <= 1'b0;
-      b_seen     <= 1'b0;
-      b_stray    <= 1'b0;
-      b_error    <= 1'b0;
+      b_seen  <= 1'b0;
+      b_stray <= 1'b0;
+      b_error <= 1'b0;
     end else begin
-      bready_reg <= 1'b1;
-      b_seen     <= axi_bvalid & axi_bready;
-      b_stray    <= axi_bvalid & axi_bready & (awaiting == (QUEUE_BITS+1)'(b_counted));
-      b_error    <= (axi_bresp != 2'b00) || (axi_bid != 4'd0);
+      b_seen  <= axi_bvalid & axi_bready;
+      b_stray <= axi_bvalid & axi_bready & (awaiting == (QUEUE_BITS+1)'(b_counted));
+      b_error <= (axi_bresp != 2'b00) || (axi_bid != 4'd0);
     end
   end
 
-  assign axi_bready = bready_reg & rst_port_n;
+  assign axi_bready = bready_on & rst_port_n;
 
   // --------------------------------------------------------------------------
   // Response queue
   // --------------------------------------------------------------------------
 
-  burst_tag_t                   queue [OUTSTANDING];
+  typedef struct packed {
+    logic       parity;
+    logic [6:0] ctu_row;
+    logic       ctu_last;
+  } entry_t;
+
+  entry_t                       queue [OUTSTANDING];
+  entry_t                       head_entry;
   logic [QUEUE_BITS-1:0]        queue_head;
   logic [QUEUE_BITS-1:0]        queue_tail;
   logic [QUEUE_BITS:0]          answered;
-  burst_tag_t                   head_tag;
+  logic                         head_no_burst;
   logic                         retire;
   logic                         retire_burst;
 
-  assign head_tag     = queue[queue_head];
-  assign retire       = (queue_count != '0) && (head_tag.no_burst || answered != '0);
-  assign retire_burst = retire & ~head_tag.no_burst;
+  assign head_entry   = queue[queue_head];
+  assign head_no_burst = MARKERS & head_entry.ctu_last;
+  assign retire        = (queue_count != '0) && (head_no_burst || answered != '0);
+  assign retire_burst  = retire & ~head_no_burst;
 
   always_ff @(posedge clk) begin
     if (cmd_fire) begin
-      queue[queue_tail] <= cmd_tag;
+      queue[queue_tail] <= {cmd_tag.parity, cmd_tag.ctu_row, cmd_tag.ctu_last};
     end
   end
 
@@ -269,18 +298,22 @@ module rcw_axi_master
   // Retire and error pulses
   // --------------------------------------------------------------------------
 
+  entry_t done_entry;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       done_valid <= 1'b0;
-      done_tag   <= '0;
+      done_entry <= '0;
       err_resp   <= 1'b0;
       err_stray  <= 1'b0;
     end else begin
       done_valid <= retire;
-      done_tag   <= head_tag;
+      done_entry <= head_entry;
       err_resp   <= b_seen & b_error;
       err_stray  <= b_stray;
     end
   end
+
+  assign done_tag = {done_entry, MARKERS & done_entry.ctu_last};
 
 endmodule

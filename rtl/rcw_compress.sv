@@ -12,6 +12,7 @@ module rcw_compress
   input  beat_t        beat,
   input  logic         beat_fire,
   output logic         beat_ready,
+  output logic [3:0][29:0] row_tail,
 
   // Words
   output logic         word_valid,
@@ -23,9 +24,10 @@ module rcw_compress
   output logic [6:0]   word_ctu_y
 );
 
+  // A block starts at window bit 127 at most, so its last bit is at most 290
   localparam int BLOCK_BITS  = 164;
   localparam int COARSE_BITS = BLOCK_BITS + 112;
-  localparam int WINDOW_BITS = 128 + BLOCK_BITS;
+  localparam int WINDOW_BITS = 127 + BLOCK_BITS;
 
   typedef struct packed {
     logic       last;
@@ -125,6 +127,13 @@ module rcw_compress
     end
   end
 
+  // Samples 1 to 3 of each row are the horizontal scaler's left context
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      row_tail[r] = {sample[r][3], sample[r][2], sample[r][1]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_fire) begin
       for (int c = 0; c < 4; c++) begin
@@ -186,13 +195,11 @@ module rcw_compress
   end
 
   logic [BLOCK_BITS-1:0] assembled;
-  logic [7:0]            assembled_length;
 
   always_comb begin
     assembled        = '0;
     assembled[9:0]   = sample[0][0];
     assembled[13:10] = code;
-    assembled_length = {8{width_select[0]}} & 8'd14;
     for (int w = 1; w < 10; w++) begin
       for (int i = 0; i < 15; i++) begin
         for (int k = 0; k < 9; k++) begin
@@ -201,29 +208,42 @@ module rcw_compress
           end
         end
       end
-      assembled_length = assembled_length | ({8{width_select[w]}} & 8'(14 + 15 * w));
     end
     for (int i = 0; i < 15; i++) begin
       for (int k = 0; k < 10; k++) begin
         assembled[14 + i * 10 + k] = assembled[14 + i * 10 + k] | (width_select[10] & field_sample[i][k]);
       end
     end
-    assembled_length = assembled_length | ({8{width_select[10]}} & 8'd164);
+  end
+
+  // A block of width code w is 14 + 15 * w bits long, which is {w, 14 - w}.
+  // Bits 7:4 of a length are the code and bit 0 equals bit 4, so lengths
+  // are kept as bits 7:1 and the code stage registers only bits 3:1.
+  logic [3:1] assembled_length;
+
+  always_comb begin
+    assembled_length = '0;
+    for (int w = 0; w <= 10; w++) begin
+      assembled_length = assembled_length | ({3{width_select[w]}} & 3'((14 + 15 * w) >> 1));
+    end
   end
 
   logic [BLOCK_BITS-1:0] code_bits;
-  logic [7:0]            code_length;
+  logic [3:1]            code_length_middle;
   logic                  code_first;
   block_tag_t            code_tag;
+  logic [7:1]            code_length;
 
   always_ff @(posedge clk) begin
     if (rows_move) begin
-      code_bits   <= assembled;
-      code_length <= assembled_length;
-      code_first  <= rows_first;
-      code_tag    <= rows_tag;
+      code_bits          <= assembled;
+      code_length_middle <= assembled_length;
+      code_first         <= rows_first;
+      code_tag           <= rows_tag;
     end
   end
+
+  assign code_length = {code_bits[13:10], code_length_middle};
 
   // --------------------------------------------------------------------------
   // Shift into place
@@ -241,13 +261,13 @@ module rcw_compress
     if (rst) begin
       fill <= '0;
     end else if (code_move) begin
-      fill <= offset + code_length[6:0];
+      fill <= offset + {code_length[6:1], code_length[4]};
     end
   end
 
   logic [COARSE_BITS-1:0] coarse_bits;
   logic [3:0]             coarse_offset;
-  logic [7:0]             coarse_length;
+  logic [7:1]             coarse_length;
   block_tag_t             coarse_tag;
 
   always_ff @(posedge clk) begin
@@ -260,8 +280,9 @@ module rcw_compress
   end
 
   logic [WINDOW_BITS-1:0] fine_bits;
-  logic [7:0]             fine_length;
+  logic [7:1]             fine_length;
   block_tag_t             fine_tag;
+  logic [7:0]             merge_length;
 
   always_ff @(posedge clk) begin
     if (coarse_move) begin
@@ -270,6 +291,8 @@ module rcw_compress
       fine_tag    <= coarse_tag;
     end
   end
+
+  assign merge_length = {fine_length, fine_length[4]};
 
   // --------------------------------------------------------------------------
   // Window
@@ -314,9 +337,9 @@ module rcw_compress
       ctu_bits  <= '0;
     end else if (merge) begin
       window      <= {{(WINDOW_BITS-128){1'b0}}, window[127:0]} | fine_bits;
-      window_bits <= window_bits + {1'b0, fine_length};
+      window_bits <= window_bits + {1'b0, merge_length};
       flush       <= fine_tag.last;
-      ctu_bits    <= ctu_bits + {8'd0, fine_length};
+      ctu_bits    <= ctu_bits + {8'd0, merge_length};
       ctu_parity  <= fine_tag.parity;
       ctu_x       <= fine_tag.ctu_x;
       ctu_y       <= fine_tag.ctu_y;

@@ -8,6 +8,7 @@ module rcw_dsp_wr
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port_n,
+  input  logic              bready_on,
 
   input  logic              seg_valid,
   output logic              seg_ready,
@@ -48,18 +49,33 @@ module rcw_dsp_wr
 
   localparam int PLAN_DEPTH = 4;
 
+  // A display tag's ctu_last and no_burst are the same end-of-CTU marker,
+  // so only the marker is kept
+  typedef struct packed {
+    logic       parity;
+    logic [6:0] ctu_row;
+    logic       marker;
+  } mark_t;
+
   typedef struct packed {
     logic [ADDR_W-1:0] addr;
     logic [6:0]        bytes;
-    burst_tag_t        tag;
+    mark_t             tag;
   } seg_t;
 
-  // Length and edge strobes of one burst, for the data side
+  // Length and edge strobes of one burst, for the data side. The first
+  // beat always writes byte 15 and the last beat byte 0, so those strobe
+  // bits are not stored.
   typedef struct packed {
-    logic [3:0]  len;
-    logic [15:0] strb_first;
-    logic [15:0] strb_last;
+    logic [2:0]  len;
+    logic [14:0] strb_first;
+    logic [15:1] strb_last;
   } plan_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] strb_first_in;
+  logic [15:0] strb_last_in;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   typedef struct packed {
     logic [127:0] data;
@@ -79,7 +95,7 @@ module rcw_dsp_wr
 
   assign seg_in.addr  = seg_addr;
   assign seg_in.bytes = seg_bytes;
-  assign seg_in.tag   = seg_tag;
+  assign seg_in.tag   = {seg_tag.parity, seg_tag.ctu_row, seg_tag.no_burst};
   assign seg_ready    = ~seg_full;
 
   rcw_retile_fifo #(
@@ -110,14 +126,14 @@ module rcw_dsp_wr
   logic [3:0]        seg_lane;
   logic              seg_page_end;
   logic [6:0]        seg_end;
-  burst_tag_t        seg_held_tag;
+  mark_t             seg_held_tag;
   logic              seg_second;
 
   logic              cmd_valid;
   logic              cmd_ready;
-  logic [ADDR_W-1:0] cmd_addr;
-  logic [3:0]        cmd_len;
-  burst_tag_t        cmd_tag;
+  logic [ADDR_W-1:4] cmd_addr;
+  logic [2:0]        cmd_len;
+  mark_t             cmd_tag;
 
   plan_t             plan_in;
   plan_t             plan_head;
@@ -129,13 +145,13 @@ module rcw_dsp_wr
   logic              cmd_free;
   logic              issue;
   logic              seg_finished;
-  logic [ADDR_W-1:0] burst_addr;
-  logic [3:0]        burst_len;
+  logic [ADDR_W-1:4] burst_addr;
+  logic [2:0]        burst_len;
 
   assign head_end     = {1'b0, seg_head.addr[11:0]} + 13'(seg_head.bytes) - 13'd1;
-  assign crosses      = seg_page_end & ~seg_held_tag.no_burst;
+  assign crosses      = seg_page_end & ~seg_held_tag.marker;
   assign cmd_free     = ~cmd_valid | cmd_ready;
-  assign issue        = seg_live & cmd_free & (seg_held_tag.no_burst | ~plan_full);
+  assign issue        = seg_live & cmd_free & (seg_held_tag.marker | ~plan_full);
   assign seg_finished = issue & (~crosses | seg_second);
   assign seg_pop      = ~seg_empty & (~seg_live | seg_finished);
 
@@ -165,20 +181,22 @@ module rcw_dsp_wr
   // Burst lengths are below 6, so 3-bit differences of word offsets suffice
   always_comb begin
     if (seg_second) begin
-      burst_addr = {seg_word[ADDR_W-1:12] + 28'd1, 12'h000};
-      burst_len  = {1'b0, seg_end[6:4]};
+      burst_addr = {seg_word[ADDR_W-1:12] + 28'd1, 8'h00};
+      burst_len  = seg_end[6:4];
     end else if (crosses) begin
-      burst_addr = {seg_word, 4'h0};
-      burst_len  = {1'b0, ~seg_word[6:4]};
+      burst_addr = seg_word;
+      burst_len  = ~seg_word[6:4];
     end else begin
-      burst_addr = {seg_word, 4'h0};
-      burst_len  = {1'b0, seg_end[6:4] - seg_word[6:4]};
+      burst_addr = seg_word;
+      burst_len  = seg_end[6:4] - seg_word[6:4];
     end
   end
 
   assign plan_in.len        = burst_len;
-  assign plan_in.strb_first = seg_second ? 16'hFFFF : (16'hFFFF << seg_lane);
-  assign plan_in.strb_last  = (crosses && !seg_second) ? 16'hFFFF : (16'hFFFF >> (4'd15 - seg_end[3:0]));
+  assign strb_first_in      = seg_second ? 16'hFFFF : (16'hFFFF << seg_lane);
+  assign strb_last_in       = (crosses && !seg_second) ? 16'hFFFF : (16'hFFFF >> (4'd15 - seg_end[3:0]));
+  assign plan_in.strb_first = strb_first_in[14:0];
+  assign plan_in.strb_last  = strb_last_in[15:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,7 +220,7 @@ module rcw_dsp_wr
   ) u_plan_fifo (
     .clk       (clk),
     .rst       (rst),
-    .push      (issue & ~seg_held_tag.no_burst),
+    .push      (issue & ~seg_held_tag.marker),
     .push_data (plan_in),
     .pop       (plan_pop),
     .head      (plan_head),
@@ -228,12 +246,12 @@ module rcw_dsp_wr
 
   assign rw_ready   = ~plan_empty & ~beat_full;
   assign rw_fire    = rw_valid & rw_ready;
-  assign beat_final = (beat_index == plan_head.len);
+  assign beat_final = (beat_index == {1'b0, plan_head.len});
   assign plan_pop   = rw_fire & beat_final;
 
   assign beat_in.data = rw_data;
-  assign beat_in.strb = ((beat_index == 4'd0) ? plan_head.strb_first : 16'hFFFF)
-                      & (beat_final ? plan_head.strb_last : 16'hFFFF);
+  assign beat_in.strb = ((beat_index == 4'd0) ? {1'b1, plan_head.strb_first} : 16'hFFFF)
+                      & (beat_final ? {plan_head.strb_last, 1'b1} : 16'hFFFF);
   assign beat_in.last = beat_final;
 
   always_ff @(posedge clk) begin
@@ -268,15 +286,19 @@ module rcw_dsp_wr
   // AXI4 master
   // --------------------------------------------------------------------------
 
-  rcw_axi_master u_master (
+  rcw_axi_master #(
+    .LEN_BITS (3),
+    .MARKERS  (1'b1)
+  ) u_master (
     .clk          (clk),
     .rst          (rst),
     .rst_port_n   (rst_port_n),
+    .bready_on    (bready_on),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_addr     (cmd_addr),
-    .cmd_len      (cmd_len),
-    .cmd_tag      (cmd_tag),
+    .cmd_len      ({1'b0, cmd_len}),
+    .cmd_tag      ({cmd_tag.parity, cmd_tag.ctu_row, cmd_tag.marker, cmd_tag.marker}),
     .wd_valid     (wd_valid),
     .wd_ready     (wd_ready),
     .wd_data      (beat_head.data),
@@ -316,6 +338,8 @@ module rcw_dsp_wr
     if (!rst) begin
       assert (!(seg_valid && seg_ready && !seg_tag.no_burst && (seg_bytes == 7'd0 || seg_bytes > 7'd66)))
         else $error("rcw_dsp_wr: segment of %0d bytes", seg_bytes);
+      assert (!(seg_valid && seg_tag.ctu_last != seg_tag.no_burst))
+        else $error("rcw_dsp_wr: segment tag with ctu_last unlike no_burst");
     end
   end
 

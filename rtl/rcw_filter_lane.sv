@@ -6,7 +6,10 @@ module rcw_filter_lane (
   input  logic            clk,
   input  logic            enable,
   input  logic [3:0][9:0] taps,
-  input  logic [3:0][7:0] coef,
+  input  logic [3:0][3:0] negative_q,
+  input  logic [3:0][3:0] single_q,
+  input  logic [3:0][3:0] double_q,
+  input  logic [2:0]      sign_count_q,
   output logic [9:0]      result
 );
 
@@ -38,45 +41,16 @@ module rcw_filter_lane (
   localparam int LEVELS = tree_levels();
 
   // --------------------------------------------------------------------------
-  // Stage 1: taps and Booth digits of the coefficients
+  // Stage 1: taps
   // --------------------------------------------------------------------------
 
+  // The Booth digits of the coefficients arrive registered in the same
+  // stage (rcw_filter_coef), so lanes that share coefficients share them.
   logic [3:0][9:0] tap_q;
-  logic [3:0][3:0] negative_q;
-  logic [3:0][3:0] single_q;
-  logic [3:0][3:0] double_q;
-  logic [2:0]      sign_count_q;
-
-  logic [3:0][3:0] negative;
-  logic [3:0][3:0] single;
-  logic [3:0][3:0] double;
-  logic [2:0]      sign_count;
-
-  always_comb begin
-    sign_count = 3'd0;
-    for (int tap = 0; tap < 4; tap++) begin
-      for (int digit = 0; digit < 4; digit++) begin
-        logic high;
-        logic middle;
-        logic low;
-        high                  = coef[tap][2*digit+1];
-        middle                = coef[tap][2*digit];
-        low                   = (digit == 0) ? 1'b0 : coef[tap][2*digit-1];
-        negative[tap][digit]  = high;
-        single[tap][digit]    = middle ^ low;
-        double[tap][digit]    = (high & ~middle & ~low) | (~high & middle & low);
-      end
-      sign_count = sign_count + {2'b00, coef[tap][7]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      tap_q        <= taps;
-      negative_q   <= negative;
-      single_q     <= single;
-      double_q     <= double;
-      sign_count_q <= sign_count;
+      tap_q <= taps;
     end
   end
 
@@ -147,13 +121,24 @@ module rcw_filter_lane (
     end
   end
 
-  logic [WIDTH-1:0] sum_q;
-  logic [WIDTH-1:0] carry_q;
+  // Bits 2:0 of the tree's carry row are always zero, so bits 2:0 of its
+  // sum row never reach the result. Neither is registered.
+  localparam int LOW = 3;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0]   tree_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WIDTH-1:0]   tree_carry;
+  logic [WIDTH-1:LOW] sum_q;
+  logic [WIDTH-1:LOW] carry_q;
+
+  assign tree_sum   = g_level[LEVELS-1].level_out[0];
+  assign tree_carry = g_level[LEVELS-1].level_out[1];
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum_q   <= g_level[LEVELS-1].level_out[0];
-      carry_q <= g_level[LEVELS-1].level_out[1];
+      sum_q   <= tree_sum[WIDTH-1:LOW];
+      carry_q <= tree_carry[WIDTH-1:LOW];
     end
   end
 
@@ -161,8 +146,8 @@ module rcw_filter_lane (
   // Stage 3: carry-propagate add, shift and clamp
   // --------------------------------------------------------------------------
 
-  logic [WIDTH-1:0] total;
-  logic [9:0]       clamped;
+  logic [WIDTH-1:LOW] total;
+  logic [9:0]         clamped;
 
   assign total = sum_q + carry_q;
 
@@ -179,6 +164,16 @@ module rcw_filter_lane (
   always_ff @(posedge clk) begin
     if (enable) begin
       result <= clamped;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      assert (tree_carry[LOW-1:0] == '0) else $error("rcw_filter_lane: carry in the dropped low bits");
     end
   end
 

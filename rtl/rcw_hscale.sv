@@ -14,6 +14,7 @@ module rcw_hscale
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic    beat_fire,
   output logic    beat_ready,
+  input  logic [3:0][29:0] row_tail,
   output hpiece_t hp,
   output logic    hp_valid,
   input  logic    hp_ready
@@ -235,7 +236,6 @@ module rcw_hscale
   assign two_pass_in = (beat.row == 2'd0) ? inside_in && edge_in && wide_in : block_two_pass;
 
   entry_t      entry_in;
-  logic [29:0] context_flops [4];
 
   assign entry_in.parity       = beat.parity;
   assign entry_in.comp         = beat.comp;
@@ -253,19 +253,15 @@ module rcw_hscale
   assign entry_in.source       = source_in;
   assign entry_in.save         = last_block_in && last_block_row_in && beat.comp != 2'd1;
   assign entry_in.data         = beat.data;
-  assign entry_in.left_context = context_flops[beat.row];
+  assign entry_in.left_context = row_tail[beat.row];
 
   // --------------------------------------------------------------------------
   // Left context
   // --------------------------------------------------------------------------
 
-  // The last three samples of each line of the block row stay in flops
-  // between blocks, and go through ec_ram between the CTUs of a tile column.
-  always_ff @(posedge clk) begin
-    if (beat_fire) begin
-      context_flops[beat.row] <= beat.data[39:10];
-    end
-  end
+  // The last three samples of each line of the block row are held between
+  // blocks by the block coder's sample store (row_tail), and go through
+  // ec_ram between the CTUs of a tile column.
 
   logic        ec_read;
   logic        ec_write;
@@ -373,19 +369,23 @@ module rcw_hscale
   logic [16:0] load_ratio;
   logic [16:0] ratio;
   logic [18:0] ratio3;
+  logic [18:1] ratio3_high;
 
   assign load       = s1_open && (skid_valid || beat_fire);
   assign load_ratio = (skid_valid ? skid.parity : beat.parity) ? cfg_set1.h_ratio : cfg_set0.h_ratio;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ratio  <= '0;
-      ratio3 <= '0;
+      ratio       <= '0;
+      ratio3_high <= '0;
     end else if (load) begin
-      ratio  <= load_ratio;
-      ratio3 <= {2'b00, load_ratio} + {1'b0, load_ratio, 1'b0};
+      ratio       <= load_ratio;
+      ratio3_high <= 18'(({2'b00, load_ratio} + {1'b0, load_ratio, 1'b0}) >> 1);
     end
   end
+
+  // Bit 0 of three times the ratio is the ratio's own
+  assign ratio3 = {ratio3_high, ratio[0]};
 
   // --------------------------------------------------------------------------
   // Stage 1: phase accumulator
@@ -624,17 +624,34 @@ module rcw_hscale
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [3:0][9:0] taps;
+    logic [3:0][3:0] coef_negative;
+    logic [3:0][3:0] coef_single;
+    logic [3:0][3:0] coef_double;
+    logic [2:0]      coef_sign_count;
 
     for (genvar tap = 0; tap < 4; tap++) begin : g_tap
       assign taps[tap] = extended[{1'b0, s2_offset[lane]} + 4'(tap)];
     end
 
+    rcw_filter_coef u_coef (
+      .clk        (clk),
+      .enable     (advance),
+      .coef       (cfg_s2.h_coef[s2_phase[lane]]),
+      .negative   (coef_negative),
+      .single     (coef_single),
+      .double     (coef_double),
+      .sign_count (coef_sign_count)
+    );
+
     rcw_filter_lane u_lane (
-      .clk    (clk),
-      .enable (advance),
-      .taps   (taps),
-      .coef   (cfg_s2.h_coef[s2_phase[lane]]),
-      .result (lane_result[lane])
+      .clk          (clk),
+      .enable       (advance),
+      .taps         (taps),
+      .negative_q   (coef_negative),
+      .single_q     (coef_single),
+      .double_q     (coef_double),
+      .sign_count_q (coef_sign_count),
+      .result       (lane_result[lane])
     );
   end
 

@@ -153,11 +153,12 @@ module rcw_input
   // of the next picture and refuses it until that picture's commit has been
   // taken. After a core reset no position is known. The port then holds
   // rec_ready low for a cycle to see each beat before it takes it, and
-  // drops every beat ahead of the first one with rec_pic_start.
-  typedef enum logic [1:0] {
-    PORT_DISCARD,
-    PORT_RUN,
-    PORT_WAIT
+  // drops every beat ahead of the first one with rec_pic_start. The three
+  // modes are held one-hot, one flop each.
+  typedef struct packed {
+    logic discard;
+    logic run;
+    logic wait_commit;
   } port_mode_t;
 
   port_mode_t  mode;
@@ -178,24 +179,19 @@ module rcw_input
   logic       pic_tile0_empty;
   logic       pic_tile1_empty;
 
-  assign discard      = (mode == PORT_DISCARD) & ~rec_pic_start;
-  assign first_accept = push & (mode != PORT_RUN);
+  assign discard      = mode.discard & ~rec_pic_start;
+  assign first_accept = push & ~mode.run;
   assign ctu_wrap     = (port_ctu + 8'd1) == pic_cols;
   assign row_wrap     = (port_row + 8'd1) == pic_rows;
-  assign last_accept  = push & (mode == PORT_RUN) & (port_beat == CTU_LAST_BEAT) & ctu_wrap & row_wrap;
+  assign last_accept  = push & mode.run & (port_beat == CTU_LAST_BEAT) & ctu_wrap & row_wrap;
 
-  always_comb begin
-    mode_next = mode;
-    if (first_accept) begin
-      mode_next = PORT_RUN;
-    end else if (last_accept) begin
-      mode_next = PORT_WAIT;
-    end
-  end
+  assign mode_next.discard     = mode.discard & ~first_accept;
+  assign mode_next.run         = first_accept | (mode.run & ~last_accept);
+  assign mode_next.wait_commit = last_accept | (mode.wait_commit & ~first_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mode       <= PORT_DISCARD;
+      mode       <= '{discard: 1'b1, run: 1'b0, wait_commit: 1'b0};
       port_next  <= 1'b0;
       port_beat  <= '0;
       port_ctu   <= '0;
@@ -243,11 +239,13 @@ module rcw_input
     end else if (rst) begin
       rec_ready <= rec_valid & ~rec_pic_start;
     end else begin
-      case (mode_next)
-        PORT_RUN:  rec_ready <= room;
-        PORT_WAIT: rec_ready <= room & commit_ok;
-        default:   rec_ready <= ~accept & rec_valid & (~rec_pic_start | commit_ok);
-      endcase
+      if (mode_next.run) begin
+        rec_ready <= room;
+      end else if (mode_next.wait_commit) begin
+        rec_ready <= room & commit_ok;
+      end else begin
+        rec_ready <= ~accept & rec_valid & (~rec_pic_start | commit_ok);
+      end
     end
   end
 

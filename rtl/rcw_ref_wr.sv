@@ -8,6 +8,7 @@ module rcw_ref_wr
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port_n,
+  input  logic              bready_on,
 
   // Configuration
   input  cfg_t              cfg_set0,
@@ -60,10 +61,13 @@ module rcw_ref_wr
   // second 4 KiB page of the slot and no burst may run from 254 into it.
   localparam logic [8:0] PAGE_LAST_WORD = 9'd254;
 
+  // Every command is a burst, so a tag's no_burst bit is not stored
   typedef struct packed {
-    logic [ADDR_W-1:0] addr;
+    logic [ADDR_W-1:4] addr;
     logic [3:0]        len;
-    burst_tag_t        tag;
+    logic              parity;
+    logic [6:0]        ctu_row;
+    logic              ctu_last;
   } command_t;
 
   logic word_fire;
@@ -144,24 +148,33 @@ module rcw_ref_wr
   end
 
   // Commands of a data burst and of the header
-  command_t data_command;
-  command_t header_command;
-  command_t held_header;
-  logic     header_held;
+  // The held header keeps only its slot, parity and row, since the rest of
+  // a header command is fixed
+  command_t    data_command;
+  command_t    header_command;
+  command_t    held_command;
+  logic [26:0] held_slot;
+  logic        held_parity;
+  logic [6:0]  held_row;
+  logic        header_held;
 
-  assign data_command.addr         = {slot, 13'(({4'd0, close_open ? burst_start : start_now} + 13'd1) << 4)};
-  assign data_command.len          = close_open ? 4'(burst_count - 5'd1) : 4'(count_now - 5'd1);
-  assign data_command.tag.parity   = ctu_parity;
-  assign data_command.tag.ctu_row  = ctu_y;
-  assign data_command.tag.ctu_last = 1'b0;
-  assign data_command.tag.no_burst = 1'b0;
+  assign data_command.addr     = {slot, 9'({1'b0, close_open ? burst_start : start_now} + 10'd1)};
+  assign data_command.len      = close_open ? 4'(burst_count - 5'd1) : 4'(count_now - 5'd1);
+  assign data_command.parity   = ctu_parity;
+  assign data_command.ctu_row  = ctu_y;
+  assign data_command.ctu_last = 1'b0;
 
-  assign header_command.addr         = {slot, 13'd0};
-  assign header_command.len          = 4'd0;
-  assign header_command.tag.parity   = ctu_parity;
-  assign header_command.tag.ctu_row  = ctu_y;
-  assign header_command.tag.ctu_last = 1'b1;
-  assign header_command.tag.no_burst = 1'b0;
+  assign header_command.addr     = {slot, 9'd0};
+  assign header_command.len      = 4'd0;
+  assign header_command.parity   = ctu_parity;
+  assign header_command.ctu_row  = ctu_y;
+  assign header_command.ctu_last = 1'b1;
+
+  assign held_command.addr     = {held_slot, 9'd0};
+  assign held_command.len      = 4'd0;
+  assign held_command.parity   = held_parity;
+  assign held_command.ctu_row  = held_row;
+  assign held_command.ctu_last = 1'b1;
 
   // --------------------------------------------------------------------------
   // Command queue
@@ -191,7 +204,7 @@ module rcw_ref_wr
 
   always_comb begin
     if (held_push) begin
-      cmd_in = held_header;
+      cmd_in = held_command;
     end else if (close_data || close_open) begin
       cmd_in = data_command;
     end else begin
@@ -204,7 +217,9 @@ module rcw_ref_wr
       cmd_queue[cmd_tail] <= cmd_in;
     end
     if (header_fire) begin
-      held_header <= header_command;
+      held_slot   <= slot;
+      held_parity <= ctu_parity;
+      held_row    <= ctu_y;
     end
   end
 
@@ -275,15 +290,18 @@ module rcw_ref_wr
   // AXI4 master
   // --------------------------------------------------------------------------
 
-  rcw_axi_master u_master (
+  rcw_axi_master #(
+    .PARTIAL_STROBES (1'b0)
+  ) u_master (
     .clk         (clk),
     .rst         (rst),
     .rst_port_n  (rst_port_n),
+    .bready_on   (bready_on),
     .cmd_valid   (cmd_valid),
     .cmd_ready   (cmd_ready),
     .cmd_addr    (cmd_out.addr),
     .cmd_len     (cmd_out.len),
-    .cmd_tag     (cmd_out.tag),
+    .cmd_tag     ({cmd_out.parity, cmd_out.ctu_row, cmd_out.ctu_last, 1'b0}),
     .wd_valid    (wd_valid),
     .wd_ready    (wd_ready),
     .wd_data     (fifo_data[fifo_head]),

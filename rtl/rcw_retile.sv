@@ -40,7 +40,6 @@ module rcw_retile
     logic        marker;
     logic        segment;
     logic [1:0]  comp;
-    logic [1:0]  bank;
     logic [7:0]  base;
     logic [2:0]  words;
     logic [6:0]  bytes;
@@ -101,7 +100,7 @@ module rcw_retile
   logic [12:0]  stage_col   [8];
   logic [2:0]   stage_words [8];
   logic [7:0]   stage_base  [8];
-  logic [7:0]   alloc_ptr   [4];
+  logic [7:1]   alloc_ptr   [4];
 
   logic [2:0]   slot;
   logic [1:0]   piece_bank;
@@ -122,7 +121,7 @@ module rcw_retile
   assign staged_dirty = ~fresh & stage_dirty[slot];
   assign staged_bytes = fresh ? '0 : stage_bytes[slot];
   assign staged_words = fresh ? '0 : stage_words[slot];
-  assign staged_base  = fresh ? alloc_ptr[piece_bank] : stage_base[slot];
+  assign staged_base  = fresh ? {alloc_ptr[piece_bank], 1'b0} : stage_base[slot];
   assign staged_col   = (staged_bytes == '0) ? piece.col : stage_col[slot];
 
   // Byte lane of column c is c mod 16, because plane bases and strides are
@@ -185,18 +184,19 @@ module rcw_retile
 
   // Each segment takes the most rows that it can touch (6 luma, 4 chroma)
   // from its bank's circular pointer at its first piece. Rows come back in
-  // the same order when the drain has read them.
-  logic [8:0] used       [4];
+  // the same order when the drain has read them. Both row counts are even,
+  // so pointers and counts keep no bit 0.
+  logic [8:1] used       [4];
   logic [8:0] used_next  [4];
   logic [2:0] alloc_rows [4];
-  logic [2:0] free_rows  [4];
-  logic [2:0] freed_rows [4];
+  logic [2:1] free_rows  [4];
+  logic [2:1] freed_rows [4];
   logic [3:0] bank_room;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_alloc
     assign alloc_rows[bank] = (piece_valid && piece.seg_first && piece_bank == 2'(bank)) ? piece_rows : 3'd0;
-    assign used_next[bank]  = used[bank] + 9'(alloc_rows[bank]) - 9'(freed_rows[bank]);
-    assign bank_room[bank]  = (used[bank] <= 9'(BANK_ROWS - READY_ROOM));
+    assign used_next[bank]  = {used[bank], 1'b0} + 9'(alloc_rows[bank]) - 9'({freed_rows[bank], 1'b0});
+    assign bank_room[bank]  = ({used[bank], 1'b0} <= 9'(BANK_ROWS - READY_ROOM));
 
     // Returned rows are counted a cycle late, to keep the drain's read
     // grant out of the occupancy adder
@@ -206,8 +206,8 @@ module rcw_retile
         used[bank]       <= '0;
         freed_rows[bank] <= '0;
       end else begin
-        alloc_ptr[bank]  <= alloc_ptr[bank] + 8'(alloc_rows[bank]);
-        used[bank]       <= used_next[bank];
+        alloc_ptr[bank]  <= alloc_ptr[bank] + 7'(alloc_rows[bank][2:1]);
+        used[bank]       <= used_next[bank][8:1];
         freed_rows[bank] <= free_rows[bank];
       end
     end
@@ -217,6 +217,7 @@ module rcw_retile
   // Write requests
   // --------------------------------------------------------------------------
 
+  done_t        done_in;
   logic         first_valid;
   logic [1:0]   first_bank;
   logic [7:0]   first_row;
@@ -236,12 +237,15 @@ module rcw_retile
   end
 
   always_ff @(posedge clk) begin
-    first_bank  <= piece_bank;
     first_row   <= staged_base + 8'(staged_words);
     first_data  <= merged;
     second_row  <= staged_base + 8'(staged_words) + 8'd1;
     second_data <= spill;
   end
+
+  // The bank is the low line bits of the queue entry register, which is
+  // loaded in the same cycle
+  assign first_bank = done_in.line[1:0];
 
   // A piece that ends a segment across a word boundary makes two writes to
   // one bank. The second waits one cycle in the holding register, as does a
@@ -282,7 +286,8 @@ module rcw_retile
   logic [1:0]   cur_bank;
   logic [7:0]   cur_row;
   logic [2:0]   cur_left;
-  logic [2:0]   cur_rows;
+  logic         cur_luma;
+  logic [2:1]   cur_rows;
   logic [2:0]   word_pending;
   logic         read_grant;
 
@@ -346,7 +351,6 @@ module rcw_retile
   // Completed segments
   // --------------------------------------------------------------------------
 
-  done_t       done_in;
   done_t       done_head;
   logic        done_push;
   logic        done_take;
@@ -369,7 +373,6 @@ module rcw_retile
     done_in.marker  <= piece.marker;
     done_in.segment <= piece.seg_last;
     done_in.comp    <= piece.comp;
-    done_in.bank    <= piece_bank;
     done_in.base    <= staged_base;
     done_in.words   <= piece.seg_last ? words_next : 3'd0;
     done_in.bytes   <= piece.seg_last ? bytes_next : 7'd0;
@@ -412,14 +415,14 @@ module rcw_retile
   logic       needs_desc;
   logic [2:0] desc_pending;
   logic       take_reads;
-  logic [2:0] head_rows;
+  logic [2:1] head_rows;
 
   assign read_grant = cur_valid & ~write_busy[cur_bank] & (word_pending < 3'(WORD_DEPTH));
   assign last_read  = read_grant & (cur_left == 3'd1);
   assign needs_desc = (done_head.bytes != 7'd0) | done_head.marker;
   assign done_take  = ~done_empty & (~cur_valid | last_read) & (~needs_desc | (desc_pending < 3'(DESC_DEPTH)));
   assign take_reads = done_take & (done_head.words != 3'd0);
-  assign head_rows  = (done_head.comp == 2'd0) ? 3'(LUMA_ROWS) : 3'(CHROMA_ROWS);
+  assign head_rows  = (done_head.comp == 2'd0) ? 2'(LUMA_ROWS / 2) : 2'(CHROMA_ROWS / 2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -433,23 +436,25 @@ module rcw_retile
 
   always_ff @(posedge clk) begin
     if (done_take) begin
-      cur_bank <= done_head.bank;
+      cur_bank <= done_head.line[1:0];
       cur_row  <= done_head.base;
       cur_left <= done_head.words;
-      cur_rows <= head_rows;
+      cur_luma <= done_head.comp == 2'd0;
     end else if (read_grant) begin
       cur_row  <= cur_row + 8'd1;
       cur_left <= cur_left - 3'd1;
     end
   end
 
+  assign cur_rows = cur_luma ? 2'(LUMA_ROWS / 2) : 2'(CHROMA_ROWS / 2);
+
   // Rows return at the segment's last read, or at once for an empty one
   for (genvar bank = 0; bank < 4; bank++) begin : g_free
-    logic [2:0] read_done;
-    logic [2:0] empty_done;
+    logic [2:1] read_done;
+    logic [2:1] empty_done;
 
-    assign read_done  = (last_read && cur_bank == 2'(bank)) ? cur_rows : 3'd0;
-    assign empty_done = (done_take && !take_reads && done_head.segment && done_head.bank == 2'(bank)) ? head_rows : 3'd0;
+    assign read_done  = (last_read && cur_bank == 2'(bank)) ? cur_rows : 2'd0;
+    assign empty_done = (done_take && !take_reads && done_head.segment && done_head.line[1:0] == 2'(bank)) ? head_rows : 2'd0;
     assign free_rows[bank] = read_done + empty_done;
   end
 
@@ -561,7 +566,8 @@ module rcw_retile
   // Partial products
   logic              part_valid;
   logic [ADDR_W-1:4] part_base;
-  logic [3:0][15:0]  part;
+  logic [2:0][15:0]  part;
+  logic [11:0]       part_top;
   desc_info_t        part_info;
 
   always_ff @(posedge clk) begin
@@ -577,7 +583,7 @@ module rcw_retile
     part[0]   <= op_line[3:0] * op_stride;
     part[1]   <= op_line[7:4] * op_stride;
     part[2]   <= op_line[11:8] * op_stride;
-    part[3]   <= {4'h0, op_line[12] ? op_stride : 12'h000};
+    part_top  <= op_line[12] ? op_stride : 12'h000;
     part_info <= op_info;
   end
 
@@ -597,7 +603,7 @@ module rcw_retile
 
   always_ff @(posedge clk) begin
     sum_base   <= part_base;
-    sum_offset <= 25'(part[0]) + 25'({part[1], 4'h0}) + 25'({part[2], 8'h00}) + 25'({part[3], 12'h000})
+    sum_offset <= 25'(part[0]) + 25'({part[1], 4'h0}) + 25'({part[2], 8'h00}) + 25'({part_top, 12'h000})
                 + 25'(part_info.col[12:4]);
     sum_info   <= part_info;
   end

@@ -63,7 +63,6 @@ module rcw_ring
   localparam logic [8:0]  PAGE_V_COEF        = 9'h003;
 
   localparam logic [31:0] ID_VALUE           = 32'h5243_5701;
-  localparam logic [31:0] ERRORS_MASK        = 32'h00FF_FF1F;
 
   // --------------------------------------------------------------------------
   // Crossings from the core
@@ -321,17 +320,23 @@ module rcw_ring
   // The core holds snap_status from before it raises snap_ack until it sees
   // snap_req low, so it is stable when the synchronized acknowledge arrives.
   logic [31:0] status_pictures;
-  logic [31:0] status_errors;
+  logic [4:0]  status_sticky;
+  logic [7:0]  status_dropped;
+  logic [7:0]  status_rows;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snap_req        <= 1'b0;
       status_pictures <= 32'h0;
-      status_errors   <= 32'h0;
+      status_sticky   <= 5'h00;
+      status_dropped  <= 8'h00;
+      status_rows     <= 8'h00;
     end else if (snap_req && snap_ack_seen) begin
       snap_req        <= 1'b0;
       status_pictures <= snap_status[31:0];
-      status_errors   <= snap_status[63:32] & ERRORS_MASK;
+      status_sticky   <= snap_status[36:32];
+      status_dropped  <= snap_status[47:40];
+      status_rows     <= snap_status[55:48];
     end else if (!snap_req && !snap_ack_seen) begin
       snap_req        <= 1'b1;
     end
@@ -351,7 +356,7 @@ module rcw_ring
       ADDR_ID:          read_value = ID_VALUE;
       ADDR_COMMIT:      read_value[0] = commit_pending;
       ADDR_PICTURES:    read_value = status_pictures;
-      ADDR_ERRORS:      read_value = status_errors;
+      ADDR_ERRORS:      read_value = {8'h00, status_rows, status_dropped, 3'b000, status_sticky};
       ADDR_PIC_SIZE: begin
         read_value[12:0]  = shadow.width;
         read_value[28:16] = shadow.height;

@@ -202,18 +202,22 @@ module rcw_track
 
   assign head_rows = {{(GROUPS * 8 - CTU_ROWS){1'b0}}, head ? row_complete[1] : row_complete[0]};
 
+  // The last group can be short, so its count is narrower
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [3:0] ones;
+    localparam int ROWS       = (CTU_ROWS - g * 8 < 8) ? CTU_ROWS - g * 8 : 8;
+    localparam int COUNT_BITS = $clog2(ROWS + 1);
+
+    logic [COUNT_BITS-1:0] ones;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         ones <= '0;
       end else begin
-        ones <= group_ones(head_rows[g*8 +: 8]);
+        ones <= COUNT_BITS'(group_ones(head_rows[g*8 +: 8]));
       end
     end
 
-    assign group_count[g] = ones;
+    assign group_count[g] = 4'(ones);
   end
 
   always_comb begin

@@ -23,7 +23,9 @@ module rcw_vscale
   // Types
   // --------------------------------------------------------------------------
 
-  // group is the line-context group of the block's first output column
+  // The line-context group of the block's first output column is
+  // {group_high, col[5:2]}, since the base of each component's groups is a
+  // multiple of 16
   typedef struct packed {
     logic        parity;
     logic [1:0]  comp;
@@ -35,7 +37,7 @@ module rcw_vscale
     logic        two_pass;
     logic        ctu_last;
     logic        top;
-    logic [9:0]  group;
+    logic [9:4]  group_high;
   } block_t;
 
   typedef struct packed {
@@ -107,19 +109,19 @@ module rcw_vscale
       block_info[0] <= '0;
       block_info[1] <= '0;
     end else if (first_in) begin
-      block_info[fill_slot].parity   <= hp.parity;
-      block_info[fill_slot].comp     <= hp.comp;
-      block_info[fill_slot].ctu_y    <= hp.ctu_y;
-      block_info[fill_slot].blk_x    <= hp.blk_x;
-      block_info[fill_slot].col      <= hp.col;
-      block_info[fill_slot].count0   <= hp.count;
-      block_info[fill_slot].count1   <= 3'd0;
-      block_info[fill_slot].two_pass <= !hp.beat_last;
-      block_info[fill_slot].ctu_last <= hp.comp == 2'd2 && hp.blk_x == 4'd7 && hp.blk_y == 4'd7;
-      block_info[fill_slot].top      <= hp.ctu_y == 7'd0 && hp.blk_y == 4'd0;
-      block_info[fill_slot].group    <= group_in;
+      block_info[fill_slot].parity     <= hp.parity;
+      block_info[fill_slot].comp       <= hp.comp;
+      block_info[fill_slot].ctu_y      <= hp.ctu_y;
+      block_info[fill_slot].blk_x      <= hp.blk_x;
+      block_info[fill_slot].col        <= hp.col;
+      block_info[fill_slot].count0     <= hp.count;
+      block_info[fill_slot].count1     <= 3'd0;
+      block_info[fill_slot].two_pass   <= !hp.beat_last;
+      block_info[fill_slot].ctu_last   <= hp.comp == 2'd2 && hp.blk_x == 4'd7 && hp.blk_y == 4'd7;
+      block_info[fill_slot].top        <= hp.ctu_y == 7'd0 && hp.blk_y == 4'd0;
+      block_info[fill_slot].group_high <= group_in[9:4];
     end else if (hp_take && hp.pass && hp.row == 2'd0) begin
-      block_info[fill_slot].count1   <= hp.count;
+      block_info[fill_slot].count1     <= hp.count;
     end
   end
 
@@ -185,19 +187,21 @@ module rcw_vscale
     .phase      (row_lines.phase)
   );
 
-  // The lines of a block row are ready three cycles after its first piece.
-  // The block's last piece comes three cycles after its first at the
+  // The fill slot and the block starts of the last three cycles. The first
+  // delay reads the context words, the second captures them, and the third
+  // copies the lines, which are ready three cycles after a block's first
+  // piece. The block's last piece comes three cycles after its first at the
   // earliest, so the copy is in place before the work of the block starts.
-  logic [2:0] copy_delay;
-  logic [2:0] copy_slot;
+  logic [2:0] start_delay;
+  logic [2:0] slot_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      copy_delay <= 3'b000;
-      copy_slot  <= 3'b000;
+      start_delay <= 3'b000;
+      slot_delay  <= 3'b000;
     end else begin
-      copy_delay <= {copy_delay[1:0], first_in};
-      copy_slot  <= {copy_slot[1:0], fill_slot};
+      start_delay <= {start_delay[1:0], first_in};
+      slot_delay  <= {slot_delay[1:0], fill_slot};
     end
   end
 
@@ -205,8 +209,8 @@ module rcw_vscale
     if (rst) begin
       line_info[0] <= '0;
       line_info[1] <= '0;
-    end else if (copy_delay[2]) begin
-      line_info[copy_slot[2]] <= row_lines;
+    end else if (start_delay[2]) begin
+      line_info[slot_delay[2]] <= row_lines;
     end
   end
 
@@ -229,27 +233,26 @@ module rcw_vscale
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] read_words;
   logic [3:0] read_span;
+  logic [9:0] read_group;
+
+  assign read_pending    = start_delay[0];
+  assign read_slot       = slot_delay[0];
+  assign capture_pending = start_delay[1];
+  assign capture_slot    = slot_delay[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pending    <= 1'b0;
-      read_slot       <= 1'b0;
-      capture_pending <= 1'b0;
-      capture_slot    <= 1'b0;
-      capture_words   <= 3'b000;
-      capture_bank    <= 2'b00;
+      capture_words <= 3'b000;
+      capture_bank  <= 2'b00;
     end else begin
-      read_pending    <= first_in;
-      read_slot       <= fill_slot;
-      capture_pending <= read_pending;
-      capture_slot    <= read_slot;
-      capture_words   <= read_words;
-      capture_bank    <= read_block.group[1:0];
+      capture_words <= read_words;
+      capture_bank  <= read_group[1:0];
     end
   end
 
   // Words read for a block
   assign read_block = block_info[read_slot];
+  assign read_group = {read_block.group_high, read_block.col[5:2]};
   assign read_span  = {2'b00, read_block.col[1:0]} + {1'b0, read_block.count0};
 
   assign read_words[0] = read_pending && read_block.count0 != 3'd0;
@@ -260,17 +263,15 @@ module rcw_vscale
   // as this cycle's piece leaves it, so the banks can decode their write
   // selects a cycle early.
   logic       write_pending_next;
-  logic       write_slot_next;
   logic [1:0] write_col_next;
   logic [3:0] write_total_next;
   logic [9:0] write_group_next;
 
   always_comb begin
     write_pending_next = last_in;
-    write_slot_next    = fill_slot;
     write_col_next     = block_info[fill_slot].col[1:0];
     write_total_next   = {1'b0, block_info[fill_slot].count0} + {1'b0, block_info[fill_slot].count1};
-    write_group_next   = block_info[fill_slot].group;
+    write_group_next   = {block_info[fill_slot].group_high, block_info[fill_slot].col[5:2]};
     if (first_in) begin
       write_col_next   = hp.col[1:0];
       write_total_next = {1'b0, hp.count};
@@ -280,43 +281,65 @@ module rcw_vscale
     end
     if (rst) begin
       write_pending_next = 1'b0;
-      write_slot_next    = 1'b0;
       write_col_next     = 2'd0;
       write_total_next   = 4'd0;
       write_group_next   = 10'd0;
     end
   end
 
-  // Write selects of the next cycle, one set for each word
-  logic [2:0][3:0][2:0] column_next;
+  // Write selects of the next cycle. Word w starts 4w columns on, so its
+  // column offsets are those of word 0 plus 4 modulo 8.
+  logic [3:0][2:0]      column_next;
   logic [2:0][3:0]      taken_next;
   logic [3:0]           word_next;
 
   always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      column_next[position] = 3'(position) - {1'b0, write_col_next};
+    end
     for (int word = 0; word < 3; word++) begin
       for (int position = 0; position < 4; position++) begin
         logic [4:0] column;
         column = 5'(4 * word + position) - {3'b000, write_col_next};
-        column_next[word][position] = column[2:0];
-        taken_next[word][position]  = !column[4] && column[3:0] < write_total_next;
+        taken_next[word][position] = !column[4] && column[3:0] < write_total_next;
       end
       word_next[word] = taken_next[word] != 4'd0;
     end
     word_next[3] = 1'b0;
   end
 
-  // Each word has its own copy of the write slot, because one shared slot
-  // register drove the write data of all four banks through a deep buffer
-  // tree. keep stops synthesis from merging the copies.
-  logic [2:0]           word_slot;
+  // The block in the write slot is the one whose last piece came in the
+  // cycle before, held in slot_delay[0]. Of the offsets p - c, only the
+  // distinct bits are registered: bit 0 alternates with p, bits 1 and 2 of
+  // 1 - c are both c[1], and 3 - c never reaches 4.
+  logic                 write_slot;
+  logic [1:0]           column_bit0;
+  logic [2:0]           column_bit1;
+  logic [2:0]           column_bit2;
+  logic [3:0][2:0]      write_column;
+  logic [2:0][3:0]      write_taken;
   logic [2:0][3:0][2:0] word_column;
-  logic [2:0][3:0]      word_taken;
 
-  (* keep *)
+  assign write_slot = slot_delay[0];
+
   always_ff @(posedge clk) begin
-    word_slot   <= {3{write_slot_next}};
-    word_column <= column_next;
-    word_taken  <= taken_next;
+    column_bit0 <= {column_next[1][0], column_next[0][0]};
+    column_bit1 <= {column_next[3][1], column_next[2][1], column_next[0][1]};
+    column_bit2 <= {column_next[2][2], column_next[1][2], column_next[0][2]};
+    write_taken <= taken_next;
+  end
+
+  assign write_column[0] = {column_bit2[0], column_bit1[0], column_bit0[0]};
+  assign write_column[1] = {column_bit2[1], column_bit2[1], column_bit0[1]};
+  assign write_column[2] = {column_bit2[2], column_bit1[1], column_bit0[0]};
+  assign write_column[3] = {1'b0,           column_bit1[2], column_bit0[1]};
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      word_column[0][position] = write_column[position];
+      word_column[1][position] = {~write_column[position][2], write_column[position][1:0]};
+      word_column[2][position] = write_column[position];
+    end
   end
 
   // Words written back, with the columns of the block replaced
@@ -326,9 +349,9 @@ module rcw_vscale
     for (int word = 0; word < 3; word++) begin
       for (int position = 0; position < 4; position++) begin
         for (int line = 0; line < 3; line++) begin
-          merged[word][position][line] = word_taken[word][position]
-                                       ? tile_data[word_slot[word]][line+1][word_column[word][position]]
-                                       : words[word_slot[word]][word][position][line];
+          merged[word][position][line] = write_taken[word][position]
+                                       ? tile_data[write_slot][line+1][word_column[word][position]]
+                                       : words[write_slot][word][position][line];
         end
       end
     end
@@ -341,8 +364,8 @@ module rcw_vscale
     logic [7:0] read_row;
     logic       bank_read;
 
-    assign read_index = 2'(bank) - read_block.group[1:0];
-    assign read_row   = 8'((read_block.group + {8'd0, read_index}) >> 2);
+    assign read_index = 2'(bank) - read_group[1:0];
+    assign read_row   = 8'((read_group + {8'd0, read_index}) >> 2);
     assign bank_read  = read_index != 2'd3 && read_words[read_index];
 
     // Word index, row and enable of the next write, registered at the bank
@@ -438,6 +461,22 @@ module rcw_vscale
   assign work_offset = work_lines.offset[line_index];
   assign work_phase  = work_lines.phase[line_index];
 
+  // One phase serves all four lanes
+  logic [3:0][3:0] coef_negative;
+  logic [3:0][3:0] coef_single;
+  logic [3:0][3:0] coef_double;
+  logic [2:0]      coef_sign_count;
+
+  rcw_filter_coef u_coef (
+    .clk        (clk),
+    .enable     (work_advance),
+    .coef       (cfg_work.v_coef[work_phase]),
+    .negative   (coef_negative),
+    .single     (coef_single),
+    .double     (coef_double),
+    .sign_count (coef_sign_count)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [2:0]      column;
     logic [3:0]      span;
@@ -464,11 +503,14 @@ module rcw_vscale
     end
 
     rcw_filter_lane u_lane (
-      .clk    (clk),
-      .enable (work_advance),
-      .taps   (taps),
-      .coef   (cfg_work.v_coef[work_phase]),
-      .result (lane_result[lane])
+      .clk          (clk),
+      .enable       (work_advance),
+      .taps         (taps),
+      .negative_q   (coef_negative),
+      .single_q     (coef_single),
+      .double_q     (coef_double),
+      .sign_count_q (coef_sign_count),
+      .result       (lane_result[lane])
     );
   end
 

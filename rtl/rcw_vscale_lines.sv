@@ -123,8 +123,8 @@ module rcw_vscale_lines
   logic [10:0] a_rows_high;
   logic [12:0] a_out_height;
   logic [16:0] a_ratio;
-  logic [18:0] a_ratio3;
-  logic [19:0] a_ratio5;
+  logic [18:1] a_ratio3_high;
+  logic [19:2] a_ratio5_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,8 +138,8 @@ module rcw_vscale_lines
       a_rows_high   <= '0;
       a_out_height  <= '0;
       a_ratio       <= '0;
-      a_ratio3      <= '0;
-      a_ratio5      <= '0;
+      a_ratio3_high <= '0;
+      a_ratio5_high <= '0;
     end else begin
       a_valid <= step;
       if (step) begin
@@ -152,8 +152,8 @@ module rcw_vscale_lines
         a_rows_high   <= chroma_in ? {1'b0, cfg_in.height[12:3]} : cfg_in.height[12:2];
         a_out_height  <= cfg_in.out_height[chroma_in];
         a_ratio       <= cfg_in.v_ratio;
-        a_ratio3      <= derived_in.ratio3;
-        a_ratio5      <= derived_in.ratio5;
+        a_ratio3_high <= derived_in.ratio3[18:1];
+        a_ratio5_high <= derived_in.ratio5[19:2];
       end
     end
   end
@@ -172,18 +172,23 @@ module rcw_vscale_lines
   logic [5:1][9:0]  high_sum_carry;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The low bits of three and five times the ratio are the ratio's own
   assign distance[1] = {3'b000, a_ratio};
   assign distance[2] = {2'b00, a_ratio, 1'b0};
-  assign distance[3] = {1'b0, a_ratio3};
+  assign distance[3] = {1'b0, a_ratio3_high, a_ratio[0]};
   assign distance[4] = {1'b0, a_ratio, 2'b00};
-  assign distance[5] = a_ratio5;
+  assign distance[5] = {a_ratio5_high, a_ratio[1:0]};
 
   for (genvar index = 1; index < 6; index++) begin : g_high
     assign high_sum_carry[index] = {a_state.position[19:11], 1'b1} + {distance[index][19:11], 1'b1};
   end
 
+  // Bit 0 of a position is the start's bit 0 plus the ratio's for odd steps
+  // and the start's own for even ones, so it is registered once for each
   logic             b_valid;
-  logic [5:1][11:0] b_low;
+  logic [5:1][11:1] b_low;
+  logic             b_odd_bit0;
+  logic             b_even_bit0;
   logic [5:1][8:0]  b_high;
   logic [5:1][8:0]  b_high_carry;
   logic [7:0]       b_done_low;
@@ -194,6 +199,8 @@ module rcw_vscale_lines
     if (rst) begin
       b_valid      <= 1'b0;
       b_low        <= '0;
+      b_odd_bit0   <= 1'b0;
+      b_even_bit0  <= 1'b0;
       b_high       <= '0;
       b_high_carry <= '0;
       b_done_low   <= '0;
@@ -202,8 +209,10 @@ module rcw_vscale_lines
     end else begin
       b_valid <= a_valid;
       if (a_valid) begin
+        b_odd_bit0  <= a_state.position[0] ^ a_ratio[0];
+        b_even_bit0 <= a_state.position[0];
         for (int index = 1; index < 6; index++) begin
-          b_low[index]        <= {1'b0, a_state.position[10:0]} + {1'b0, distance[index][10:0]};
+          b_low[index]        <= 11'(({1'b0, a_state.position[10:0]} + {1'b0, distance[index][10:0]}) >> 1);
           b_high[index]       <= a_state.position[19:11] + distance[index][19:11];
           b_high_carry[index] <= high_sum_carry[index][9:1];
         end
@@ -227,7 +236,8 @@ module rcw_vscale_lines
   assign candidate[0] = a_state.position;
 
   for (genvar index = 1; index < 6; index++) begin : g_candidate
-    assign candidate[index] = {b_low[index][11] ? b_high_carry[index] : b_high[index], b_low[index][10:0]};
+    assign candidate[index] = {b_low[index][11] ? b_high_carry[index] : b_high[index], b_low[index][10:1],
+                               (index % 2 == 1) ? b_odd_bit0 : b_even_bit0};
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_fits

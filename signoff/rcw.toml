@@ -86,26 +86,7 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis turned into constants
-# ----------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["ref_axi_wstrb*",
-             "u_ref_wr.u_master.w_skid[1]", "u_ref_wr.u_master.w_skid[2]", "u_ref_wr.u_master.w_skid[3]", "u_ref_wr.u_master.w_skid[4]",
-             "u_ref_wr.u_master.w_skid[5]", "u_ref_wr.u_master.w_skid[6]", "u_ref_wr.u_master.w_skid[7]", "u_ref_wr.u_master.w_skid[8]",
-             "u_ref_wr.u_master.w_skid[9]", "u_ref_wr.u_master.w_skid[10]", "u_ref_wr.u_master.w_skid[11]", "u_ref_wr.u_master.w_skid[12]",
-             "u_ref_wr.u_master.w_skid[13]", "u_ref_wr.u_master.w_skid[14]", "u_ref_wr.u_master.w_skid[15]", "u_ref_wr.u_master.w_skid[16]",
-             "u_ref_wr.u_master.w_skid[146]", "u_ref_wr.u_master.w_skid[147]", "u_ref_wr.u_master.w_skid[148]", "u_ref_wr.u_master.w_skid[149]",
-             "u_ref_wr.u_master.w_skid[150]", "u_ref_wr.u_master.w_skid[151]", "u_ref_wr.u_master.w_skid[152]", "u_ref_wr.u_master.w_skid[153]",
-             "u_ref_wr.u_master.w_skid[154]", "u_ref_wr.u_master.w_skid[155]", "u_ref_wr.u_master.w_skid[156]", "u_ref_wr.u_master.w_skid[157]",
-             "u_ref_wr.u_master.w_skid[158]", "u_ref_wr.u_master.w_skid[159]", "u_ref_wr.u_master.w_skid[160]", "u_ref_wr.u_master.w_skid[161]",
-             "u_dsp_wr.u_plan_fifo.store[0][0]", "u_dsp_wr.u_plan_fifo.store[0][31]", "u_dsp_wr.u_plan_fifo.store[1][0]", "u_dsp_wr.u_plan_fifo.store[1][31]",
-             "u_dsp_wr.u_plan_fifo.store[2][0]", "u_dsp_wr.u_plan_fifo.store[2][31]", "u_dsp_wr.u_plan_fifo.store[3][0]", "u_dsp_wr.u_plan_fifo.store[3][31]",
-             "u_ref_wr.held_header[1]", "u_retile.cur_rows[2]"]
-reason    = "flops without reset that are only ever loaded with 1 (the reference master's strobes and their skid copies, the first and last strobe bits of a display plan, the header's ctu_last, bit 2 of a segment's row count) become tie cells in synthesis; each is read only after its first load"
-
-# ----------------------------------------------------------------------------
-# Structure
+# Constant outputs
 # ----------------------------------------------------------------------------
 
 [[allow]]
