@@ -6,9 +6,12 @@ SHELL   := /bin/bash
 CONFIG  := signoff/rcw.toml
 PYTHON  ?= python3
 BUILD   := build
-SIGNOFF_CORES ?= 8
-# --record writes the run's figures to runs/signoff.csv
-SIGNOFF_ARGS  ?=
+# The release's settings: 14 threads for the flow and the sign-off, six
+# make jobs for the stages, and --record, which writes the run's figures
+# to runs/signoff.csv
+SIGNOFF_CORES ?= 14
+SIGNOFF_ARGS  ?= --record
+SIGNOFF_JOBS  ?= 6
 
 .PHONY: ci test model-test cases bench model signoff checks clean
 
@@ -45,7 +48,8 @@ include flow/flow.mk
 
 # Every check of the command, then the project's own scripts. Both run to
 # the end, and either failing fails the target.
-signoff: gds views tree
+signoff:
+	$(MAKE) -j $(SIGNOFF_JOBS) gds views tree
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcw || status=1; \
 	$(MAKE) -k checks || status=1; \

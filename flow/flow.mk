@@ -6,7 +6,7 @@ BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/rcw/base
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 14
 # Detailed routing of the flat block took 45 GB at 8 threads (route-2) and
 # passed 48 GB at 14 (route-1), so a 48 GB machine needs swap. Its first
 # pass took 57 minutes at 8 threads, and the next reached 20% in 15.
