@@ -85,8 +85,9 @@ def outputs_in(start, ratio, last_position):
 
 
 def make_config(width, height, tile_split, h_ratio, v_ratio, h_offset, v_offset,
-                ref_base, plane_base, plane_stride, h_coef, v_coef):
+                ref_base, plane_base, plane_stride, h_coef, v_coef, chroma_offsets=None):
     """Configuration with the largest output sizes that the rules allow."""
+    offsets = ((h_offset, v_offset), chroma_offsets or (h_offset, v_offset))
     probe = model.Config(width, height, tile_split, ref_base, h_ratio, v_ratio,
                          (0, 0), (0, 0), (0, 0), ((0, 0), (0, 0)), (0, 0),
                          (0, 0, 0), (0, 0, 0), h_coef, v_coef)
@@ -97,20 +98,21 @@ def make_config(width, height, tile_split, h_ratio, v_ratio, h_offset, v_offset,
     for cls in range(2):
         plane_width, plane_height = model.plane_size(probe, cls)
         ctu_width = model.ctu_component_size(cls)
+        class_h_offset, class_v_offset = offsets[cls]
         if model.tile_count(probe) == 1:
-            h_pos[0][cls] = h_offset
-            total = outputs_in(h_offset, h_ratio, plane_width * ONE - 1)
+            h_pos[0][cls] = class_h_offset
+            total = outputs_in(class_h_offset, h_ratio, plane_width * ONE - 1)
         else:
             split = tile_split * ctu_width
-            h_pos[0][cls] = h_offset
-            h_pos[1][cls] = split * ONE + h_offset
-            h_col[cls] = outputs_in(h_offset, h_ratio, split * ONE - 1)
+            h_pos[0][cls] = class_h_offset
+            h_pos[1][cls] = split * ONE + class_h_offset
+            h_col[cls] = outputs_in(class_h_offset, h_ratio, split * ONE - 1)
             total = h_col[cls] + outputs_in(h_pos[1][cls], h_ratio, plane_width * ONE - 1)
         out_width.append(total)
-        out_height.append(outputs_in(v_offset, v_ratio, plane_height * ONE - 1))
+        out_height.append(outputs_in(class_v_offset, v_ratio, plane_height * ONE - 1))
     stride = tuple(plane_stride(out_width[model.class_of(plane)]) for plane in range(3))
     return model.Config(width, height, tile_split, ref_base, h_ratio, v_ratio,
-                        tuple(out_width), tuple(out_height), (v_offset, v_offset),
+                        tuple(out_width), tuple(out_height), (offsets[0][1], offsets[1][1]),
                         tuple(tuple(pair) for pair in h_pos), tuple(h_col),
                         tuple(plane_base), stride, h_coef, v_coef)
 
@@ -370,10 +372,10 @@ def bases(picture, offsets=(0x230, 0x4F0, 0x010)):
 
 def natural_picture(rng, picture, width, height, tile_split, h_ratio, v_ratio,
                     h_offset, v_offset, h_coef, v_coef, order=None, stride=padded_stride(48),
-                    samples=natural_samples):
+                    samples=natural_samples, chroma_offsets=None):
     ref_base, plane_base = bases(picture)
     config = make_config(width, height, tile_split, h_ratio, v_ratio, h_offset, v_offset,
-                         ref_base, plane_base, stride, h_coef, v_coef)
+                         ref_base, plane_base, stride, h_coef, v_coef, chroma_offsets)
     check_rules(config)
     ctu_order = order(config) if order else raster_order(config)
     return model.Picture(config, samples(rng, config), ctu_order)
@@ -422,9 +424,15 @@ def case_edges(rng):
 
 
 def case_backpressure(rng):
-    # Random samples, so that a wrong horizontal tap shows in the outputs
+    # Random samples, so that a wrong horizontal tap shows in the outputs.
+    # Chroma starts 12 columns and 1 line in. In CTU rows 0 and 3 the Cr
+    # segment of CTU 0 then ends with columns 14 to 17, across a 16-byte
+    # word, and the luma segment of CTU 1 that follows it starts at column
+    # 62 on a line of the same retile bank, so the two write one bank back
+    # to back.
     return [natural_picture(rng, 0, 128, 256, 2, ONE, ONE, 0, 0, CATMULL_ROM,
-                            MITCHELL, samples=random_samples)], {}
+                            MITCHELL, samples=random_samples,
+                            chroma_offsets=(12 * ONE, ONE))], {}
 
 
 def case_two_pictures(rng):

@@ -19,6 +19,9 @@ module rcw_tb;
   // on exactly that edge.
   localparam int  RING_RECOVERY_EDGES = 3;
 
+  // clk edges from the release of rst_n until the core leaves reset
+  localparam int  CORE_RECOVERY_EDGES = 3;
+
   // Ring register addresses
   localparam logic [13:0] ID        = 14'h000;
   localparam logic [13:0] COMMIT    = 14'h001;
@@ -644,6 +647,38 @@ module rcw_tb;
     end
   endtask
 
+  // Release of rst_n, checked from the power-on reset on. No AXI4 valid or
+  // ready output may be high at an edge at which the core is still in
+  // reset, up to the third. BREADY is a registered output, so it rises at
+  // the first edge out of reset and must be high from the edge after.
+  bit reset_applied = 1'b0;
+  int release_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied = 1'b1;
+      release_edges = 0;
+    end else if (reset_applied) begin
+      if (release_edges <= CORE_RECOVERY_EDGES + 1) begin
+        release_edges = release_edges + 1;
+      end
+      check_release_outputs();
+    end
+  end
+
+  task automatic check_release_outputs();
+    if (release_edges <= CORE_RECOVERY_EDGES
+        && (ref_axi_awvalid !== 1'b0 || ref_axi_wvalid !== 1'b0 || ref_axi_bready !== 1'b0
+            || dsp_axi_awvalid !== 1'b0 || dsp_axi_wvalid !== 1'b0 || dsp_axi_bready !== 1'b0)) begin
+      fail($sformatf("AXI valid or ready output not low at edge %0d after rst_n rose, with the core in reset",
+                     release_edges));
+    end
+    if (release_edges > CORE_RECOVERY_EDGES + 1 && (ref_axi_bready !== 1'b1 || dsp_axi_bready !== 1'b1)) begin
+      fail($sformatf("BREADY not high at cycle %0d with the core out of reset (reference %b, display %b)",
+                     cycle, ref_axi_bready, dsp_axi_bready));
+    end
+  endtask
+
   always @(negedge clk) begin
     if (armed && core_reset && !rst_n && reset_edges > 0 && rec_ready) begin
       fail("rec_ready still high after the first edge of rst_n");
@@ -909,6 +944,14 @@ module rcw_tb;
   endtask
 
   task automatic run_backpressure();
+    int bottom_first;
+
+    // First beat of the bottom CTU row, which comes last
+    bottom_first = beats;
+    for (int index = ctus - 1; index >= 0 && ctu_y_of[index] == ctu_y_of[ctus - 1]; index--) begin
+      bottom_first = index * CTU_BEATS;
+    end
+
     u_backend.gap_percent = 20;
     set_slaves(60, 1, 80, 3000, 1500);
     program_picture(0, 1'b1, 1'b1);
@@ -916,6 +959,18 @@ module rcw_tb;
     for (int picture = 1; picture < pictures; picture++) begin
       program_picture(picture, 1'b0, 1'b1);
     end
+
+    // The bottom CTU row comes without gaps. Its flush at ratio 1.0 has six
+    // output lines a block row, so the vertical work paces the input and the
+    // line segments of consecutive blocks follow each other without a gap,
+    // the last Cr segment of CTU 0 and the first luma segment of CTU 1 among
+    // them.
+    fork
+      begin
+        wait_beats(bottom_first);
+        u_backend.gap_percent = 0;
+      end
+    join_none
 
     // Each master in turn meets its limit of bursts without a response. The
     // display master is held long enough, three times, for the stall to
@@ -1110,9 +1165,9 @@ module rcw_tb;
     repeat (RING_RECOVERY_EDGES) @(posedge ring_clk);
   endtask
 
-  // Error responses, a stray response on each master, a beat with a wrong
-  // block column, refused writes while a commit is pending, and a ring reset
-  // that clears that commit
+  // Error responses, a stray response on each master, a CTU of a tile column
+  // without CTUs, a beat with a wrong block column, refused writes while a
+  // commit is pending, and a ring reset that clears that commit
   task automatic run_errors();
     logic [31:0] data;
     logic [31:0] refused;
@@ -1124,8 +1179,8 @@ module rcw_tb;
     u_dsp.error_kind   = 1;
     u_dsp.error_first  = 2;
     u_dsp.error_period = 5;
-    u_backend.corrupt_beat = CTU_BEATS + 777;
-    u_backend.corrupt_mask = 68'h1 << 46;
+    u_backend.corrupt_mask[CTU_BEATS]       = 68'h1 << 66;
+    u_backend.corrupt_mask[CTU_BEATS + 777] = 68'h1 << 46;
 
     // Commits 1 and 2 are for pictures that never come. Commit 2 needs set 0,
     // which stays busy until picture 0 is done.
@@ -1156,6 +1211,17 @@ module rcw_tb;
     u_ring.write(PIC_SIZE, refused);
     u_ring.expect_read(PIC_SIZE, 32'hFFFF_FFFF, refused & read_mask(PIC_SIZE));
     u_ring.write(COMMIT, 32'h1);
+
+    // CTU 1 names tile column 1, which has no CTUs. It is still taken as the
+    // next CTU of tile column 0, and it sets ERR_ORDER.
+    stream(CTU_BEATS);
+    wait_beats(CTU_BEATS);
+    #(1100.0);
+    u_ring.expect_read(ERRORS, 32'h0000_0001, 32'h0000_0000);
+    stream(CTU_BEATS + 256);
+    wait_beats(CTU_BEATS + 256);
+    #(1100.0);
+    u_ring.expect_read(ERRORS, 32'h0000_0001, 32'h0000_0001);
 
     stream(beats);
     waited = 0;

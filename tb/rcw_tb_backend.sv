@@ -34,9 +34,8 @@ module rcw_tb_backend (
   int          gap         = 0;
   logic [67:0] beat        = '0;
 
-  // One beat can be sent with sideband bits inverted
-  int          corrupt_beat = -1;
-  logic [67:0] corrupt_mask = '0;
+  // Sideband bits to invert, by beat
+  logic [67:0] corrupt_mask [int];
 
   initial begin
     rec_valid     = 1'b0;
@@ -94,8 +93,8 @@ module rcw_tb_backend (
       rec_valid <= 1'b0;
     end else if (next < limit && next < count) begin
       beat = beats[next];
-      if (next == corrupt_beat) begin
-        beat = beat ^ corrupt_mask;
+      if (corrupt_mask.exists(next)) begin
+        beat = beat ^ corrupt_mask[next];
       end
       rec_valid     <= 1'b1;
       rec_pic_start <= beat[67];
