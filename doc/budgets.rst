@@ -202,7 +202,8 @@ In the kit's FF tables an RVT ``DFFHQNx1`` changes its output 35 to 45 ps
 after the clock, before the hold time ends, so hold buffers are expected on
 the address, data and enable inputs of every macro. After the global-route
 repair of route-12, 41 hold buffers drive SRAM inputs (grt-15), and 45 on
-the final database of route-16.
+the final database of route-16. On the RTL of ``e411ab1`` the global-route
+repair of route-18 put 184 hold buffers at SRAM inputs.
 
 3.4 Ports
 ---------

@@ -32,10 +32,15 @@ routing, DRC, LVS and IR drop. Its one open check is rtl, so the block is
 not signed off (Monowai-RCW verification, section 7). route-17, ``make
 signoff`` from an empty build folder with the same flow, repeated route-16
 to the digit and is the build of release 1.0 (``b970b03``), so the
-figures of route-16 hold for it. Synthesis that keeps every RTL
-flip-flop (``SYNTH_KEEP_FLOPS=1``) would close the rtl check, but its cells
-and macros take 58.7% of this core after the tree (grt-17y), over the
-layout check's 58%.
+figures of route-16 hold for it. These figures are those of release
+1.0's RTL. The RTL of ``e411ab1`` has no register that repeats another or
+holds a constant, and its synthesis keeps the same flip-flops with either
+setting of ``SYNTH_KEEP_FLOPS``. Its cells and macros take 52.7% of this
+core at the floorplan (synth-18). Its first build, route-18, reached the
+third ECO round with the tree at +10.15 ps, global route at -13.97 ps
+with 1,131 hold buffers, and detailed routing with 0 violations (router
+peak 31.7 GB), and was stopped in the third ECO round at -29.5 ps
+after the second round's route. Its final figures are not measured.
 
 2 Outline
 =========

@@ -32,6 +32,10 @@ leakage recovery, the final stage and the views. The sign-off run
 (``signoff run --record``) and the project's own scripts read its final
 database. The sign-off run ended in SIGNOFF FAIL with the rtl check open,
 so the block is not signed off (section 12). Each figure names its run.
+The figures are those of release 1.0's RTL. The RTL of ``e411ab1``, which
+closes the rtl check on its floorplan (rtl-18), keeps every port and the
+pin order, but no views have been built from it yet: its first build,
+route-18, was stopped in the third ECO round.
 
 2 Hand-off views
 ================
@@ -375,12 +379,14 @@ The limitations of the views and of the layout behind them are the
 following.
 
 * The design is not signed off. Release 1.0 (``b970b03``) is made from
-  route-17's build, and its release run ended in ``SIGNOFF FAIL rcw (not signed off): 28 passed; failed: rtl``. The
-  check leaves 17 outputs, 1,658 registers and 556 macro inputs not proved
-  equal to the RTL, because synthesis merged equal flip-flops and tied the
-  write-strobe flip-flops, which have no reset, to 1, and the check pairs
-  none of the RTL registers so removed. The gatesim and equiv checks pass
-  on the same netlist (Monowai-RCW verification, section 7.4).
+  route-17's build, and its release run ended in ``SIGNOFF FAIL rcw (not
+  signed off): 28 passed; failed: rtl``. The check leaves 17 outputs,
+  1,658 registers and 556 macro inputs not proved equal to the RTL,
+  because synthesis merged equal flip-flops and tied the write-strobe
+  flip-flops, which have no reset, to 1. The gatesim and equiv checks pass
+  on the same netlist (Monowai-RCW verification, section 7.4). The RTL of
+  ``e411ab1`` removes those registers and passes the rtl check on its
+  floorplan, but has no final database or views yet.
 * Setup at SS in ``func`` is met with a margin of only +1.0 ps in
   route-16's sign-off run. Hold is +31.3, +20.1 and +10.2 ps at SS, TT and
   FF in both modes. Timing models written from this layout carry that
