@@ -111,15 +111,18 @@ set_input_delay {*}$ring -min 0    [get_ports ring_rst_n]
 
 # Every ring_clk to clk path ends on the first stage of a synchronizer
 # (commit_req, snap_req) or on the active configuration sets, whose load
-# enable follows the synchronized commit_req while the shadow set is held. The
+# enable follows the synchronized commit_req while the shadow set is held.
+# The shadow set has no reset, and after a ring reset it can be written again
+# only a frame later, long after the core has seen commit_req fall. The
 # bound is the functional one, because the wires are the same.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Every clk to ring_clk path ends on the first stage of a synchronizer
-# (commit_ack, snap_ack) or on the status snapshot, which is held while the
-# synchronized snap_ack loads it
+# (commit_ack, snap_ack) or on the status snapshot, which changes only as
+# snap_ack rises and is held while snap_ack is high, whichever side resets,
+# so it is still while the synchronized snap_ack loads it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

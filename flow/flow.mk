@@ -178,7 +178,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_2_route.odb $(STAMPS)/fill
 # a session of their own: extract_parasitics drops the router's patches
 # from the database of the session it runs in, and route-11b's final
 # database, written by a stage that had extracted, lost every patch
-$(FLOW_DIR)/5_route.spef $(foreach round,eco eco2 eco3,$(FLOW_DIR)/5_$(round).spef): $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
+$(FLOW_DIR)/5_route.spef $(foreach round,eco eco2 eco3 eco4 eco5,$(FLOW_DIR)/5_$(round).spef): $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(STAMPS)/extract
 	DATABASE=$< SPEF=$@ $(OPENROAD) -log $(FLOW_DIR)/logs/$*_extract.log flow/extract.tcl
 
 # Timing ECO on the routed database: repair on extracted wires, with new
@@ -217,16 +217,20 @@ $(FLOW_DIR)/5_eco$(1).odb: $(FLOW_DIR)/5_eco$(1)_edit.odb $(STAMPS)/eco_route
 endef
 $(eval $(call eco_round,2,))
 $(eval $(call eco_round,3,2))
+$(eval $(call eco_round,4,3))
+$(eval $(call eco_round,5,4))
 
 # Leakage recovery swaps Vt on the last ECO round's database: ECO is the
-# number of rounds (3, 2, 1, or 0 for the fill stage's database). The final
+# number of rounds (0 for the fill stage's database, up to 5). The final
 # views come from its database.
 ECO ?= 3
 ROUTED_0 := 5_route
 ROUTED_1 := 5_eco
 ROUTED_2 := 5_eco2
 ROUTED_3 := 5_eco3
-ROUTED := $(FLOW_DIR)/$(or $(ROUTED_$(ECO)),$(error ECO is 0, 1, 2 or 3)).odb
+ROUTED_4 := 5_eco4
+ROUTED_5 := 5_eco5
+ROUTED := $(FLOW_DIR)/$(or $(ROUTED_$(ECO)),$(error ECO is 0 to 5)).odb
 eco: $(ROUTED)
 $(FLOW_DIR)/5_leak.odb: $(ROUTED) $(ROUTED:.odb=.spef) $(STAMPS)/leak
 	ROUTED=$(ROUTED) SPEF=$(ROUTED:.odb=.spef) $(OPENROAD) -log $(FLOW_DIR)/logs/5_leak.log flow/leakage.tcl

@@ -145,8 +145,10 @@ module rcw_axi_master
   // W credit
   // --------------------------------------------------------------------------
 
-  // A burst's data is taken only once its AW has been accepted at the port,
-  // so WVALID never leads AWVALID.
+  // A burst's data is taken once its command has entered the AW register or
+  // skid buffer, so neither WVALID nor AWVALID waits for the other channel's
+  // ready (AXI4 write transaction dependencies). Commands without a burst
+  // give no credit.
   logic [QUEUE_BITS:0] w_credit;
   logic [1:0]          w_skid_count;
   logic                wd_fire;
@@ -158,7 +160,7 @@ module rcw_axi_master
     if (rst) begin
       w_credit <= '0;
     end else begin
-      w_credit <= w_credit + {{QUEUE_BITS{1'b0}}, aw_fire} - {{QUEUE_BITS{1'b0}}, wd_fire & wd_last};
+      w_credit <= w_credit + {{QUEUE_BITS{1'b0}}, aw_push} - {{QUEUE_BITS{1'b0}}, wd_fire & wd_last};
     end
   end
 

@@ -204,11 +204,14 @@ module rcw_config
                         ref_resp_seen,
                         err_order};
 
+  // The handshake has no core reset: it follows the ring's request through
+  // a reset of the core alone, so the snapshot keeps its age limit and shows
+  // the cleared counters while rst_n is low, and snap_hold never changes
+  // while snap_ack is high. From any state at power-up it settles within
+  // two cycles of the synchronized request, which the ring's reset holds
+  // low.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_ack  <= 1'b0;
-      snap_hold <= '0;
-    end else if (snap_seen && !snap_ack) begin
+    if (snap_seen && !snap_ack) begin
       snap_ack  <= 1'b1;
       snap_hold <= {errors_word, pictures_word};
     end else if (!snap_seen) begin

@@ -317,8 +317,11 @@ module rcw_ring
   // Status snapshot
   // --------------------------------------------------------------------------
 
-  // The core holds snap_status from before it raises snap_ack until it sees
-  // snap_req low, so it is stable when the synchronized acknowledge arrives.
+  // The core loads snap_status as it raises snap_ack and holds it until it
+  // sees snap_req low, through a reset of either side, so it is stable when
+  // the synchronized acknowledge arrives. The core's side of the handshake
+  // has no core reset, so snapshots go on while rst_n is low and show the
+  // cleared counters.
   logic [31:0] status_pictures;
   logic [4:0]  status_sticky;
   logic [7:0]  status_dropped;

@@ -61,7 +61,7 @@ reason = "shadow set, held while a commit is pending and copied on the synchroni
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.snap_hold*"]
-reason = "status snapshot, held while snap_ack is high and loaded on the synchronized snap_ack"
+reason = "status snapshot, loaded as snap_ack rises and held while it is high whichever side resets, and taken on the synchronized snap_ack"
 
 [[crossing]]
 scheme = "reset"

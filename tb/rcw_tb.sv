@@ -1121,10 +1121,15 @@ module rcw_tb;
     finish_run(1, 1, 32'h0000_0000);
   endtask
 
-  // Ring reset while the frame that commits picture 1 is coming back
+  // Ring reset while the frame that commits picture 1 is coming back. Both
+  // slaves hold AWREADY low until they see WVALID, and raise WREADY only once
+  // they hold an address, so a master whose W beats wait for AWREADY never
+  // writes.
   task automatic run_ring_reset();
     logic [31:0] data;
     set_slaves(100, 10, 10, 0, 0);
+    u_ref.aw_waits_w = 1'b1;
+    u_dsp.aw_waits_w = 1'b1;
     program_picture(0, 1'b1, 1'b1);
     u_ring.wait_commit_free(2000);
     stream(beats);
@@ -1143,6 +1148,61 @@ module rcw_tb;
       fail($sformatf("PICTURES reads %08h after the ring reset", data));
     end
     finish_run(2, 2, 32'h0);
+    $display("ring_reset: %0d reference and %0d display bursts through slaves that wait for WVALID",
+             u_ref.responses, u_dsp.responses);
+  endtask
+
+  // rst_n alone, held for 8 us with the status of a finished run. Every read
+  // of PICTURES and ERRORS during the reset returns the value from before it
+  // or 0, never a mixture, and 0 once it starts 1 us or more after rst_n
+  // fell. Both clocks run and ring_rst_n stays high.
+  task automatic check_status_through_reset();
+    logic [31:0] before_pictures;
+    logic [31:0] before_errors;
+    logic [31:0] data_pictures;
+    logic [31:0] data_errors;
+    realtime     fell;
+    realtime     started;
+    int          late_reads;
+    u_ring.read(PICTURES, before_pictures);
+    u_ring.read(ERRORS, before_errors);
+    if (before_pictures == 32'h0 || before_errors == 32'h0) begin
+      fail("status is 0 before the reset, so its clearing cannot show");
+    end
+
+    #(0.37 * period_ns);
+    core_reset = 1'b1;
+    rst_n      = 1'b0;
+    fell       = $realtime;
+    late_reads = 0;
+    while ($realtime - fell < 8000.0) begin
+      started = $realtime;
+      u_ring.read(PICTURES, data_pictures);
+      u_ring.read(ERRORS, data_errors);
+      if (started - fell >= 1000.0) begin
+        late_reads = late_reads + 1;
+        if (data_pictures !== 32'h0 || data_errors !== 32'h0) begin
+          fail($sformatf("%0.1f ns into rst_n PICTURES reads %08h and ERRORS %08h, expected 0",
+                         started - fell, data_pictures, data_errors));
+        end
+      end else if ((data_pictures !== 32'h0 && data_pictures !== before_pictures)
+                   || (data_errors !== 32'h0 && data_errors !== before_errors)) begin
+        fail($sformatf("%0.1f ns into rst_n PICTURES reads %08h and ERRORS %08h, neither the values before (%08h, %08h) nor 0",
+                       started - fell, data_pictures, data_errors, before_pictures, before_errors));
+      end
+      #(290.0);
+    end
+    if (late_reads < 10) begin
+      fail($sformatf("only %0d status reads from 1 us into rst_n", late_reads));
+    end
+    @(negedge clk);
+    rst_n         = 1'b1;
+    writes_barred = 1'b1;
+    done_base     = pictures;
+    done_count    = 0;
+    check_status(0, 0, 32'h0);
+    $display("%s: %0d reads from 1 us into an 8 us rst_n returned 0, after %08h and %08h",
+             test, late_reads, before_pictures, before_errors);
   endtask
 
   // Asserted between edges once the node has taken the whole frame and five
@@ -1240,6 +1300,7 @@ module rcw_tb;
     u_dsp.send_stray(1000);
     finish_run(1, 3, 32'h0000_001F);
     $display("errors: %0d bad reference and %0d bad display responses", u_ref.bad_responses, u_dsp.bad_responses);
+    check_status_through_reset();
   endtask
 
   // --------------------------------------------------------------------------

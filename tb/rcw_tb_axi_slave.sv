@@ -49,6 +49,11 @@ module rcw_tb_axi_slave (
   bit    aborted_open  = 1'b0;
   bit    armed         = 1'b0;
 
+  // A slave that holds AWREADY low until it sees WVALID, and raises WREADY
+  // only while it holds an address, which AXI4 allows (AMBA AXI protocol
+  // specification, section A3.3.1)
+  bit    aw_waits_w    = 1'b0;
+
   // Responses to bursts at or above hold_address wait while hold_upper is set
   bit          hold_upper   = 1'b0;
   logic [39:0] hold_address = '0;
@@ -123,6 +128,11 @@ module rcw_tb_axi_slave (
   logic [68:0] aw_saved   = '0;
   bit          w_waiting  = 1'b0;
   logic [144:0] w_saved   = '0;
+
+  // W beats taken before the AW of their burst, in order, applied once the
+  // address arrives
+  logic [144:0] w_early [$];
+  int           w_early_most = 0;
 
   logic [3:0]  b_id   = 4'h0;
   logic [1:0]  b_resp = 2'b00;
@@ -303,6 +313,7 @@ module rcw_tb_axi_slave (
     b_due.delete();
     b_completes.delete();
     b_address.delete();
+    w_early.delete();
     w_beat        = 0;
     w_completes   = 0;
     outstanding   = 0;
@@ -498,12 +509,33 @@ module rcw_tb_axi_slave (
     end
   endtask
 
+  // A W beat is taken whether or not the AW of its burst has arrived. Beats
+  // that lead their AW wait in w_early.
   task automatic take_data();
+    if (aw_address.size() == 0 || w_early.size() > 0) begin
+      w_early.push_back({wdata, wstrb, wlast});
+      if (w_early.size() > w_early_most) begin
+        w_early_most = w_early.size();
+      end
+      if (w_early.size() > 2 * MAX_OUTSTANDING * 16) begin
+        fail("W beats far ahead of their AW");
+      end
+    end else begin
+      apply_data(wdata, wstrb, wlast);
+    end
+  endtask
+
+  task automatic apply_early();
+    logic [144:0] beat;
+    while (aw_address.size() > 0 && w_early.size() > 0) begin
+      beat = w_early.pop_front();
+      apply_data(beat[144:17], beat[16:1], beat[0]);
+    end
+  endtask
+
+  task automatic apply_data(input logic [127:0] wdata, input logic [15:0] wstrb, input logic wlast);
     logic [39:0] address;
     int          length;
-    if (aw_address.size() == 0) begin
-      fail("W beat before the AW of its burst");
-    end
     if ($isunknown({wstrb, wlast})) begin
       fail("W strobes or WLAST unknown");
     end
@@ -601,6 +633,7 @@ module rcw_tb_axi_slave (
 
       if (awvalid && awready) begin
         take_address();
+        apply_early();
       end
       if (wvalid && wready) begin
         take_data();
@@ -621,8 +654,13 @@ module rcw_tb_axi_slave (
   // --------------------------------------------------------------------------
 
   always @(negedge clk) begin
-    awready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
-    wready  <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+    if (aw_waits_w) begin
+      awready <= (wvalid === 1'b1) && aw_address.size() == 0;
+      wready  <= aw_address.size() > 0;
+    end else begin
+      awready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+      wready  <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+    end
 
     if (hold_chance > 0 && cycle >= hold_until && $urandom_range(hold_chance - 1) == 0) begin
       hold_until = cycle + $urandom_range(hold_max, hold_max / 4);
@@ -672,7 +710,7 @@ module rcw_tb_axi_slave (
   endfunction
 
   function automatic bit idle();
-    return aw_address.size() == 0 && b_due.size() == 0 && !b_drive;
+    return aw_address.size() == 0 && w_early.size() == 0 && b_due.size() == 0 && !b_drive;
   endfunction
 
   task automatic check_complete();
@@ -685,7 +723,8 @@ module rcw_tb_axi_slave (
       end
     end
     if (!idle()) begin
-      fail($sformatf("%0d bursts without data and %0d without response at the end", aw_address.size(), b_due.size()));
+      fail($sformatf("%0d bursts without data, %0d W beats without a burst and %0d bursts without response at the end",
+                     aw_address.size(), w_early.size(), b_due.size()));
     end
     if (!display && slot_index != slot_base.size()) begin
       fail($sformatf("headers written for %0d of %0d CTUs", slot_index, slot_base.size()));
