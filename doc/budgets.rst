@@ -44,12 +44,32 @@ lines of padding, which are part of the CTUs as sent and are counted above.
 Each master issues at most 32 bursts without a response (``OUTSTANDING`` in
 ``rcw_pkg``). A CTU of the reference copy takes at most 492 data words in 31
 bursts, plus the header, so it issues at most one burst every 1,536 / 32 = 48
-cycles. The 32 bursts then cover a response latency of about 1,536 cycles. At
-ratio 1.0 the display copy writes 64 luma and 64 chroma line segments per
-CTU, at least 128 bursts or one every 12 cycles, so the input keeps full rate
-up to a response latency of about 32 x 12 = 384 cycles. At ratio 4.0 the
-display copy writes 32 segments per CTU and has the same margin as the
-reference copy.
+cycles, and 32 bursts cover a response latency of 32 x 48 = 1,536 cycles
+less the master's own pipeline. At ratio 1.0 the display copy writes 64
+luma and 64 chroma line segments per CTU, at least 128 bursts, and at ratio
+4.0 it writes 32 segments per CTU.
+
+The latencies that each master covers were measured on the testbench with a
+fixed latency from the last W beat to BVALID, two pictures, no other
+back-pressure and samples that keep every reference CTU at its full 32
+bursts (``scripts/latency_limits.sh``). A latency is covered when every CTU
+keeps the time of the specification, section 8.1. The results are given in
+the following table.
+
+==========  =========  =================  ======================
+Ratio       Master     Latency covered    First latency missed
+==========  =========  =================  ======================
+1.0         display    397 cycles         398 cycles
+1.0         reference  1,795 cycles       1,796 cycles
+4.0         display    1,517 cycles       1,518 cycles
+4.0         reference  1,517 cycles       1,518 cycles
+==========  =========  =================  ======================
+
+The figures are those of the RTL of ``b5c2f70`` (run record latency-19).
+At ratio 1.0 the CTUs take about 1,800 cycles (specification, section 8.2),
+so the reference copy covers more there than at 4.0, and the display copy's
+128 bursts come about 14 cycles apart on average. Evenly spread, 32 of them
+would cover about 450 cycles, and 397 are covered.
 
 2 Storage
 =========

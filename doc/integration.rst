@@ -103,9 +103,13 @@ Clock         ``func``     ``shift``    Logic
 ============  ===========  ===========  ======================================
 
 The commit request and acknowledge and the snapshot request and acknowledge
-cross between the clocks through two-flop synchronizers. The shadow set and
-the status snapshot are held still while their request is pending, so they
-cross as qualified data. The SoC needs no phase relation between the clocks.
+cross between the clocks through two-flop synchronizers. The shadow set is
+held still while a commit is pending and has no reset. The status snapshot
+is loaded in the core as its acknowledge rises and held while the
+acknowledge is high. The core's side of the snapshot handshake has no reset,
+so it goes on while ``rst_n`` is asserted, and neither reset can change the
+snapshot while the ring node loads it. Both therefore cross as qualified
+data. The SoC needs no phase relation between the clocks.
 
 4 Clock insertion
 =================
@@ -187,10 +191,14 @@ from the mean at SS, 22.5 ps at TT and 19.3 ps at FF, against a limit of
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are asserted asynchronously and released through a two-flop
-synchronizer in the block. Every other register resets at a clock edge, so
-each clock must run while its reset is asserted. The testbench holds
-``rst_n`` for six ``clk`` cycles and ``ring_rst_n`` for three ``ring_clk``
-cycles, and no shorter reset has been tested.
+synchronizer in the block. Every other register with a reset resets at a
+clock edge, so each clock must run while its reset is asserted. A pulse of
+either reset of any length, with or without a clock edge while it is low,
+has the full effect of a reset, as long as it meets the minimum pulse width
+of the synchronizer flip-flops' asynchronous inputs, because the
+synchronizer holds the reset for three edges after the release. The
+testbench holds ``rst_n`` for six ``clk`` cycles or 8 us, and ``ring_rst_n``
+for three ``ring_clk`` cycles.
 
 6.2 Reset order
 ---------------
@@ -198,7 +206,8 @@ cycles, and no shorter reset has been tested.
 The two resets need no order between them, because the specification
 defines what each does alone (section 7). Each domain leaves reset three
 edges of its own clock after its reset input rises. ``rec_ready`` can rise
-at the next ``clk`` edge. The ring node drops the bytes that arrive before
+at the third ``clk`` edge, so the first beat is accepted at the fourth edge
+at the earliest. The ring node drops the bytes that arrive before
 the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, so the ring master
 waits three ``ring_clk`` cycles before it sends a frame. At power-on both
 resets are asserted with both clocks running, and every shadow register

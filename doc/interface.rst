@@ -39,8 +39,9 @@ Port              Dir   Bits   Function
 1.2 Reconstruction stream
 -------------------------
 
-The reconstruction stream is a valid and ready interface. Its fields are
-defined in the specification, section 2.
+The reconstruction stream is a valid and ready interface. Once ``rec_valid``
+is high, it stays high and the beat stays unchanged until ``rec_ready``
+takes it. The fields are defined in the specification, section 2.
 
 =================  ====  =====  ==============================================
 Port               Dir   Bits   Function
@@ -186,7 +187,8 @@ one tile column (``tile_split`` at or above the number of CTU columns),
 
 ``PICTURES`` and ``ERRORS`` are a snapshot of the core's counters and sticky
 bits (specification, section 6.3). The counters and sticky bits are 0 after
-``rst_n`` and clear only on ``rst_n``. The counters wrap. A ``ring_rst_n``
+``rst_n`` and clear only on ``rst_n``, and the snapshot shows them cleared
+within 1 us of ``rst_n`` falling. The counters wrap. A ``ring_rst_n``
 alone sets the snapshot to 0 until it is next renewed, which takes at most
 1 us, and leaves the counters in the core unchanged.
 
@@ -219,13 +221,15 @@ busy                                   of its parity is freed by the
                                        The first beat of its picture waits.
 A write response with nothing          Dropped, with ``ERR_REF_STRAY`` or
 outstanding                            ``ERR_DSP_STRAY`` set.
-A commit request seen in the first     Acknowledged without a copy and counted
-four cycles after ``rst_n`` ends       in commits dropped.
+A commit request raised before the    Acknowledged without a copy and counted
+fifth ``clk`` edge after ``rst_n``     in commits dropped, even if the core
+rises, or still pending on the ring    took it before the reset. A later
+side from before the reset             request is taken.
 A commit taken while ``ring_rst_n``    The whole shadow set is copied and
 is asserted                            counted in commits taken.
-A burst's AW and its first W beat      The W beat waits until the AW has been
-                                       accepted, so ``wvalid`` never rises
-                                       before the ``awvalid`` of its burst.
+A burst's AW and its W beats          The W beats can be offered before, with
+                                       or after the AW, and neither waits for
+                                       the other's ready.
 Bursts of one master without a         At most 32 are issued. A further burst
 response                               waits for a response.
 =====================================  ========================================

@@ -88,7 +88,9 @@ next beat of that tile column. Any other sideband field that differs from the
 expected value, a change of ``rec_tile`` inside a CTU, a CTU of a tile column
 that has already sent all of its CTUs, and ``rec_pic_start`` on any beat but
 the first of a picture or missing from that beat, set the sticky status bit
-``ERR_ORDER``. The beat is still processed at the expected position.
+``ERR_ORDER``. The beat is still processed at the expected position. After a
+CTU of a tile column that has already sent all of its CTUs, the writes and
+``pic_done`` of the picture and the next are undefined until ``rst_n``.
 
 The first beat of a picture is not accepted until a commit for that picture
 has been taken (section 6.2), so ``rec_ready`` stays low with that beat
@@ -194,7 +196,8 @@ and strides must be multiples of 16 bytes. Every byte of the three output
 planes is written exactly once per picture, and no byte outside them is
 written. Each write is an INCR burst of 1 to 16 beats of 16 bytes that stays
 within one output line and one 4 KiB page, with the strobes set for exactly
-the bytes that it writes.
+the bytes that it writes. Every beat of a display burst has at least one
+strobe set, and a burst writes one contiguous run of bytes.
 
 The writer produces one line segment for each output line of each CTU: the
 output columns of that line that the CTU's own input columns produce
@@ -213,16 +216,21 @@ cycle after every CTU of the picture is complete in both copies. Pictures
 complete in order, and the pulse of picture N comes after its last write
 response and before any pulse of picture N+1.
 
-``pic_done`` rises five cycles after the completion of the picture's last
-CTU reaches the scoreboard, or six when the previous picture's pulse came
-one cycle earlier, so two pulses are always separated by at least one low
-cycle. The picture size in CTUs is taken from the picture's set when its
+``pic_done`` rises 8 cycles after the handshake of the picture's last write
+response at the ports when that response is the reference master's, and 9
+when it is the display master's. Each CTU at the end of the picture that
+writes no display data adds one cycle to the second figure, and a pulse
+that would follow the previous picture's pulse in the next cycle waits one
+cycle, so two pulses are always separated by at least one low cycle. The
+latency therefore lies from 8 to 10 + k cycles for a picture whose last k
+CTUs write no display data. The picture size in CTUs is taken from the picture's set when its
 first beat is accepted.
 
 A response with BRESP other than OKAY, or with BID other than 0, sets the
 sticky bit ``ERR_REF_RESP`` or ``ERR_DSP_RESP`` and still counts. A response
 that arrives with no burst outstanding sets ``ERR_REF_STRAY`` or
-``ERR_DSP_STRAY`` and is dropped.
+``ERR_DSP_STRAY`` and is dropped. A stray response also sets ``ERR_REF_RESP``
+or ``ERR_DSP_RESP`` when its BRESP or BID is wrong.
 
 6 Configuration and status
 ==========================
@@ -247,7 +255,10 @@ Every byte leaves on ``ring_o_*`` exactly two cycles after it arrives. The
 node sends byte 0 on as the hop count minus one (modulo 256). A frame that
 arrives with a hop count of 0 is addressed to this node. For a read, the node
 replaces the data bytes with the register and sets the acknowledge bit. For a
-write, it writes the register and sets the acknowledge bit. A write that is
+write, it writes the register and sets the acknowledge bit. A write is
+accepted or refused as byte 2 arrives, and takes effect at the ``ring_clk``
+edge after byte 6 arrives, where a write of 1 to ``COMMIT`` raises the
+request. A write that is
 refused, and any access to an unmapped address, leaves the frame unchanged
 apart from the hop count, so its acknowledge bit stays 0. Every other frame
 passes unchanged apart from the hop count.
@@ -269,7 +280,8 @@ has been taken. The set is free again after the picture's ``pic_done``.
 
 The status registers on the ring side are a snapshot of the core's status,
 renewed by a request and acknowledge handshake that repeats while
-``ring_rst_n`` is high. A snapshot is at most 1 us old.
+``ring_rst_n`` is high, whether or not ``rst_n`` is asserted. A snapshot is
+at most 1 us old.
 
 6.4 Registers
 -------------
@@ -284,7 +296,7 @@ Monowai-RCW interface, section 3.
   lie from 16,384 (1.0) to 65,536 (4.0), and ``OW_0`` is at most 1,920 and
   ``OW_1`` at most 960.
 * Every output position lies inside its tile column or plane:
-  ``X_t <= p_k <= (L_t + 1) * 2^14 - 1`` and ``q_j <= Hc * 2^14 - 1``.
+  ``X_t * 2^14 <= p_k <= (L_t + 1) * 2^14 - 1`` and ``q_j <= Hc * 2^14 - 1``.
 * ``H_POS_T1`` is at or right of ``X_1``, and output ``K_1 - 1`` lies left of
   ``X_1``, so that each tile column's first output is its own.
 * ``ref_base`` is a multiple of 8 KiB, and plane bases and strides are
@@ -297,22 +309,28 @@ Monowai-RCW interface, section 3.
 synchronously to their own clocks. ``rec_ready`` falls at the first ``clk``
 edge with ``rst_n`` low, and the rest of the core enters reset one edge
 later, so no beat is accepted by logic in reset. The AXI4 valid and ready
-outputs and ``ring_o_valid`` fall as soon as their reset is asserted.
+outputs and ``ring_o_valid`` fall as soon as their reset is asserted. A pulse
+of ``rst_n`` or ``ring_rst_n`` of any length, with or without a clock edge
+while it is low, has the full effect of a reset, as long as it meets the
+minimum pulse width of the synchronizer flip-flops' asynchronous inputs.
 
 Each domain leaves reset three edges of its own clock after its reset input
 rises: two in the reset synchronizer and one in the core reset register.
-``rec_ready`` can rise at the next edge. The ring node acts on bytes that
+``rec_ready`` can rise at the third edge, so the first beat is accepted at
+the fourth edge at the earliest. The ring node acts on bytes that
 arrive at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises and later,
 and drops earlier ones, so the ring master waits three ``ring_clk`` cycles
 before it sends a frame.
 
 A ``rst_n`` alone aborts the pictures in flight and clears both active sets,
-the scoreboard, the counters and the sticky bits. The shadow set is kept. The
-SoC must reset each master's fabric port together with ``rst_n``. A commit
-request that the core's synchronizer presents in the first four cycles
-after the core leaves reset is acknowledged without being copied and
-counted as dropped, because it may have been made for a picture that the
-reset aborted. Software reads ``PICTURES`` and ``ERRORS`` after a reset and
+the scoreboard, the counters and the sticky bits, and the status snapshot
+shows them cleared within 1 us. The shadow set is kept. The SoC must reset
+each master's fabric port together with ``rst_n``. A commit request raised
+before the fifth ``clk`` edge after ``rst_n`` rises, or still pending on the
+ring side from before the reset, is acknowledged without a copy and counted
+as dropped, even if the core took it before the reset, because it may have
+been made for a picture that the reset aborted. A later request is taken.
+Software reads ``PICTURES`` and ``ERRORS`` after a reset and
 commits again.
 
 A ``ring_rst_n`` alone clears the ring node, a pending commit request and the
@@ -361,7 +379,9 @@ The input stage holds up to three beats behind the registered ``rec_ready``.
 With the back end offering a beat in every cycle, beat i of a picture is
 accepted at the port at ``P_i = max(P_{i-1} + 1, F_{i-3} + 1)``, where
 ``F_i`` is the cycle at which beat i is handed on, so the port runs up to
-three beats ahead of the scalers when they idle.
+three beats ahead of the scalers when they idle. A beat that finds the input
+stage idle is handed on two cycles after the port accepts it
+(``F_i = P_i + 2``).
 
 The time of a CTU runs from the acceptance at the port of its first beat to
 that of the first beat of the next CTU in input order. For the last CTU of

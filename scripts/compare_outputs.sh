@@ -32,37 +32,10 @@ fail() {
   exit 1
 }
 
-json() {
-  python3 -c "import json, sys; data = json.load(open(sys.argv[1])); $2" "$1"
-}
+source scripts/bench_setup.sh
 
-# ----------------------------------------------------------------------------
-# Tools and bench
-# ----------------------------------------------------------------------------
-
-command -v verilator > /dev/null || fail "verilator is not on PATH"
-command -v python3 > /dev/null   || fail "python3 is not on PATH"
-
-# build/ may be a link out of the repository, so the path is checked as given
-case "$(realpath -m -s "$work")/" in
-  "$root"/*) fail "the work folder $work is inside the repository" ;;
-esac
-case "$(realpath -m "$work")/" in
-  "$(pwd -P)"/*) fail "the work folder $work is inside the repository" ;;
-esac
-mkdir -p "$work"
-work=$(realpath "$work")
-
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cells" ] || fail "$cells does not exist (clock gate cell model)"
-
-mapfile -t bench < <(json design.json 'print("\n".join(data["bench"]["files"]))')
-mapfile -t bench_inc < <(json design.json 'print("\n".join("-I" + d for d in data["bench"]["inc"]))')
-timescale=$(json design.json 'print(data["bench"].get("timescale") or "1ns/1ps")')
-period=$(json design.json 'print(data["clocks"][0]["period_ns"])')
-models=(tb/models/*.v)
 monitor=(tb/checks/rcw_trace_axi.sv tb/checks/rcw_trace.sv)
-for file in "${bench[@]}" "${models[@]}" "${monitor[@]}"; do
+for file in "${monitor[@]}"; do
   [ -f "$file" ] || fail "$file does not exist"
 done
 
@@ -111,6 +84,8 @@ echo "compare: seed $seed (+verilator+seed+$seed) on both sides"
 # Both sides get the same bench, models and monitor, and each its own RTL
 # list. Verilator's default C++ optimisation is kept, because a build of the
 # same sources at -O0 wrote a wrong display address in the workload run.
+# The reset cell model is read ahead of the kit's library, so Verilator
+# drops the kit's model of that cell as a duplicate.
 build() {
   local folder=$work/$1
   local rtl=()
@@ -126,7 +101,7 @@ build() {
     verilator --binary --timing --timescale "$timescale" -Wno-fatal \
       --build-jobs 2 --prefix Vrcw_tb --Mdir "$folder/obj" -o rcw_tb \
       "${inc[@]}" "${bench_inc[@]/#-I/-I$root/}" \
-      -v "$cells" "${models[@]/#/$root/}" "${rtl[@]}" \
+      "$root/$reset_cell" -v "$cells" "${models[@]/#/$root/}" "${rtl[@]}" \
       "${bench[@]/#/$root/}" "${monitor[@]/#/$root/}"
   ) > "$folder/build.log" 2>&1
 }
@@ -148,10 +123,14 @@ for side in old new; do
   elif [ ! -x "$work/$side/obj/rcw_tb" ]; then
     echo "compare: the $side build left no executable"
     status=1
+  elif ! grep -q "MODDUP: $cells:.*'DFFASRHQNx1_ASAP7_75t_R'" "$log" \
+      || ! grep -q "$root/$reset_cell:[0-9:]* \.\.\. Location of original declaration" "$log"; then
+    echo "compare: the kit's DFFASRHQNx1_ASAP7_75t_R model was not displaced in the $side build (log in $log)"
+    status=1
   fi
 done
 [ "$status" -eq 0 ] || fail "a build failed"
-echo "compare: built both sides in $((SECONDS - start)) s"
+echo "compare: built both sides in $((SECONDS - start)) s, with $reset_cell for the kit's DFFASRHQNx1_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
 # Bench runs
