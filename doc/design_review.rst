@@ -155,9 +155,9 @@ the decision and the covering run.
    * - 17
      - A commit pending during a core-only reset is taken after the reset, so
        every later picture is one commit behind.
-     - A request seen in the first four cycles after ``rst_n`` is
-       acknowledged without a copy and counted as dropped. Software commits
-       again.
+     - A request raised before the fifth ``clk`` edge after ``rst_n``
+       rises, or still pending from before the reset, is acknowledged
+       without a copy and counted as dropped. Software commits again.
      - ``reset``
    * - 18
      - ``rec_ready`` gated by the asynchronous reset can fall inside the
