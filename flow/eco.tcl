@@ -77,15 +77,37 @@ eco_summary "routed"
 # What each net and cell is before the edits
 # ----------------------------------------------------------------------------
 
-# A net's signature is its pins with their cells' masters and places. A net
-# whose signature changes, or a new one, is routed again.
+# A Vt swap keeps a cell's footprint, so its nets keep their wires and the
+# cell its place. On route-19 the first round rerouted 1,471 nets, most of
+# them only for swaps, and 269 of its 534 resized cells sat in the channel
+# between two macros, where the route ended with 462 violations.
+source flow/footprint.tcl
+set layout_keys [dict create]
+proc layout_key {master} {
+  global layout_keys
+  set name [$master getName]
+  if {![dict exists $layout_keys $name]} {
+    set key $name
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} {
+      set regular [[ord::get_db] findMaster ${stem}R]
+      if {$regular ne "NULL" && [footprint $master] eq [footprint $regular]} {
+        set key $stem
+      }
+    }
+    dict set layout_keys $name $key
+  }
+  return [dict get $layout_keys $name]
+}
+
+# A net's signature is its pins with their cells' footprints and places. A
+# net whose signature changes, or a new one, is routed again.
 set block [ord::get_db_block]
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                    [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                    [layout_key [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [list [$bterm getName]]
@@ -101,8 +123,10 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_signature $net]
 }
 set masters_before [dict create]
+set keys_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set keys_before [$inst getName] [layout_key [$inst getMaster]]
 }
 
 # ----------------------------------------------------------------------------
@@ -172,12 +196,13 @@ foreach round {1 2} {
 hold_fix::reset_round 10
 puts "eco shift: removal and hold SS [eco_worst min SS] ps, TT [eco_worst min TT] ps, FF [eco_worst min FF] ps"
 
-# Only new and resized cells are legalized; the rest keep their places
+# Only new cells and cells with a new footprint are legalized; the rest
+# keep their places
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name]} { continue }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { continue }
+  if {![dict exists $keys_before $name]} { continue }
+  if {[dict get $keys_before $name] ne [layout_key [$inst getMaster]]} { continue }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -212,15 +237,19 @@ foreach net [$block getNets] {
 }
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     incr added
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     incr resized
+    if {[dict get $keys_before $name] eq [layout_key [$inst getMaster]]} {
+      incr swapped
+    }
   }
 }
-puts "eco: $added cells added, $resized resized, $changed nets changed, $created nets created"
+puts "eco: $added cells added, $resized resized ($swapped of them Vt swaps in place), $changed nets changed, $created nets created"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_$eco_name.rpt
 

@@ -85,12 +85,12 @@ $(STAMPS)/fill: flow/setup.tcl flow/fill.tcl flow/antenna_fill.tcl FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/extract: flow/setup.tcl flow/extract.tcl FORCE ; $(stamp)
-$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
+$(STAMPS)/eco: flow/setup.tcl flow/parasitics.tcl flow/eco.tcl flow/footprint.tcl flow/hold_fix.tcl flow/buffer_chain.tcl constraints/func.sdc FORCE ; $(stamp)
 $(STAMPS)/eco_route: flow/setup.tcl flow/eco_route.tcl flow/antenna_fill.tcl FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(ROUTE_THREADS) iterations $(ROUTE_ITERATIONS) antenna rounds $(ANTENNA_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/leak: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/leakage.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(STAMPS)/leak: flow/setup.tcl flow/parasitics.tcl flow/mode.tcl flow/leakage.tcl flow/footprint.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(filter-out FORCE,$^); echo "eco $(ECO)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
