@@ -32,10 +32,12 @@ leakage recovery, the final stage and the views. The sign-off run
 (``signoff run --record``) and the project's own scripts read its final
 database. The sign-off run ended in SIGNOFF FAIL with the rtl check open,
 so the block is not signed off (section 12). Each figure names its run.
-The figures are those of release 1.0's RTL. The RTL of ``e411ab1``, which
-closes the rtl check on its floorplan (rtl-18), keeps every port and the
-pin order, but no views have been built from it yet: its first build,
-route-18, was stopped in the third ECO round.
+The figures are those of release 1.0's RTL. The current RTL
+(``b5c2f70``) keeps every port and the pin order. Its views come from
+route-19 (``cc2101a`` with one ECO round), whose sign-off run passed every
+check but setup at SS in ``func``, 36.0 ps short (section 12). Where
+route-19 measured a figure of this document, it is given beside
+route-16's.
 
 2 Hand-off views
 ================
@@ -356,6 +358,8 @@ Rail    Drop         Run
 ======  ===========  =============================================
 VDD     2.39%        route-16 sign-off
 VSS     2.18%        route-16 sign-off
+VDD     2.34%        route-19 sign-off
+VSS     2.18%        route-19 sign-off
 ======  ===========  =============================================
 
 The figure assumes that every strap is fed at four points 48 um apart, at
@@ -366,7 +370,7 @@ joins the M1 and M2 rails with one V1 cut per 0.54 um of rail in place of
 full via arrays (Monowai-RCW floorplan and clocking, section 5), and the
 figures above were measured with that grid. route-16's sign-off run gave
 71.43 mW for the whole block at TT on the testbench's sustained workload,
-an estimate for the same reason.
+and route-19's 70.22 mW, estimates for the same reason.
 
 11 Outline, pins and keep-outs
 ==============================
@@ -387,24 +391,13 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. Release 1.0 (``b970b03``) is made from
-  route-17's build, and its release run ended in ``SIGNOFF FAIL rcw (not
-  signed off): 28 passed; failed: rtl``. The check leaves 17 outputs,
-  1,658 registers and 556 macro inputs not proved equal to the RTL,
-  because synthesis merged equal flip-flops and tied the write-strobe
-  flip-flops, which have no reset, to 1. The gatesim and equiv checks pass
-  on the same netlist (Monowai-RCW verification, section 7.4). The RTL of
-  ``e411ab1`` removes those registers and passes the rtl check on its
-  floorplan, but has no final database or views yet.
-* Setup at SS in ``func`` is met with a margin of only +1.0 ps in
-  route-16's sign-off run. Hold is +31.3, +20.1 and +10.2 ps at SS, TT and
-  FF in both modes. Timing models written from this layout carry that
-  margin.
-* route-16 failed the routing, drc, lvs, slack, clocks, electrical and
-  record checks only because their rows in the pending list had nothing
-  left under them, and those rows have been removed. Every other item of
-  these checks passed. No pin is over the slew or capacitance limit (worst
-  slew 319.1 ps at SS against 320 ps), and the clock slew is 38.7 ps at TT.
+* The design is not signed off. On route-19 (``cc2101a``, RTL of
+  ``b5c2f70``, one ECO round) setup at SS in ``func`` misses by 36.0 ps on
+  106 endpoints, and every other check of the sign-off passes. Timing
+  models written from this layout carry that miss at SS. Setup is met at
+  TT and FF, and hold is at least +10.0 ps at every corner in both modes.
+* No pin is over the slew or capacitance limit (worst slew 319.8 ps at SS
+  against 320 ps), and the clock slew is 45.1 ps at TT.
 * The SRAM macros have a typical view only, so every figure of a path
   through an SRAM is an estimate.
 * The timing models describe ``func`` alone, with ``scan_en`` and
@@ -421,5 +414,5 @@ following.
   abstract-based check passes.
 * The platform's SRAM macros have no layout, so their cells in the GDS are
   empty.
-* The drc check runs the deck on a sample of the die's windows (118 of 589
-  on route-16). The other windows have not been checked.
+* The drc check runs the deck on a sample of the die's windows (118 of
+  589). The other windows have not been checked.

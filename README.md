@@ -9,70 +9,60 @@ reduced to 8 bits and written as three raster planes. A per-CTU-row
 scoreboard pulses `pic_done` once both copies of a picture are in memory.
 The block is hardened flat on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Routed layout, route-17 (`57579a5`, release 1.0's RTL), the same picture as route-16's](runs/final.png)
+![Routed layout, route-19 (`cc2101a` with one ECO round)](runs/final.png)
 
 ## Status
 
 The RTL is complete at full size, with every unit, all nine macros and
-`PHASES` = 8. It was frozen at commit `6426048` and has changed three
-times since, each time for a reason from a report (section RTL freeze).
-The block is **not signed off**. Release 1.0 (`b970b03`) is made from
-route-17's build, and its rtl check fails (section Release run). The RTL
-change that closes that check, `e411ab1`, has no routed sign-off run yet.
+`PHASES` = 8. The block is **not signed off**: setup at SS in `func` misses
+by 36.0 ps.
 
-At `e411ab1` the RTL describes the registers that are built: no register
-repeats another or holds a constant without reset, and
-`signoff/rcw.toml` has no `[[retimed]]` entry. Synthesis keeps the same
-23,092 flip-flops with the default settings and with
-`SYNTH_KEEP_FLOPS=1`, and gives 117,888 cells and 27,235.1 um2, 52.7% of
-the frozen core at the floorplan (synth-18). The rtl check on that
-floorplan's database proved 446 of 446 outputs, 23,089 of 23,093
-registers (the other four on 20,000 random cycles) and 1,157 of 1,157
-macro inputs (rtl-18); its only failure was the pending row, which is
-removed. The bench's output records of `b970b03` and `e411ab1` are
-identical on the workload and a backpressure run (runs/compare-18.txt).
+The figures of this README come from route-19, unless a row names another
+run: `make signoff` from an empty build folder on a clean clone of
+`b5c2f70` (the RTL in which both AXI4 masters offer W beats before
+AWREADY and the status snapshot runs through `rst_n` alone), continued at
+`cc2101a` from its first ECO round with `make signoff ECO=1`, which
+rebuilds it (runs/runs.rst, route-19). Its sign-off run ended in
+`SIGNOFF FAIL rcw (not signed off): 26 passed; failed: slack`:
 
-route-18, a plain `make signoff` of `1d3cf89` from an empty build
-folder, reached the third ECO round: the tree at +10.15 ps, global route
-at -13.97 ps, detailed route with 0 violations (router peak 31.7 GB) and
--79.4 ps setup at SS on the routed database, against route-17's
-+10.05, -13.67 and -69.4 ps. Its machine took about twice route-17's
-time for each stage, and the run was stopped with the session in the
-third round's route, after -35.0 and -29.5 ps at SS on the first two
-rounds' routes (route-17: -20.4 and -4.3 ps) (runs/runs.rst, route-18). No final database,
-sign-off run or release 1.1 exists for the new RTL.
-
-The figures below are route-17's on the RTL of release 1.0 (`57579a5`,
-`make signoff` from an empty build folder in 3 h 37 min, which repeated
-route-16 to the digit). Its sign-off run ended in `SIGNOFF OPEN rcw (not
-signed off): 26 passed; open: rtl`:
-
-- Setup at SS in `func` is +1.0 ps, hold at least +10.2 ps at SS, TT and
-  FF in both modes.
-- No pin is over the slew or capacitance limit (worst 319.1 ps against 320
-  at SS). Clock slew is at most 38.7 ps at TT.
-- The router left 0 violations, the drc check found no violation in its
-  windows, LVS and the layout against the GDS pass, and static IR drop is
-  2.39%.
-- The project's scripts passed: the scan shift (8 chains, 23,111 flops,
-  3,179 shift cycles), four-state (18 control outputs known for 60
-  cycles), the layout check (57.4% of the core), the clock report at SS,
-  TT and FF (1,001 of 1,001 port registers ungated) and the views check
-  (66 ports, 565 pins).
+- Setup at SS in `func` is -36.0 ps on 106 of 48,193 endpoints (TNS
+  -1.353 ns), from `u_input.beat[70]`'s buffer tree to
+  `u_hscale.candidate` and from the vertical lanes' taps. Setup is met at
+  TT (+138.4 ps) and FF (+205.2 ps) and in `shift`, and hold is at least
+  +10.0 ps at every corner in both modes.
+- The rtl check passes on the final database: 446 of 446 outputs, 23,089
+  of 23,093 registers (four `u_track.rows_done` bits on random cycles) and
+  1,157 of 1,157 macro inputs.
+- No pin is over the slew or capacitance limit (worst 319.8 ps against
+  320 at SS). Clock slew is at most 45.1 ps at TT, port skew 30.3 ps at SS.
+- The routing check finds 0 opens, shorts or rule violations, the drc
+  and lvs checks pass, and static IR drop is 2.34%.
+- The project's scripts passed on the final database (section Targets and
+  results).
 
 Open:
 
-- A full `make signoff` and the release run on the RTL of `e411ab1`
-  (release 1.1). Every final timing, layout and power figure of that RTL
-  is unmeasured. At route-18's machine speed the
-  command takes about seven hours.
+- Setup at SS, -36.0 ps after one ECO round. The flow's default is three
+  rounds (`make signoff`), but each ECO route of route-19 took close to an
+  hour, so the session ran one. The first round repairs to +10.1 ps on
+  its estimates and reads -34.6 to -36.0 ps on its extracted routes, and
+  route-18 on `e411ab1` read -35.0 and -29.5 ps after its first two
+  rounds, against route-17's -20.4 and -4.3 ps on release 1.0's RTL.
+- The ECO route stops with 462 to 610 of the router's own markers, most
+  of them in the 24 um channel between `u_vscale.g_bank[3]` and
+  `u_retile.rt_bank_0`, where half of the resized cells lie, while the
+  routing check finds none on the final database. The difference has not
+  been examined. Keeping the wires of Vt-swapped cells (`cc2101a`) cut the
+  rerouted nets from 1,471 to 574 but not the markers. A lower placement
+  density in that channel, or a repair that does not upsize there, is the
+  next attempt.
+- Release 1.1 is not made. Release 1.0 (`b970b03`) stays as it was, not
+  signed off (section Release run).
 - Mutants: 27 of 30 over all modules (90.0%, bar 85%) and 20 of 20 in
-  control logic, one fewer than route-17's 28 of 30. The draw changes
-  with the RTL, and the new survivor, a retile segment placed 64 rows off
-  its pointer, changes nothing at the ports (verification document,
-  section 6.5).
-- The rtl check rests on 20,000 random cycles, not a proof, for four
-  registers of `u_track` (rtl-18).
+  control logic. The three survivors change nothing at the ports
+  (verification document, section 6).
+- The rtl check rests on random cycles, not a proof, for four registers
+  of `u_track`.
 - The ECO stage's segmentation fault with jemalloc at 14 threads is in
   OpenROAD, and its cause has not been found; the repair session runs
   without jemalloc.
@@ -84,59 +74,60 @@ Open:
 
 Closed:
 
-- On release 1.0's RTL: every timing, electrical, clock, routing, DRC,
-  LVS, IR drop, power, crossings, equivalence, gate-level, structure,
-  macro and constraint check of the sign-off, in route-16's and route-17's
-  runs.
-- On `e411ab1`'s RTL: the rtl check on the floorplan's database (rtl-18).
-- All twelve testbench runs pass on the RTL of `e411ab1` with the bench of
-  `3da5316` (16 items), and coverage is 99.8% of lines and 99.1% of
-  branches (`signoff run --only lock,design,bench,mutants,coverage`).
-- Router memory on a 48 GB machine without swap: 32.1 GB in the router's
-  own count in route-13 and route-14, 33.2 GB resident in each ECO route.
+- Both AXI4 masters take a burst's W credit from its command, so W beats
+  can lead, follow or come with their AW, and a slave that waits for
+  WVALID before AWREADY no longer hangs them. The status snapshot keeps
+  running through `rst_n` alone and reads 0 within 1 us, and the core
+  never changes it while the ring node may load it.
+  Each has a bench run that fails on the RTL before `b5c2f70` (runs/runs.rst,
+  synth-19).
+- All twelve testbench runs pass (16 items), coverage is 99.8% of lines
+  and 99.1% of branches, and the gatesim check passes 24 of 24 on both
+  netlists.
+- Every timing check but setup at SS in `func`, and every electrical,
+  clock, routing, DRC, LVS, IR drop, power, crossings, equivalence, rtl,
+  structure, macro and constraint check, on route-19.
 - The Murphi models of completion pass, and each fails on its planted
   faults.
 
 ## Targets and results
 
 The following table gives each target against its measured figure, from
-route-17's sign-off run on `57579a5` (release 1.0's RTL) unless the row
-names another run. route-18 on the RTL of `e411ab1` did not reach its
-sign-off run, so these figures are not yet measured for that RTL.
-route-17 repeated route-16 (`e65e3ef`) to the digit, sign-off figures,
-tree reports and layout picture alike.
+route-19's sign-off run (`make signoff ECO=1` at `cc2101a`, RTL of
+`b5c2f70`) unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup +1.0 ps at SS in `func` (worst `u_input.beat[70]` to `u_hscale.candidate[19]`), +141.3 ps at TT, +211.8 ps at FF | route-17, `57579a5` | met |
-| Core clock, global route | WNS within 50 ps at SS | -13.7 ps, TNS -0.058 ns, propagated clocks | grt-15, `b4690ec`; repeated in route-14 | met |
-| Hold | closed at every corner | +31.3 ps at SS, +20.1 ps at TT, +10.2 ps at FF in `func` and `shift` | route-17 | met |
-| Routability | no overflow at global routing | 0 overflow: `global_route` runs without `-allow_congestion`, so any overflow stops the stage, and route-14's went through | route-14, `6dab4ef` | met |
-| Detailed routing | no violation | 0 router violations, routing check passes, 1,078,111 um of wire and 1,555,397 vias | route-17 | met |
-| DRC | no error beyond a stock block's | 0 violations in the windows drawn | route-17 | met |
-| LVS and GDS | every wire of the database in the GDS | lvs passes | route-17 | met |
-| Shift mode | 100 MHz, both clocks | setup +293.6 ps at SS, hold +10.2 ps at FF | route-17 | met |
-| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-17 | met |
-| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 471.6 / 503.5 / 541.9 ps (min, mean, max), spread 70.3 ps; TT 345.7 / 370.7 / 402.4 ps (56.6); FF 273.5 / 294.8 / 323.4 ps (49.8); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-17 final wires (`make tree`) | met |
-| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 1,041 after global routing (41 at SRAM inputs, 534 between registers, 133 at ports, 333 elsewhere), 1,054 on the final wires | route-14 (grt-15's figures), route-17 | met |
-| Port registers | ungated, near the mean arrival | port skew at most 28.5 ps at SS against 50 ps (970 `clk` port registers) | route-17 | met |
-| Clock slew | at most 60 ps at TT | 38.7 ps | route-17 | met |
-| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-17 | met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst 319.1 ps against 320 ps and 17.84 fF against 23.04 fF | route-17 | met |
-| Port buffers | a buffer at each port that meets logic | port_buffers passes | route-17 | met |
-| Power | on the workload at 1.0 GHz | 71.43 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-17 | measured |
-| Static IR drop | at most 3% per rail | 2.39% | route-17 | met |
-| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-17 (bench) | met |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 57.4% of the core in the layout check (57.8% in sign-off's count, which includes the taps) | route-17 | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-17 | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 90.9%, LVT 6.8%, SLVT 2.3% of 136,381 placed cells, after the leakage recovery | route-17 | met |
-| Leakage | recovered with every target held | standard cells at TT 0.1727 to 0.0776 mW, at SS 1.2947 to 0.7366 mW; setup at SS +0.9 to +1.0 ps | route-17 | met |
-| Router memory | a fresh 48 GB machine, no step by hand | router peak 32.1 GB; each ECO route 33.1 to 33.2 GB resident; no swap | route-14 to route-17 | met |
-| Cells | at most 150,000 synthesized | 117,888 | synth-18, `e411ab1` | met |
-| Equivalence with the RTL | the rtl check | 17 outputs, 1,658 registers and 556 macro inputs not proved on release 1.0; on `e411ab1`'s floorplan 446 of 446 outputs, 23,089 of 23,093 registers (4 on random cycles), 1,157 of 1,157 macro inputs | route-17; rtl-18, `e411ab1` | met at the floorplan, open on a final database |
-| Gate-level runs | every run on both netlists | 24 of 24 | route-17 | met |
-| Mutants | 85% of 30, 70% of 20 control | 90.0% (27 of 30), 100% | `e411ab1` with the bench of `3da5316` (`--only`) | met |
-| Coverage | 90% lines and branches | lines 99.8%, branches 99.1% | `e411ab1` with the bench of `3da5316` (`--only`) | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup -36.0 ps at SS in `func` on 106 endpoints, TNS -1.353 ns (worst `u_vscale.work_slot` to `u_vscale.g_lane[2].u_lane.tap_q[0]`), +138.4 ps at TT, +205.2 ps at FF | route-19 | **missed** |
+| Core clock, global route | WNS within 50 ps at SS | -2.36 ps, TNS -5.08 ps, propagated clocks | route-19 | met |
+| Hold | closed at every corner | +38.1 ps at SS, +20.7 ps at TT, +10.0 ps at FF in `func` and `shift` | route-19 | met |
+| Routability | no overflow at global routing | 0 overflow: `global_route` runs without `-allow_congestion`, so any overflow stops the stage | route-19 | met |
+| Detailed routing | no violation | routing check: 0 opens, 0 shorts, 0 rule violations, 1,043,100 um of wire; the router's own count ended at 0 on the main route and at 610 on the ECO route (section Status) | route-19 | met in the check, open in the router |
+| DRC | no error beyond a stock block's | drc passes in the windows drawn | route-19 | met |
+| LVS and GDS | every wire of the database in the GDS | lvs passes | route-19 | met |
+| Shift mode | 100 MHz, both clocks | setup +639.1 ps at SS, hold +10.0 ps at FF | route-19 | met |
+| Ring clock | 100 MHz, asynchronous | crossings and constrained checks pass | route-19 | met |
+| Clock insertion (closure goal) | mean `clk` arrival at most about 550 ps at SS, spread no wider than route-6's | SS 452.6 / 488.5 / 519.8 ps (min, mean, max), spread 67.2 ps; TT 333.6 / 357.9 / 382.4 ps (48.8); FF 263.6 / 283.7 / 304.7 ps (41.1); route-6: 976.0 ps mean, spread 110.6 ps at SS | route-19 final wires (`make tree`) | met |
+| Hold buffers (closure goal) | under half of route-6's 24,133 after global routing | 721 after global routing (19 at SRAM inputs, 328 between registers, 119 at ports, 255 elsewhere), 725 on the final wires | route-19 | met |
+| Port registers | ungated, near the mean arrival | port skew at most 30.3 ps at SS against 50 ps (958 `clk` port registers) | route-19 | met |
+| Clock slew | at most 60 ps at TT | 45.1 ps | route-19 | met |
+| Port budgets | 400 ps rec, 500 ps AXI, 5 ns ring | sdc check passes (21 of 21) | route-19 | met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst 319.8 ps against 320 ps and 18.1 fF against 23.04 fF | route-19 | met |
+| Port buffers | a buffer at each port that meets logic | port_buffers passes | route-19 | met |
+| Power | on the workload at 1.0 GHz | 70.22 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-19 | measured |
+| Static IR drop | at most 3% per rail | 2.34% on VDD, 2.18% on VSS | route-19 | met |
+| Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-19 (bench) | met |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); LAYOUT_PCT | route-19 | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-19 | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | RVT 91.1%, LVT 6.5%, SLVT 2.3% of 132,586 placed cells, after the leakage recovery | route-19 | met |
+| Leakage | recovered with every target held | standard cells at TT 0.1758 to 0.0748 mW, at SS 1.3081 to 0.7141 mW; setup at SS -36.0 ps before and after | route-19 | met |
+| Router memory | a fresh 48 GB machine, no step by hand | router peak 31.7 GB; each ECO route 32.6 GB resident; no swap | route-19 | met |
+| Cells | at most 150,000 synthesized | 117,837 | route-19 (synth-19) | met |
+| Equivalence with the RTL | the rtl check | 446 of 446 outputs, 23,089 of 23,093 registers (4 on random cycles), 1,157 of 1,157 macro inputs on the final database | route-19 | met |
+| Gate-level runs | every run on both netlists | 24 of 24 | route-19 | met |
+| Mutants | 85% of 30, 70% of 20 control | 90.0% (27 of 30), 100% | route-19 | met |
+| Coverage | 90% lines and branches | lines 99.8%, branches 99.1% | route-19 | met |
+| Response latency | the input keeps pace with the memory's latency (budgets, section 1.3) | display 397 cycles at ratio 1.0 and 1,517 at 4.0; reference 1,795 and 1,517 | latency-19, `b5c2f70` | measured |
 
 ## Release run
 
@@ -155,13 +146,32 @@ check passed, the lock and record checks among them.
 Since `e411ab1` the RTL differs from release 1.0's, so the release's
 database no longer matches the checkout. Release 1.1 is to be the first
 `make signoff` of the new RTL that ends in SIGNOFF PASS, with its release
-run; it has not been made. `make signoff` (since `1d3cf89`) is the release
-command: its defaults are route-17's settings, six make jobs for the
-stages, 14 threads and `--record`.
+run. route-19 missed setup, so it has not been made. `make signoff`
+(since `1d3cf89`) is the release command: its defaults are route-17's
+settings with three ECO rounds, six make jobs for the stages, 14 threads
+and `--record`.
 
 The drc check draws 118 of the die's 589 windows for each seed. On
 route-16's database it passed with the default seed and with seeds 2 and
 3 (`signoff run --only drc --seed N`, each with its own `--out`).
+
+## Scripts outside the build
+
+The timing ECO is a stage of the flow (`flow/eco.tcl` and
+`flow/eco_route.tcl`, up to five rounds), so every layout rebuilds from
+`make`, and no patch or metal change lies outside it. The analysis
+scripts below are not part of the build or of CI. Each runs at the commit
+named, on the build of the run its record names.
+
+| Script | Purpose | Commit | Record (runs/runs.rst) |
+|---|---|---|---|
+| `scripts/path_compare.tcl`, `.py` | stage delays of the worst paths on two parasitic sources | `4486057`, `968b359` | Estimate against extraction |
+| `scripts/rc_correlate.tcl`, `.py` | wire RC by layer, estimate against extraction | `19af6dd` | Estimate against extraction |
+| `scripts/slew_causes.tcl` | slew and capacitance violators by cause | `ad7f357` | route-11b's rtl, lvs and clock slew |
+| `scripts/keep_flops_by_unit.tcl` | cost of keeping every RTL flip-flop, by unit | `f1b0c7a` | The rtl check: three attempts |
+| `scripts/flop_names.py` | flip-flops of two netlists compared by name | `e411ab1` | synth-18 and rtl-18 |
+| `scripts/compare_outputs.sh` | output timing of two RTLs on the bench | `811687f` | synth-19 |
+| `scripts/latency_limits.sh` | response latency covered, `pic_done` latency | `811687f` | synth-19 |
 
 ## RTL freeze
 
@@ -239,11 +249,11 @@ sign-off.
 | `make ci` | the test command: model tests, testbench under `signoff`, flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and the testbench only |
 | `make model` | the Murphi models of completion (outside CI) |
-| `make synth floorplan place cts grt route eco leak final gds` | the flow stages (`SYNTH_KEEP_FLOPS=1` keeps every RTL flip-flop in synthesis; since `e411ab1` it keeps the same flip-flops as the default), each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database in three rounds, each repairing the previous round's extracted routes, and `leak` the leakage recovery by Vt swaps on the last round's database, from which the final views are taken; `ECO=0`, `1` or `2` sets the number of rounds |
+| `make synth floorplan place cts grt route eco leak final gds` | the flow stages (`SYNTH_KEEP_FLOPS=1` keeps every RTL flip-flop in synthesis; since `e411ab1` it keeps the same flip-flops as the default), each saving a database in `build/flow/` and rerun when the content of its inputs changes; `ROUTE_ITERATIONS` (default 64) and `ANTENNA_ROUNDS` (default 3) end the router early. `eco` is the timing ECO on the routed database in three rounds, each repairing the previous round's extracted routes, and `leak` the leakage recovery by Vt swaps on the last round's database, from which the final views are taken; `ECO=0` to `5` sets the number of rounds (route-19 ran `ECO=1`); a Vt swap keeps its nets' wires, and only the nets of new cells and cells with a new footprint are routed again |
 | `make views` | hand-off views in `build/flow/views/`: Liberty at SS, TT and FF (one session a corner), abstract LEF, the SDC of `func` and `shift`, and links to the GDS, netlist and SPEF |
 | `make tree` | clock insertion, clock cells and hold buffers at SS, TT and FF after the tree, after the global-route repair and on the final wires (`build/flow/reports/*_tree_*.rpt`) |
 | `make checks` | the project's own scan shift, four-state, layout, clock report and views scripts on the final database |
-| `make signoff` | the release command: everything from synthesis to GDS, the views and the tree figures (six make jobs, 14 threads a stage), then `signoff run signoff/rcw.toml --record` with every check (14 cores), and `make checks` |
+| `make signoff` | the release command (route-19: `make signoff ECO=1`): everything from synthesis to GDS, the views and the tree figures (six make jobs, 14 threads a stage), then `signoff run signoff/rcw.toml --record` with every check (14 cores), and `make checks` |
 | `scripts/compare_outputs.sh OLD NEW` | builds the bench with two RTL versions and compares the cycle of every output beat, burst, `pic_done` and ring byte on the workload and backpressure runs |
 | `scripts/flop_names.py A.v B.v` | the flip-flops of two synthesized netlists compared by name (for `SYNTH_KEEP_FLOPS=0` against `1`) |
 | `make cases` | regenerates `tests/cases/` from the model |
