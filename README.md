@@ -37,8 +37,11 @@ rebuilds it (runs/runs.rst, route-19). Its sign-off run ended in
   320 at SS). Clock slew is at most 45.1 ps at TT, port skew 30.3 ps at SS.
 - The routing check finds 0 opens, shorts or rule violations, the drc
   and lvs checks pass, and static IR drop is 2.34%.
-- The project's scripts passed on the final database (section Targets and
-  results).
+- The project's scripts passed on the final database: the scan shift (8
+  chains, 23,086 flops, 3,176 shift cycles), four-state (18 control
+  outputs known for 60 cycles), the layout check (56.7% of the core), the
+  clock report at SS, TT and FF (989 of 989 port registers ungated) and
+  the views check.
 
 Open:
 
@@ -117,7 +120,7 @@ route-19's sign-off run (`make signoff ECO=1` at `cc2101a`, RTL of
 | Power | on the workload at 1.0 GHz | 70.22 mW at TT, an estimate: the SRAMs count at the limits file's figures | route-19 | measured |
 | Static IR drop | at most 3% per rail | 2.34% on VDD, 2.18% on VSS | route-19 | met |
 | Throughput | one 4x4 block per 4 cycles | `ctu_cycles` 1,536 at ratio 4.0 | route-19 (bench) | met |
-| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); LAYOUT_PCT | route-19 | met |
+| Outline | 1.6:1 at 53%, layout check at most 58% of the core | die 303.264 by 189.540 um (57,480.7 um2); 56.7% of the core in the layout check | route-19 | met |
 | Signal layers | M1 to M7 | signal wires on M2 to M7, supplies on M8 and M9 | route-19 | met |
 | Vt mix | SLVT at most 25%, RVT at least 35% | RVT 91.1%, LVT 6.5%, SLVT 2.3% of 132,586 placed cells, after the leakage recovery | route-19 | met |
 | Leakage | recovered with every target held | standard cells at TT 0.1758 to 0.0748 mW, at SS 1.3081 to 0.7141 mW; setup at SS -36.0 ps before and after | route-19 | met |
