@@ -47,7 +47,7 @@ Open:
 
 - Setup at SS, -36.0 ps after one ECO round. The flow's default is three
   rounds (`make signoff`), but each ECO route of route-19 took close to an
-  hour, so the session ran one. The first round repairs to +10.1 ps on
+  hour, so route-19 ran one. The first round repairs to +10.1 ps on
   its estimates and reads -34.6 to -36.0 ps on its extracted routes, and
   route-18 on `e411ab1` read -35.0 and -29.5 ps after its first two
   rounds, against route-17's -20.4 and -4.3 ps on release 1.0's RTL.
