@@ -45,7 +45,7 @@ rebuilds it (runs/runs.rst, route-19). Its sign-off run ended in
 
 Open:
 
-- Setup at SS, -36.0 ps after one ECO round. The flow's default is three
+- Setup at SS, -36.0 ps after one ECO round (signoff/pending). The flow's default is three
   rounds (`make signoff`), but each ECO route of route-19 took close to an
   hour, so route-19 ran one. The first round repairs to +10.1 ps on
   its estimates and reads -34.6 to -36.0 ps on its extracted routes, and
