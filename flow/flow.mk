@@ -220,10 +220,13 @@ $(eval $(call eco_round,3,2))
 $(eval $(call eco_round,4,3))
 $(eval $(call eco_round,5,4))
 
-# Leakage recovery swaps Vt on the last ECO round's database: ECO is the
-# number of rounds (0 for the fill stage's database, up to 5). The final
-# views come from its database.
-ECO ?= 3
+# The leak stage swaps Vt on the last ECO round's database, first to close
+# the setup misses that the round's route left and then to recover
+# leakage: ECO is the number of rounds (0 for the fill stage's database,
+# up to 5). One round repairs slew and most of setup, and its route moves
+# the neighbours' wires less than a second round would gain. The final
+# views come from the leak stage's database.
+ECO ?= 1
 ROUTED_0 := 5_route
 ROUTED_1 := 5_eco
 ROUTED_2 := 5_eco2

@@ -1,5 +1,5 @@
 # ============================================================================
-# leakage.tcl  Leakage recovery by Vt swaps on the routed database
+# leakage.tcl  Setup repair and leakage recovery by Vt swaps
 # ============================================================================
 
 set corners {SS TT FF}
@@ -358,6 +358,79 @@ set mix_before [vt_mix]
 puts "leakage: baseline func [dict size $baseline(func)] and shift [dict size $baseline(shift)] checks short of their bound"
 
 # ----------------------------------------------------------------------------
+# Setup repair by Vt
+# ----------------------------------------------------------------------------
+
+# Setup checks still short after the ECO rounds get a faster Vt on every
+# cell of their paths, a step a pass. A swap keeps the footprint, so the
+# routes and their extraction stay valid, where an upsize or a buffer
+# would be routed again and move its neighbours' wires. Clock cells are
+# left alone, since they move every register behind them.
+set faster {R L L SL}
+
+proc setup_path_cells {} {
+  set names [dict create]
+  foreach corner $::corners {
+    foreach end [find_timing_paths -path_delay max -corner $corner -slack_max $::setup_margin \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        if {[sta::Pin_is_top_level_port $pin]} { continue }
+        set term [sta::sta_to_db_pin $pin]
+        if {$term ne "NULL"} {
+          dict set names [[$term getInst] getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+
+set repaired [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set count 0
+  foreach name [setup_path_cells] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [regexp $physical $master] || ![regexp $flavour $master -> stem vt]} { continue }
+    if {![dict exists $faster $vt] || [drives_clock $inst]} { continue }
+    swap $name [dict get $faster $vt]
+    dict set repaired $name 0
+    incr count
+  }
+  puts "leakage: setup pass $pass, $count cells a Vt faster, setup at SS [format %.1f [expr {[sta::worst_slack_scene SS max] * 1e12}]] ps"
+  if {!$count} { break }
+}
+
+# Swaps that leave a hold, slew or capacitance check worse than before go
+# back, in func and then in shift
+lassign [settle $baseline(func) $repaired] undone first
+puts "leakage: setup repair in func, [llength $undone] swaps put back[expr {$first eq {} ? {} : " (first on $first)"}]"
+foreach name $undone { dict unset repaired $name }
+load_mode shift
+lassign [settle $baseline(shift) $repaired] undone first
+puts "leakage: setup repair in shift, [llength $undone] swaps put back[expr {$first eq {} ? {} : " (first on $first)"}]"
+foreach name $undone { dict unset repaired $name }
+set baseline(shift) [shortfalls]
+set repair(shift)   [worst_slacks]
+
+# The repaired timing is the baseline of the recovery
+load_mode func
+set baseline(func) [shortfalls]
+set repair(func)   [worst_slacks]
+set mix_repair     [vt_mix]
+puts "leakage: setup repair kept [dict size $repaired] swaps; func [dict size $baseline(func)] and shift [dict size $baseline(shift)] checks short of their bound"
+puts "leakage: Vt mix after setup repair: $mix_repair"
+
+# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
 
@@ -558,24 +631,31 @@ puts "leakage: $refilled fill and decap cells take the implant of their new neig
 # ----------------------------------------------------------------------------
 
 # Swaps, Vt mix, leakage and slack
-set kinds {SL,L 0 SL,R 0 L,R 0}
+set kinds {SL,L 0 SL,R 0 L,R 0 R,L 0 R,SL 0 L,SL 0}
 dict for {name master} $original {
   regexp $flavour $master -> stem from
   regexp $flavour [[[$block findInst $name] getMaster] getName] -> stem to
-  dict incr kinds $from,$to
+  if {$from ne $to} {
+    dict incr kinds $from,$to
+  }
 }
-puts "leakage: cells swapped: SLVT->LVT [dict get $kinds SL,L], SLVT->RVT [dict get $kinds SL,R], LVT->RVT [dict get $kinds L,R]"
+set words {}
+dict for {kind count} $kinds {
+  lassign [split $kind ,] from to
+  lappend words "${from}VT->${to}VT $count"
+}
+puts "leakage: cells swapped: [join $words {, }]"
 puts "leakage: Vt mix before: $mix_before"
 puts "leakage: Vt mix after:  [vt_mix]"
 foreach corner {SS TT} {
   puts "leakage: report_power leakage at $corner before: $leakage_before($corner)"
   puts "leakage: report_power leakage at $corner after:  $leakage_after($corner)"
 }
-puts "leakage: worst slack in ps      setup before  after   hold before  after"
+puts "leakage: worst slack in ps      setup before  repair  after   hold before  repair  after"
 foreach mode {func shift} {
-  foreach corner $corners {before_setup before_hold} $before($mode) {after_setup after_hold} $after($mode) {
-    puts [format "leakage: %-5s %-2s            %12s %6s %12s %6s" $mode $corner \
-            $before_setup $after_setup $before_hold $after_hold]
+  foreach corner $corners {before_setup before_hold} $before($mode) {repair_setup repair_hold} $repair($mode) {after_setup after_hold} $after($mode) {
+    puts [format "leakage: %-5s %-2s            %12s %7s %6s %12s %7s %6s" $mode $corner \
+            $before_setup $repair_setup $after_setup $before_hold $repair_hold $after_hold]
   }
 }
 
