@@ -7,17 +7,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 
-usage="usage: scripts/latency_limits.sh [--work DIR] [--seed N]"
+usage="usage: scripts/latency_limits.sh [--work DIR] [--seed N] [--jobs N]"
 work=${TMPDIR:-/tmp}/rcw-latency
 seed=1
+jobs=4
 while [ $# -gt 0 ]; do
   case "$1" in
     --work)    work=${2:?$usage}; shift 2 ;;
     --seed)    seed=${2:?$usage}; shift 2 ;;
+    --jobs)    jobs=${2:?$usage}; shift 2 ;;
     -h|--help) echo "$usage"; exit 0 ;;
     *)         echo "$usage" >&2; exit 2 ;;
   esac
 done
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || { echo "$usage" >&2; exit 2; }
 
 fail() {
   echo "latency: FAIL $*"
@@ -34,7 +37,7 @@ done
 [ ${#tests[@]} -gt 0 ] || fail "design.json lists no bench runs"
 
 # The RTL is copied, so that edits made during the run do not reach it
-rm -rf "$work/source" "$work/cases" "$work/runs" "$work/obj"
+rm -rf "$work/source" "$work/cases" "$work/runs" "$work/searches" "$work/obj"
 mkdir -p "$work/source" "$work/cases" "$work/runs"
 cp -r rtl design.json "$work/source/"
 echo "latency: working tree at HEAD $(git rev-parse --short HEAD)," \
@@ -48,9 +51,13 @@ echo "latency: seed $seed (+verilator+seed+$seed), clk period $period ns"
 
 # The bench reads tests/cases/TEST below its working folder, so each case
 # sits in a folder of its own as ratio1 and runs as the bench's ratio1 run.
-# Uniform noise codes every block raw, so that each reference CTU takes its
-# full 32 bursts.
-python3 - "$root" "$work/cases" <<'EOF' || fail "the cases could not be generated"
+# The cases of the response latency search are two pictures of one size in
+# one tile column, with the output grid centred on the input. Uniform noise
+# codes every block raw, so that each reference CTU takes its full 32
+# bursts. The least favourable sizes found so far are among them.
+pairs=(r1_128x128 r1_192x128 r1_256x256 r1_1024x128 r1_1856x128 r1_1920x64 r1_1920x128 r1_1920x192
+       r4_256x256 r4_1024x64 r4_1024x128 r4_2048x128 r4_3072x64 r4_6144x64)
+python3 - "$root" "$work/cases" "${pairs[@]}" <<'EOF' || fail "the cases could not be generated"
 import dataclasses
 import re
 import sys
@@ -61,10 +68,14 @@ out = Path(sys.argv[2])
 sys.path.insert(0, str(root / "model"))
 import gen_cases as cases
 
+model = cases.model
 
-def two_pictures(size, tile_split, ratio):
+
+def pair(width, height, ratio):
     def build(rng):
-        pictures = [cases.natural_picture(rng, picture, size, size, tile_split, ratio, ratio, 0, 0,
+        columns = -(-width // 64)
+        pictures = [cases.natural_picture(rng, picture, width, height, columns, ratio, ratio,
+                                          cases.centred(ratio), cases.centred(ratio),
                                           cases.MITCHELL, cases.MITCHELL,
                                           samples=cases.random_samples)
                     for picture in range(2)]
@@ -91,20 +102,76 @@ def empty_end(rows):
                                    cases.CATMULL_ROM, cases.MITCHELL)
         config = dataclasses.replace(config, out_height=(8, 4))
         cases.check_rules(config)
-        picture = cases.model.Picture(config, cases.natural_samples(rng, config),
-                                      cases.raster_order(config))
-        bursts = [len(ctu) for ctu in cases.model.display_bursts(picture)]
+        picture = model.Picture(config, cases.natural_samples(rng, config),
+                                cases.raster_order(config))
+        bursts = [len(ctu) for ctu in model.display_bursts(picture)]
         if bursts[0] == 0 or any(bursts[1:]) or bursts[0] + len(bursts) > outstanding:
             sys.exit(f"empty_end_{rows} has display bursts {bursts} per CTU")
         return [picture], {}
     return build
 
 
-cases.CASES["ratio_1"] = (two_pictures(128, 1, cases.ONE), 201)
-cases.CASES["ratio_4"] = (two_pictures(256, 2, 4 * cases.ONE), 202)
+# Output sizes set directly, since a class with no output columns is legal
+# but make_config always gives the largest sizes
+def sized_config(width, height, ratio, out_width, out_height):
+    ref_base, plane_base = cases.bases(0)
+    config = cases.make_config(width, height, -(-width // 64), ratio, ratio, cases.centred(ratio),
+                               cases.centred(ratio), ref_base, plane_base, cases.padded_stride(48),
+                               cases.MITCHELL, cases.MITCHELL)
+    stride = tuple(cases.padded_stride(48)(out_width[model.class_of(plane)]) for plane in range(3))
+    return dataclasses.replace(config, out_width=out_width, out_height=out_height,
+                               plane_stride=stride)
+
+
+# One CTU at ratio 1.0 with no chroma output columns. The chroma blocks
+# still take their vertical work, so the end of the CTU passes the scalers
+# well after its last luma segment, and with both slaves answering at once
+# it comes after the reference header's response. That response waits
+# behind the last data burst, whose length the samples set. Flat samples
+# code every block at width 0 in 42 words, and width codes of 1 and 2 give
+# 97 words.
+def fast_reference(last_burst):
+    def build(rng):
+        config = sized_config(64, 64, cases.ONE, (64, 0), (32, 32))
+        if last_burst == 10:
+            samples = [cases.np.full((size, size), 512, dtype=cases.np.int64)
+                       for size in (64, 32, 32)]
+        else:
+            wider = -(-((16 * 6 + last_burst - 1) * 128 + 1 - 384 * (14 + 15)) // 15)
+            samples = cases.crafted_samples(rng, [2] * wider + [1] * (384 - wider))
+        picture = model.Picture(config, samples, cases.raster_order(config))
+        words = len(model.reference_writes(picture)) - 1
+        if words % 16 != last_burst:
+            sys.exit(f"fast_reference_{last_burst} has {words} data words")
+        return [picture], {}
+    return build
+
+
+# One CTU row at ratio 4.0 with one luma output line and no chroma output,
+# so that each CTU writes one display burst followed by its end-of-CTU
+# marker, and all 32 fit in the display queue
+def queued_ends(rng):
+    config = sized_config(1024, 64, 4 * cases.ONE, (256, 0), (1, 0))
+    picture = model.Picture(config, cases.random_samples(rng, config), cases.raster_order(config))
+    bursts = [len(ctu) for ctu in model.display_bursts(picture)]
+    if any(count != 1 for count in bursts) or 2 * len(bursts) != outstanding:
+        sys.exit(f"queued_ends has display bursts {bursts} per CTU")
+    return [picture], {}
+
+
+names = sys.argv[3:]
+for index, name in enumerate(names):
+    size = name.split("_")[1]
+    width, height = (int(value) for value in size.split("x"))
+    ratio = int(name[1]) * cases.ONE
+    cases.CASES[name] = (pair(width, height, ratio), 221 + index)
 for rows, seed in ((1, 211), (2, 212), (4, 214)):
     cases.CASES[f"empty_end_{rows}"] = (empty_end(rows), seed)
-for name in ("ratio_1", "ratio_4"):
+for last_burst, seed in ((1, 231), (10, 232)):
+    cases.CASES[f"fast_reference_{last_burst}"] = (fast_reference(last_burst), seed)
+cases.CASES["queued_ends"] = (queued_ends, 233)
+
+for name in names:
     beats, ctus, cycles = cases.write_case(name, out / name / "tests" / "cases" / "ratio1")
     print(f"latency: case {name}, two pictures, {ctus} CTUs, {beats} beats, ctu_cycles {cycles}")
 for rows in (1, 2, 4):
@@ -112,7 +179,12 @@ for rows in (1, 2, 4):
     beats, ctus, cycles = cases.write_case(name, out / name / "tests" / "cases" / "ratio1")
     print(f"latency: case {name}, one picture 64 by {64 * (rows + 1)} with output height 8 and 4,"
           f" {ctus} CTUs, {beats} beats, ctu_cycles {cycles}")
+for name in ("fast_reference_1", "fast_reference_10", "queued_ends"):
+    beats, ctus, cycles = cases.write_case(name, out / name / "tests" / "cases" / "ratio1")
+    print(f"latency: case {name}, one picture, {ctus} CTUs, {beats} beats, ctu_cycles {cycles}")
 EOF
+
+ctu_cases=(empty_end_1 empty_end_2 empty_end_4 fast_reference_10 fast_reference_1 queued_ends)
 
 # Trailing CTUs without display data, per picture of every case that runs.
 # The sets come from the case's ring writes and the CTU order from the
@@ -121,7 +193,7 @@ empty_cases=()
 for test in "${tests[@]}"; do
   empty_cases+=("$test=$root/tests/cases/$test")
 done
-for name in empty_end_1 empty_end_2 empty_end_4; do
+for name in "${ctu_cases[@]}"; do
   empty_cases+=("$name=$work/cases/$name/tests/cases/ratio1")
 done
 python3 - "$root" "${empty_cases[@]}" > "$work/cases/empty.txt" <<'EOF' \
@@ -209,7 +281,7 @@ mapfile -t rtl < <(json "$work/source/design.json" 'print("\n".join(data["files"
 mapfile -t inc < <(json "$work/source/design.json" 'print("\n".join("-I" + d for d in data["inc"]))')
 (
   cd "$work/source"
-  verilator --binary --timing --timescale "$timescale" -Wno-fatal -j 2 \
+  verilator --binary --timing --timescale "$timescale" -Wno-fatal -j "$jobs" \
     --prefix Vrcw_tb --Mdir "$work/obj" -o rcw_tb \
     "${inc[@]}" "${bench_inc[@]/#-I/-I$root/}" \
     "$root/$reset_cell" -v "$cells" "${models[@]/#/$root/}" "${rtl[@]}" \
@@ -258,7 +330,7 @@ point() {
   for side in reference:$reference display:$display; do
     responses=$(grep "^latency: ${side%:*} least response time " "$log" | tail -1 || true)
     if ! [[ $responses =~ time\ ([0-9]+)\ cycles ]] || [ "${BASH_REMATCH[1]}" -ne "${side#*:}" ]; then
-      printf '%-8s %-9s %5d  ERROR   the %s slave did not answer at %s cycles (log in %s)\n' \
+      printf '%-12s %-9s %5d  ERROR   the %s slave did not answer at %s cycles (log in %s)\n' \
         "$case" "$master" "$latency" "${side%:*}" "${side#*:}" "$log"
       errors=$((errors + 1))
       return
@@ -269,13 +341,13 @@ point() {
   ctus=$(sed -n 's/^timing: all \([0-9]*\) CTU times match the pacing rule$/\1/p' "$log")
   if grep -qx 'BENCH PASS' "$log" && [ -n "$ctus" ] && ! grep -q 'BENCH FAIL' "$log"; then
     verdict[$case.$master.$latency]=kept
-    printf '%-8s %-9s %5d  kept    all %d CTU times match, %s\n' "$case" "$master" "$latency" "$ctus" "${detail:-no response summary}"
+    printf '%-12s %-9s %5d  kept    all %d CTU times match, %s\n' "$case" "$master" "$latency" "$ctus" "${detail:-no response summary}"
   elif grep -q '^BENCH FAIL CTU .* the pacing rule gives ' "$log"; then
     verdict[$case.$master.$latency]=behind
-    printf '%-8s %-9s %5d  behind  %s\n' "$case" "$master" "$latency" \
+    printf '%-12s %-9s %5d  behind  %s\n' "$case" "$master" "$latency" \
       "$(sed -n 's/^BENCH FAIL CTU \([0-9]*\) (\(x [0-9]*, y [0-9]*\), tile [0-9]*) took \([0-9]*\) cycles, the pacing rule gives \([0-9]*\) .*/CTU \1 (\2) took \3 cycles where the pacing rule gives \4/p' "$log" | head -1)"
   else
-    printf '%-8s %-9s %5d  ERROR   %s (log in %s)\n' "$case" "$master" "$latency" \
+    printf '%-12s %-9s %5d  ERROR   %s (log in %s)\n' "$case" "$master" "$latency" \
       "$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log" || echo 'no verdict')" "$log"
     errors=$((errors + 1))
   fi
@@ -367,24 +439,61 @@ search() {
 
 start=$SECONDS
 echo
-echo "case     master    latency verdict"
+echo "case         master    latency verdict"
 
 # Control points. The bench's own 16 cycles must be kept. At twice the CTU
 # time 32 bursts cannot carry a CTU of either copy, so 3072 must fall behind.
 controls=0
 for master in display reference; do
-  point ratio_1 "$master" 16
-  [ "${verdict[ratio_1.$master.16]:-}" = kept ] || controls=$((controls + 1))
-  point ratio_1 "$master" 3072
-  [ "${verdict[ratio_1.$master.3072]:-}" = behind ] || controls=$((controls + 1))
+  point r1_128x128 "$master" 16
+  [ "${verdict[r1_128x128.$master.16]:-}" = kept ] || controls=$((controls + 1))
+  point r1_128x128 "$master" 3072
+  [ "${verdict[r1_128x128.$master.3072]:-}" = behind ] || controls=$((controls + 1))
 done
 
-search ratio_1 display 300 310 320 340 384
-search ratio_1 reference 1500 1536
-search ratio_4 display 1536
-search ratio_4 reference 1500 1536
-ratio_4=${verdict[ratio_4.display.1536]:-none}
-echo "latency: searches and points ran in $((SECONDS - start)) s"
+# Each search runs in a subshell of its own, at most $jobs at a time, and
+# ends its output with a line that gives its limit and its faults
+mkdir -p "$work/searches"
+for case in "${pairs[@]}"; do
+  for master in display reference; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n || true
+    done
+    first=(1024 2048)
+    if [ "${case%%_*}" = r1 ] && [ "$master" = display ]; then
+      first=(256 512)
+    fi
+    (
+      errors=0
+      brackets_missed=0
+      search "$case" "$master" "${first[@]}"
+      echo "search $case $master errors $errors missed $brackets_missed limit ${limit[$case.$master]:-none}"
+    ) > "$work/searches/$case.$master.txt" 2>&1 &
+  done
+done
+wait
+
+# Least covered latency per ratio and master over the cases
+declare -A least_kept
+declare -A least_case
+for case in "${pairs[@]}"; do
+  for master in display reference; do
+    file=$work/searches/$case.$master.txt
+    grep -v '^search ' "$file" || true
+    summary=$(grep '^search ' "$file" || true)
+    read -r _ _ _ _ failed _ missed _ kept behind <<< "${summary:-search - - errors 1 missed 1 limit none}"
+    errors=$((errors + failed))
+    brackets_missed=$((brackets_missed + missed))
+    [ "$kept" != none ] || continue
+    limit[$case.$master]="$kept $behind"
+    key=${case%%_*}.$master
+    if [ -z "${least_kept[$key]:-}" ] || [ "$kept" -lt "${least_kept[$key]}" ]; then
+      least_kept[$key]=$kept
+      least_case[$key]=$case
+    fi
+  done
+done
+echo "latency: searches and points ran in $((SECONDS - start)) s with up to $jobs at a time"
 
 # ----------------------------------------------------------------------------
 # pic_done latency over the bench's runs
@@ -416,7 +525,7 @@ for test in "${tests[@]}"; do
     continue
   fi
   figures=$(awk '
-    /^latency: pic_done picture / {
+    /^latency: pic_done picture .* latency / {
       if ($11 + 0 != $16 + 0 || $13 + 0 != $17 + 0) differ++
       if ($20 + 0 != 0 || $21 + 0 != 0) unclosed++
       if (count == 0 || $23 < least) least = $23
@@ -451,7 +560,7 @@ echo "latency: bench runs took $((SECONDS - start)) s"
 # of the picture in input order that write no display data
 picture_lines() {
   awk '
-    /^latency: pic_done picture / {
+    /^latency: pic_done picture .* latency / {
       side = ($11 + 0 > $13 + 0) ? "reference" : ($13 + 0 > $11 + 0) ? "display" : "both"
       print $4, side, $23
     }' "$1"
@@ -469,14 +578,61 @@ for test in "${tests[@]}"; do
 done
 
 # ----------------------------------------------------------------------------
-# pic_done latency after CTUs without display data
+# pic_done latency on cases of one picture
 # ----------------------------------------------------------------------------
 
-# Each case runs at the bench's 16 cycles on both masters, where the header
-# write of the last CTU gives the last response, and with the display slave
-# at 8192 cycles. The display response of the top CTU row then comes after
-# every reference response, and the end-of-CTU markers of the lower CTUs
-# wait behind it in the display queue.
+# Runs a case of one picture with the slaves at the given latencies, or
+# with the display responses held to the end of the stream, and sets result
+# to the pic_done latency and the master of the last response, or problem
+# to what went wrong
+problem=
+result=
+ctu_run() {
+  local name=$1
+  local reference=$2
+  local display=$3
+  local log=$4
+  local hold=${5:-}
+  local ctus
+  local display_kept
+  read -r ctus _ <<< "${trailing[$name.0]}"
+  problem=
+  result=
+  (
+    cd "$work/cases/$name"
+    timeout 600 "$binary" +test=ratio1 +ref_latency="$reference" +dsp_latency="$display" \
+      +verilator+seed+"$seed" +period_ns="$period" ${hold:+"+dsp_hold_to_end"}
+  ) > "$log" 2>&1 || true
+  if [ -n "$hold" ]; then
+    display_kept=$(grep -c '^latency: display responses held ' "$log" || true)
+  else
+    display_kept=$(grep "^latency: display least response time " "$log" | tail -1 | grep -c " time $display cycles " || true)
+  fi
+  if ! grep -qx 'BENCH PASS' "$log" || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    problem="$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log" || echo 'no verdict')"
+  elif ! grep -q "^timing: all $ctus CTU times match the pacing rule$" "$log"; then
+    problem="the CTU times were not all checked"
+  elif [ "$display_kept" -ne 1 ] \
+      || ! grep "^latency: reference least response time " "$log" | tail -1 | grep -q " time $reference cycles "; then
+    problem="a slave did not answer at its set latency or hold"
+  elif grep -q 'is not the bench' "$log"; then
+    problem="$(grep -m 1 'is not the bench' "$log")"
+  elif [ "$(picture_lines "$log" | wc -l)" -ne 1 ]; then
+    problem="$(picture_lines "$log" | wc -l) pic_done pulses timed, expected 1"
+  elif ! awk '/^latency: pic_done picture .* latency / { exit !($11 + 0 == $16 + 0 && $13 + 0 == $17 + 0 && $20 + 0 == 0 && $21 + 0 == 0) }' "$log"; then
+    problem="the last responses at the ports are not the slave records, or bursts were open at pic_done"
+  else
+    read -r _ side latency <<< "$(picture_lines "$log")"
+    result="$latency $side"
+  fi
+}
+
+# Each case of trailing CTUs without display data runs at the bench's 16
+# cycles on both masters, where the header write of the last CTU gives the
+# last response, and with the display slave at 8192 cycles. The display
+# response of the top CTU row then comes after every reference response,
+# and the end-of-CTU markers of the lower CTUs wait behind it in the
+# display queue.
 start=$SECONDS
 display_latencies=(16 8192)
 echo
@@ -485,43 +641,65 @@ declare -A tail_latency
 for name in empty_end_1 empty_end_2 empty_end_4; do
   read -r ctus empty <<< "${trailing[$name.0]}"
   for display in "${display_latencies[@]}"; do
-    log=$work/runs/$name.$display.log
-    (
-      cd "$work/cases/$name"
-      timeout 600 "$binary" +test=ratio1 +ref_latency=16 +dsp_latency="$display" \
-        +verilator+seed+"$seed" +period_ns="$period"
-    ) > "$log" 2>&1 || true
-    problem=
-    if ! grep -qx 'BENCH PASS' "$log" || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
-      problem="$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log" || echo 'no verdict')"
-    elif ! grep -q "^timing: all $ctus CTU times match the pacing rule$" "$log"; then
-      problem="the CTU times were not all checked"
-    elif ! grep "^latency: display least response time " "$log" | tail -1 | grep -q " time $display cycles " \
-        || ! grep "^latency: reference least response time " "$log" | tail -1 | grep -q " time 16 cycles "; then
-      problem="a slave did not answer at its set latency"
-    elif grep -q 'is not the bench' "$log"; then
-      problem="$(grep -m 1 'is not the bench' "$log")"
-    elif [ "$(picture_lines "$log" | wc -l)" -ne 1 ]; then
-      problem="$(picture_lines "$log" | wc -l) pic_done pulses timed, expected 1"
-    elif ! awk '/^latency: pic_done picture / { exit !($11 + 0 == $16 + 0 && $13 + 0 == $17 + 0 && $20 + 0 == 0 && $21 + 0 == 0) }' "$log"; then
-      problem="the last responses at the ports are not the slave records, or bursts were open at pic_done"
-    fi
-    if [ -z "$problem" ]; then
-      read -r _ side latency <<< "$(picture_lines "$log")"
-      if [ "$display" -ne 16 ] && [ "$side" != display ]; then
-        problem="the last response is the $side one, so the display latency is too short"
-      fi
+    ctu_run "$name" 16 "$display" "$work/runs/$name.$display.log"
+    if [ -z "$problem" ] && [ "$display" -ne 16 ] && [ "${result#* }" != display ]; then
+      problem="the last response is the ${result#* } one, so the display latency is too short"
     fi
     if [ -n "$problem" ]; then
-      printf '%-13s %8d  ERROR  %s (log in %s)\n' "$name" "$display" "$problem" "$log"
+      printf '%-13s %8d  ERROR  %s (log in %s)\n' "$name" "$display" "$problem" "$work/runs/$name.$display.log"
       errors=$((errors + 1))
       continue
     fi
-    tail_latency[$name.$display]="$latency $side"
-    printf '%-13s %8d  %4d  %12d  %-13s  %d cycles\n' "$name" "$display" "$ctus" "$empty" "$side" "$latency"
+    tail_latency[$name.$display]=$result
+    printf '%-13s %8d  %4d  %12d  %-13s  %d cycles\n' "$name" "$display" "$ctus" "$empty" "${result#* }" "${result%% *}"
   done
 done
-echo "latency: runs with trailing CTUs without display data took $((SECONDS - start)) s"
+
+# The end of the last CTU after a fast reference response, with both
+# slaves answering one cycle after the last W beat, and end-of-CTU markers
+# queued between display bursts whose responses come on consecutive cycles
+echo
+echo "case                slaves (cycles)             last response  pic_done latency"
+declare -A ctu_latency
+for entry in "fast_reference_10 1 1" "fast_reference_1 1 1" "queued_ends 16 16 held"; do
+  read -r name reference display extra <<< "$entry"
+  ctu_run "$name" "$reference" "$display" "$work/runs/$name.log" "$extra"
+  if [ -n "$problem" ]; then
+    printf '%-19s ERROR  %s (log in %s)\n' "$name" "$problem" "$work/runs/$name.log"
+    errors=$((errors + 1))
+    continue
+  fi
+  ctu_latency[$name]=$result
+  printf '%-19s reference %d, display %-6s  %-13s  %d cycles\n' "$name" "$reference" \
+    "$display${extra:+ held}" "${result#* }" "${result%% *}"
+done
+echo "latency: runs of one picture took $((SECONDS - start)) s"
+
+# ----------------------------------------------------------------------------
+# pic_done bounds
+# ----------------------------------------------------------------------------
+
+# The specification's bounds (section 5) over every pulse timed above: at
+# least done_least cycles after the picture's own last response, and at
+# most done_most after the latest of its last responses, those of earlier
+# pictures and the previous pulse
+done_least=8
+done_most=39
+bounds_report=$(cat "$work"/runs/bench.*.log "$work"/runs/empty_end_*.log "$work"/runs/fast_reference_*.log \
+    "$work"/runs/queued_ends.log 2> /dev/null \
+  | awk -v least="$done_least" -v most="$done_most" '
+    /^latency: pic_done picture .* latency / {
+      pulses++
+      if ($23 + 0 < least) early++
+      if (low == "" || $23 + 0 < low) low = $23 + 0
+    }
+    /^latency: pic_done picture [0-9]+, / {
+      after++
+      if ($5 + 0 > most) late++
+      if (high == "" || $5 + 0 > high) high = $5 + 0
+    }
+    END { printf "%d %d %d %d %s %s", pulses, after, early, late, (low == "" ? "none" : low), (high == "" ? "none" : high) }')
+read -r bound_pulses bound_after bound_early bound_late bound_low bound_high <<< "$bounds_report"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -529,20 +707,33 @@ echo "latency: runs with trailing CTUs without display data took $((SECONDS - st
 
 echo
 echo "Summary"
-for key in ratio_1.display ratio_1.reference ratio_4.display ratio_4.reference; do
-  if [ -n "${limit[$key]:-}" ]; then
-    read -r kept behind <<< "${limit[$key]}"
-    printf '  %-18s kept up to %d cycles, behind from %d cycles\n' "${key/./ }" "$kept" "$behind"
+for case in "${pairs[@]}"; do
+  for master in display reference; do
+    if [ -n "${limit[$case.$master]:-}" ]; then
+      read -r kept behind <<< "${limit[$case.$master]}"
+      printf '  %-12s %-9s  kept up to %d cycles, behind from %d cycles\n' "$case" "$master" "$kept" "$behind"
+    else
+      printf '  %-12s %-9s  no limit found\n' "$case" "$master"
+    fi
+  done
+done
+for key in r1.display r1.reference r4.display r4.reference; do
+  ratio=1.0
+  [ "${key%%.*}" = r4 ] && ratio=4.0
+  if [ -n "${least_kept[$key]:-}" ]; then
+    read -r _ behind <<< "${limit[${least_case[$key]}.${key#*.}]}"
+    printf '  least covered at ratio %s, %-9s  %d cycles on %s, behind from %d\n' \
+      "$ratio" "${key#*.}" "${least_kept[$key]}" "${least_case[$key]}" "$behind"
   else
-    printf '  %-18s no limit found\n' "${key/./ }"
+    printf '  least covered at ratio %s, %-9s  none\n' "$ratio" "${key#*.}"
+    brackets_missed=$((brackets_missed + 1))
   fi
 done
-printf '  %-18s %s at 1536 cycles\n' "ratio_4 display" "$ratio_4"
-printf '  %-18s %d of 4 wrong (16 cycles kept and 3072 behind on both masters at ratio 1.0)\n' "controls" "$controls"
+printf '  %-18s %d of 4 wrong (16 cycles kept and 3072 behind on both masters on r1_128x128)\n' "controls" "$controls"
 if [ "$count" -gt 0 ]; then
   printf '  %-18s %d to %d cycles over %d pictures in %d runs\n' "pic_done" "$least" "$most" "$count" "${#tests[@]}"
   cat "$work"/runs/bench.*.log | awk '
-    /^latency: pic_done picture / {
+    /^latency: pic_done picture .* latency / {
       side = ($11 + 0 > $13 + 0) ? "reference" : ($13 + 0 > $11 + 0) ? "display" : "both"
       if (!(side in count) || $23 < least[side]) least[side] = $23
       if (!(side in count) || $23 > most[side]) most[side] = $23
@@ -574,6 +765,16 @@ for name in empty_end_1 empty_end_2 empty_end_4; do
   done
   printf '\n'
 done
+for name in fast_reference_10 fast_reference_1 queued_ends; do
+  if [ -n "${ctu_latency[$name]:-}" ]; then
+    read -r latency side <<< "${ctu_latency[$name]}"
+    printf '  %-18s %d cycles after the %s response\n' "$name" "$latency" "$side"
+  else
+    printf '  %-18s no figure\n' "$name"
+  fi
+done
+printf '  %-18s %d pulses, %s to %s cycles after the latest event, %d before %d cycles, %d after %d cycles\n' \
+  "pic_done bounds" "$bound_pulses" "$bound_low" "$bound_high" "$bound_early" "$done_least" "$bound_late" "$done_most"
 
 status=0
 if [ "$errors" -gt 0 ]; then
@@ -588,7 +789,12 @@ if [ "$brackets_missed" -gt 0 ]; then
   echo "latency: $brackets_missed searches did not bracket their limit"
   status=1
 fi
-if [ "$ratio_4" = none ]; then
+if [ "$bound_pulses" -eq 0 ] || [ "$bound_after" -ne "$bound_pulses" ]; then
+  echo "latency: $bound_pulses pulses timed and $bound_after timed from the latest event"
+  status=1
+fi
+if [ "$bound_early" -gt 0 ] || [ "$bound_late" -gt 0 ]; then
+  echo "latency: pic_done outside the specification's bounds on $((bound_early + bound_late)) pulses"
   status=1
 fi
 echo "latency: wall time $SECONDS s"

@@ -5,17 +5,23 @@
 // A second top level beside rcw_tb
 module rcw_latency;
 
-  localparam int MAX_PICTURES = 4;
+  localparam int MAX_PICTURES   = 4;
+  localparam int HOLD_AFTER_END = 200;
 
   int ref_latency = -1;
   int dsp_latency = -1;
+  bit dsp_hold    = 1'b0;
 
   initial begin
     void'($value$plusargs("ref_latency=%d", ref_latency));
     void'($value$plusargs("dsp_latency=%d", dsp_latency));
+    dsp_hold = $test$plusargs("dsp_hold_to_end");
     if (ref_latency >= 0 || dsp_latency >= 0) begin
       $display("latency: slaves fixed at reference %0d and display %0d cycles (-1 leaves the bench's figure)",
                ref_latency, dsp_latency);
+    end
+    if (dsp_hold) begin
+      $display("latency: display responses held until %0d cycles after the last beat is offered", HOLD_AFTER_END);
     end
   end
 
@@ -35,6 +41,16 @@ module rcw_latency;
     if (dsp_latency >= 0) begin
       rcw_tb.u_dsp.latency_min = dsp_latency;
       rcw_tb.u_dsp.latency_max = dsp_latency;
+    end
+  end
+
+  // +dsp_hold_to_end holds every display response until the stream has
+  // ended, then lets the slave answer them on consecutive cycles. The last
+  // beat is offered only when the back end reaches it, so the hold runs on
+  // from there to let the end of the last CTU reach the display queue.
+  always @(negedge rcw_tb.clk) begin
+    if (dsp_hold && rcw_tb.armed && rcw_tb.u_backend.next < rcw_tb.beats) begin
+      rcw_tb.u_dsp.hold_until = rcw_tb.cycle + HOLD_AFTER_END;
     end
   end
 
@@ -74,9 +90,10 @@ module rcw_latency;
   // pic_done
   // --------------------------------------------------------------------------
 
-  bit     done_seen  = 1'b0;
-  longint done_at    = 0;
-  int     done_lines = 0;
+  bit     done_seen     = 1'b0;
+  longint done_at       = 0;
+  int     done_lines    = 0;
+  longint previous_done = -1;
 
   always @(posedge rcw_tb.clk) begin
     if (rcw_tb.rst_n && rcw_tb.armed && rcw_tb.dut.pic_done === 1'b1) begin
@@ -94,6 +111,7 @@ module rcw_latency;
     longint ref_slave;
     longint dsp_slave;
     longint last;
+    longint latest;
     if (done_seen) begin
       done_seen = 1'b0;
       picture   = rcw_tb.done_base + rcw_tb.done_count - 1;
@@ -108,8 +126,19 @@ module rcw_latency;
         $display("latency: pic_done picture %0d at cycle %0d, last responses reference %0d display %0d, slave records %0d %0d, open bursts %0d %0d, latency %0d",
                  picture, done_at, ref_port, dsp_port, ref_slave, dsp_slave,
                  u_ref.open_bursts[picture], u_dsp.open_bursts[picture], done_at - last);
+
+        // The latest of the picture's own last responses, those of earlier
+        // pictures and the previous pulse
+        latest = previous_done;
+        for (int earlier = 0; earlier <= picture; earlier++) begin
+          latest = (u_ref.last_response[earlier] > latest) ? u_ref.last_response[earlier] : latest;
+          latest = (u_dsp.last_response[earlier] > latest) ? u_dsp.last_response[earlier] : latest;
+        end
+        $display("latency: pic_done picture %0d, %0d cycles after the latest event at cycle %0d, %0d after the previous pulse",
+                 picture, done_at - latest, latest, (previous_done < 0) ? -1 : done_at - previous_done);
         done_lines = done_lines + 1;
       end
+      previous_done = done_at;
     end
   end
 
