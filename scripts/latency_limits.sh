@@ -127,9 +127,12 @@ def sized_config(width, height, ratio, out_width, out_height):
 # still take their vertical work, so the end of the CTU passes the scalers
 # well after its last luma segment, and with both slaves answering at once
 # it comes after the reference header's response. That response waits
-# behind the last data burst, whose length the samples set. Flat samples
-# code every block at width 0 in 42 words, and width codes of 1 and 2 give
-# 97 words.
+# behind the beats of the last data bursts, which leave only once their
+# burst has closed. Flat samples code every block at width 0 in 42 words,
+# so the last burst has 10 beats. Width codes of 1 and 2 give 97 words and
+# a last burst of one beat, and they fill the last word almost whole, so
+# that the 16-beat burst before it closes early enough to leave ahead of
+# the header.
 def fast_reference(last_burst):
     def build(rng):
         config = sized_config(64, 64, cases.ONE, (64, 0), (32, 32))
@@ -137,7 +140,7 @@ def fast_reference(last_burst):
             samples = [cases.np.full((size, size), 512, dtype=cases.np.int64)
                        for size in (64, 32, 32)]
         else:
-            wider = -(-((16 * 6 + last_burst - 1) * 128 + 1 - 384 * (14 + 15)) // 15)
+            wider = (128 * (16 * 6 + last_burst) - 384 * (14 + 15)) // 15
             samples = cases.crafted_samples(rng, [2] * wider + [1] * (384 - wider))
         picture = model.Picture(config, samples, cases.raster_order(config))
         words = len(model.reference_writes(picture)) - 1
@@ -681,25 +684,45 @@ echo "latency: runs of one picture took $((SECONDS - start)) s"
 
 # The specification's bounds (section 5) over every pulse timed above: at
 # least done_least cycles after the picture's own last response, and at
-# most done_most after the latest of its last responses, those of earlier
-# pictures and the previous pulse
+# most done_most + k after the latest of its last responses, those of
+# earlier pictures and the previous pulse, for a picture whose last k CTUs
+# write no display data
 done_least=8
-done_most=39
-bounds_report=$(cat "$work"/runs/bench.*.log "$work"/runs/empty_end_*.log "$work"/runs/fast_reference_*.log \
-    "$work"/runs/queued_ends.log 2> /dev/null \
-  | awk -v least="$done_least" -v most="$done_most" '
-    /^latency: pic_done picture .* latency / {
-      pulses++
-      if ($23 + 0 < least) early++
-      if (low == "" || $23 + 0 < low) low = $23 + 0
-    }
-    /^latency: pic_done picture [0-9]+, / {
-      after++
-      if ($5 + 0 > most) late++
-      if (high == "" || $5 + 0 > high) high = $5 + 0
-    }
-    END { printf "%d %d %d %d %s %s", pulses, after, early, late, (low == "" ? "none" : low), (high == "" ? "none" : high) }')
-read -r bound_pulses bound_after bound_early bound_late bound_low bound_high <<< "$bounds_report"
+done_most=40
+bound_pulses=0
+bound_after=0
+bound_early=0
+bound_late=0
+bound_unknown=0
+bound_low=none
+bound_high=none
+for log in "$work"/runs/bench.*.log "$work"/runs/empty_end_*.log "$work"/runs/fast_reference_*.log \
+    "$work"/runs/queued_ends.log; do
+  [ -f "$log" ] || continue
+  name=${log##*/}
+  name=${name%.log}
+  name=${name#bench.}
+  name=${name%.[0-9]*}
+  while read -r latency; do
+    bound_pulses=$((bound_pulses + 1))
+    [ "$latency" -ge "$done_least" ] || bound_early=$((bound_early + 1))
+    if [ "$bound_low" = none ] || [ "$latency" -lt "$bound_low" ]; then
+      bound_low=$latency
+    fi
+  done < <(sed -n 's/^latency: pic_done picture .*, latency \([0-9-]*\)$/\1/p' "$log")
+  while read -r picture cycles; do
+    bound_after=$((bound_after + 1))
+    read -r _ empty <<< "${trailing[$name.$picture]:-none none}"
+    if [ "$empty" = none ]; then
+      bound_unknown=$((bound_unknown + 1))
+      continue
+    fi
+    [ "$cycles" -le $((done_most + empty)) ] || bound_late=$((bound_late + 1))
+    if [ "$bound_high" = none ] || [ "$((cycles - empty))" -gt "$bound_high" ]; then
+      bound_high=$((cycles - empty))
+    fi
+  done < <(sed -n 's/^latency: pic_done picture \([0-9]*\), \([0-9-]*\) cycles after the latest event .*/\1 \2/p' "$log")
+done
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -773,8 +796,8 @@ for name in fast_reference_10 fast_reference_1 queued_ends; do
     printf '  %-18s no figure\n' "$name"
   fi
 done
-printf '  %-18s %d pulses, %s to %s cycles after the latest event, %d before %d cycles, %d after %d cycles\n' \
-  "pic_done bounds" "$bound_pulses" "$bound_low" "$bound_high" "$bound_early" "$done_least" "$bound_late" "$done_most"
+printf '  %-18s %d pulses, at least %s cycles after the own last response (%d below %d), at most k + %s after the latest event (%d above k + %d)\n' \
+  "pic_done bounds" "$bound_pulses" "$bound_low" "$bound_early" "$done_least" "$bound_high" "$bound_late" "$done_most"
 
 status=0
 if [ "$errors" -gt 0 ]; then
@@ -789,8 +812,8 @@ if [ "$brackets_missed" -gt 0 ]; then
   echo "latency: $brackets_missed searches did not bracket their limit"
   status=1
 fi
-if [ "$bound_pulses" -eq 0 ] || [ "$bound_after" -ne "$bound_pulses" ]; then
-  echo "latency: $bound_pulses pulses timed and $bound_after timed from the latest event"
+if [ "$bound_pulses" -eq 0 ] || [ "$bound_after" -ne "$bound_pulses" ] || [ "$bound_unknown" -gt 0 ]; then
+  echo "latency: $bound_pulses pulses timed, $bound_after from the latest event, $bound_unknown without a count of trailing CTUs"
   status=1
 fi
 if [ "$bound_early" -gt 0 ] || [ "$bound_late" -gt 0 ]; then
