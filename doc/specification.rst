@@ -208,23 +208,30 @@ the two writes is free.
 5 Completion
 ============
 
-Each master uses AXI ID 0, so its write responses return in order. A CTU of
-a copy is complete when the response to its last burst has returned. For
-the display copy, a CTU that writes nothing is complete once every earlier
-burst of that master has its response. ``pic_done`` is high for exactly one
-cycle after every CTU of the picture is complete in both copies. Pictures
-complete in order, and the pulse of picture N comes after its last write
-response and before any pulse of picture N+1.
+Each master uses AXI ID 0, so its write responses return in order. The
+reference copy of a CTU is complete when the response to its header write
+has returned. The display copy of a CTU is complete when its last block has
+passed the vertical scaler and every display burst issued before that, its
+own and those of earlier CTUs, has its response, so a CTU that writes no
+display data still waits for its input to pass the scalers. ``pic_done`` is
+high for exactly one cycle after every CTU of the picture is complete in
+both copies. Pictures complete in order, and the pulse of picture N comes
+after its last write response and before any pulse of picture N+1. The
+picture size in CTUs is taken from the picture's set when its first beat is
+accepted.
 
-``pic_done`` rises 8 cycles after the handshake of the picture's last write
-response at the ports when that response is the reference master's, and 9
-when it is the display master's. Each CTU at the end of the picture that
-writes no display data adds one cycle to the second figure, and a pulse
-that would follow the previous picture's pulse in the next cycle waits one
-cycle, so two pulses are always separated by at least one low cycle. The
-latency therefore lies from 8 to 10 + k cycles for a picture whose last k
-CTUs write no display data. The picture size in CTUs is taken from the picture's set when its
-first beat is accepted.
+``pic_done`` rises at least 8 cycles after the handshake of the picture's
+last write response at the ports and at least 2 cycles after the previous
+pulse, so two pulses are always separated by at least one low cycle. It
+rises at most 40 + k cycles after the latest of the picture's last write
+response, the last write response of any earlier picture and the previous
+pulse, where k is the number of CTUs at the end of the picture, in input
+order, that write no display data. The figure comes from the masters'
+response queues. ``pic_done`` rises 7 cycles after a response plus one
+cycle for each queue entry that then retires, from the answered burst up to
+the end of the picture's last CTU. The display master queues the end of
+each CTU in order with its bursts, at most 32 entries, so at most 33 + k
+entries retire after the last response.
 
 A response with BRESP other than OKAY, or with BID other than 0, sets the
 sticky bit ``ERR_REF_RESP`` or ``ERR_DSP_RESP`` and still counts. A response
