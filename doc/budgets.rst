@@ -47,29 +47,45 @@ bursts, plus the header, so it issues at most one burst every 1,536 / 32 = 48
 cycles, and 32 bursts cover a response latency of 32 x 48 = 1,536 cycles
 less the master's own pipeline. At ratio 1.0 the display copy writes 64
 luma and 64 chroma line segments per CTU, at least 128 bursts, and at ratio
-4.0 it writes 32 segments per CTU.
+4.0 it writes 32 segments per CTU. The display master also queues the end
+of each CTU as one of its 32 entries.
 
-The latencies that each master covers were measured on the testbench with a
-fixed latency from the last W beat to BVALID, two pictures, no other
-back-pressure and samples that keep every reference CTU at its full 32
-bursts (``scripts/latency_limits.sh``). A latency is covered when every CTU
-keeps the time of the specification, section 8.1. The results are given in
-the following table.
+The latency that each master covers was measured on the testbench
+(``scripts/latency_limits.sh``) with two pictures of one size in one tile
+column, the output grid centred on the input, uniform random samples that
+code every block raw, a beat offered in every cycle and both slaves always
+ready. One master's BVALID comes a fixed latency after the last W beat of
+each burst and the other's 16 cycles after it. A latency is covered when
+every CTU keeps the time of the specification, section 8.1. Fourteen
+picture sizes were measured, from 128x128 to 1,920x192 at ratio 1.0 and
+from 256x256 to 6,144x64 at ratio 4.0. The least covered latency of each
+ratio and master is given in the following table, with the picture size
+that gave it.
 
-==========  =========  =================  ======================
-Ratio       Master     Latency covered    First latency missed
-==========  =========  =================  ======================
-1.0         display    397 cycles         398 cycles
-1.0         reference  1,795 cycles       1,796 cycles
-4.0         display    1,517 cycles       1,518 cycles
-4.0         reference  1,517 cycles       1,518 cycles
-==========  =========  =================  ======================
+==========  =========  ================  =====================  ===========
+Ratio       Master     Latency covered   First latency missed   Pictures
+==========  =========  ================  =====================  ===========
+1.0         display    288 cycles        289 cycles             1,856x128
+1.0         reference  1,518 cycles      1,519 cycles           1,856x128
+4.0         display    1,516 cycles      1,517 cycles           1,024x128
+4.0         reference  1,516 cycles      1,517 cycles           1,024x128
+==========  =========  ================  =====================  ===========
 
-The figures are those of the RTL of ``b5c2f70`` (run record latency-19).
-At ratio 1.0 the CTUs take about 1,800 cycles (specification, section 8.2),
-so the reference copy covers more there than at 4.0, and the display copy's
-128 bursts come about 14 cycles apart on average. Evenly spread, 32 of them
-would cover about 450 cycles, and 397 are covered.
+The figures are those of run record latency-20, on ``5b609ae``. Other
+sizes give the same least figures: 1,920x192 for the display master at
+ratio 1.0, 1,920x128 and 1,920x192 for the reference master, and 2,048x128,
+3,072x64 and 6,144x64 for both masters at ratio 4.0. At ratio 4.0 every CTU
+takes 1,536 cycles, so 32 bursts of either master cover 1,536 cycles less
+about 20 cycles of pipeline between the input and the write ports. At
+ratio 1.0 the CTUs at a right or bottom edge take longer (specification,
+section 8.2), so the reference master covers 1,582 cycles on 128x128, where
+three of the four CTUs of each picture lie at an edge. On wide pictures
+most CTUs take 1,536 cycles, and the figure falls to about that of ratio
+4.0. The display copy writes its chroma segments fastest, 64 in the 512
+cycles of a CTU's chroma blocks, so 32 bursts alone cover 32 x 8 = 256
+cycles there. The measured figures lie 32 to 78 cycles above that, because
+the retile buffer and the queues behind it absorb some delay before the
+vertical scaler, and with it the input, stops.
 
 2 Storage
 =========
