@@ -226,12 +226,9 @@ pulse, so two pulses are always separated by at least one low cycle. It
 rises at most 40 + k cycles after the latest of the picture's last write
 response, the last write response of any earlier picture and the previous
 pulse, where k is the number of CTUs at the end of the picture, in input
-order, that write no display data. The figure comes from the masters'
-response queues. ``pic_done`` rises 7 cycles after a response plus one
-cycle for each queue entry that then retires, from the answered burst up to
-the end of the picture's last CTU. The display master queues the end of
-each CTU in order with its bursts, at most 32 entries, so at most 33 + k
-entries retire after the last response.
+order, that write no display data. The 40 cycles are 7 from a response to
+the pulse and one for each of the at most 33 entries of the display
+master's queue, bursts and CTU ends, that retire after it.
 
 A response with BRESP other than OKAY, or with BID other than 0, sets the
 sticky bit ``ERR_REF_RESP`` or ``ERR_DSP_RESP`` and still counts. A response
