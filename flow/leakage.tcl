@@ -249,8 +249,11 @@ proc offenders {baseline current} {
   return $bad
 }
 
-# Swaps, and the master of every swapped cell before this stage
+# Swaps, and the master of every swapped cell before this stage. A cell
+# can be swapped more than once (faster for setup, then slower for
+# leakage), so each swap is undone to the master before it.
 set original [dict create]
+set history  [dict create]
 proc swap {name vt} {
   set inst   [$::block findInst $name]
   set master [[$inst getMaster] getName]
@@ -258,13 +261,23 @@ proc swap {name vt} {
   if {![dict exists $::original $name]} {
     dict set ::original $name $master
   }
+  dict lappend ::history $name $master
   $inst swapMaster [$::db findMaster $stem$vt]
 }
 
-# Back to the master from before this stage
+# Back to the master from before the cell's last swap
 proc undo {name} {
-  [$::block findInst $name] swapMaster [$::db findMaster [dict get $::original $name]]
-  dict unset ::original $name
+  set masters [dict get $::history $name]
+  set master  [lindex $masters end]
+  [$::block findInst $name] swapMaster [$::db findMaster $master]
+  if {[llength $masters] > 1} {
+    dict set ::history $name [lrange $masters 0 end-1]
+  } else {
+    dict unset ::history $name
+  }
+  if {$master eq [dict get $::original $name]} {
+    dict unset ::original $name
+  }
 }
 
 # Undo swaps of the pool (a dict of cell names and their slacks) until no
@@ -440,8 +453,9 @@ puts "leakage: Vt mix after setup repair: $mix_repair"
 
 # Cells of the given Vts sorted by the worst setup slack of their outputs,
 # highest first. Clock tree cells and clock gates are left out, since their
-# delay moves every register behind them. A cell whose outputs have less
-# than the margin can't get slower.
+# delay moves every register behind them, and so are the cells of the
+# setup repair. A cell whose outputs have less than the margin can't get
+# slower.
 proc candidates {vts} {
   set slacks [dict create]
   set cells  {}
@@ -452,6 +466,7 @@ proc candidates {vts} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[regexp $::physical [[$inst getMaster] getName]] || [$inst isDoNotTouch] || ![$inst isPlaced]} { continue }
     set name [$inst getName]
+    if {[dict exists $::repaired $name]} { continue }
     if {[sta::is_clock $pin]} {
       dict set slacks $name -1e9
       continue
@@ -537,7 +552,7 @@ set stale   0
 foreach mode {shift func shift func} {
   load_mode $mode
   set pool [dict create]
-  foreach name [dict keys $original] {
+  foreach name [dict keys $history] {
     dict set pool $name 0
   }
   lassign [settle $baseline($mode) $pool] undone first
