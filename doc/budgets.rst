@@ -71,7 +71,7 @@ Ratio       Master     Latency covered   First latency missed   Pictures
 4.0         reference  1,516 cycles      1,517 cycles           1,024x128
 ==========  =========  ================  =====================  ===========
 
-The figures are those of run record latency-20, on ``5b609ae``. Other
+The figures are those of run record latency-20, on ``b8eae0f``. Other
 sizes give the same least figures: 1,920x192 for the display master at
 ratio 1.0, 1,920x128 and 1,920x192 for the reference master, and 2,048x128,
 3,072x64 and 6,144x64 for both masters at ratio 4.0. At ratio 4.0 every CTU

@@ -130,7 +130,7 @@ route-19's sign-off run (`make signoff ECO=1` at `cc2101a`, RTL of
 | Gate-level runs | every run on both netlists | 24 of 24 | route-19 | met |
 | Mutants | 85% of 30, 70% of 20 control | 90.0% (27 of 30), 100% | route-19 | met |
 | Coverage | 90% lines and branches | lines 99.8%, branches 99.1% | route-19 | met |
-| Response latency | the input keeps pace with the memory's latency (budgets, section 1.3) | least over 14 picture sizes: display 288 cycles at ratio 1.0 and 1,516 at 4.0; reference 1,518 and 1,516 | latency-20, `5b609ae` | measured |
+| Response latency | the input keeps pace with the memory's latency (budgets, section 1.3) | least over 14 picture sizes: display 288 cycles at ratio 1.0 and 1,516 at 4.0; reference 1,518 and 1,516 | latency-20, `b8eae0f` | measured |
 
 ## Release run
 
@@ -174,7 +174,7 @@ named, on the build of the run its record names.
 | `scripts/keep_flops_by_unit.tcl` | cost of keeping every RTL flip-flop, by unit | `f1b0c7a` | The rtl check: three attempts |
 | `scripts/flop_names.py` | flip-flops of two netlists compared by name | `e411ab1` | synth-18 and rtl-18 |
 | `scripts/compare_outputs.sh` | output timing of two RTLs on the bench | `811687f` | synth-19 |
-| `scripts/latency_limits.sh` | response latency covered over picture sizes, `pic_done` latency against its bounds | `5b609ae` | latency-20 |
+| `scripts/latency_limits.sh` | response latency covered over picture sizes, `pic_done` latency against its bounds | `b8eae0f` | latency-20 |
 
 ## RTL freeze
 
