@@ -28,8 +28,8 @@ records that gave it. Up to the first ECO round the layout figures come
 from route-12 (``b4690ec``), which route-13 and route-14 repeated to the
 digit. The closing run is route-16 (``e65e3ef``, three ECO rounds), whose
 sign-off run passed every check of timing, electrical limits, clocks,
-routing, DRC, LVS and IR drop. Its one open check is rtl, so the block is
-not signed off (Monowai-RCW verification, section 7). route-17, ``make
+routing, DRC, LVS and IR drop. Its one open check is rtl, so release 1.0
+is not signed off (Monowai-RCW verification, section 7). route-17, ``make
 signoff`` from an empty build folder with the same flow, repeated route-16
 to the digit and is the build of release 1.0 (``b970b03``), so the
 figures of route-16 hold for it. These figures are those of release
@@ -41,6 +41,10 @@ third ECO round with the tree at +10.15 ps, global route at -13.97 ps
 with 1,131 hold buffers, and detailed routing with 0 violations (router
 peak 31.7 GB), and was stopped in the third ECO round at -29.5 ps
 after the second round's route. Its final figures are not measured.
+The current RTL (``b5c2f70``) is built by route-19 up to its first ECO
+round's route, and route-20c closes it with the leak stage's setup repair
+by Vt (section 11). Its sign-off run ended in SIGNOFF PASS, with setup at
+SS at +10.0 ps and hold at least +6.6 ps.
 
 2 Outline
 =========
@@ -526,11 +530,11 @@ placed 201,660 fillers. On the routed ECO setup at SS fell back to
 -20.4 ps, so the 10 ps of margin did not cover the routes of the nets that
 the repair had timed on estimates.
 
-The stage therefore runs three rounds (``ECO``, default 3). The second and
-third repair the previous round's routed database on its own extraction,
-with the same steps and margins, so that each starts from the wires that
-the last route left. The rounds of route-14 to route-16 are given in the
-following table, each timed on its own extraction after its route.
+The stage can run up to five rounds (``ECO``). Each later round repairs
+the previous round's routed database on its own extraction, with the same
+steps and margins, so that it starts from the wires that the last route
+left. The three rounds of route-14 to route-16 are given in the following
+table, each timed on its own extraction after its route.
 
 =================================  ============  ============  ============
 Round                              First         Second        Third
@@ -550,6 +554,13 @@ the router clears room for the changed ones beside it. The second round's
 route took ``_101273_`` from 16.0 to 22.1 fF of wire and over the slew
 limit, and the third repaired it. Each round takes about 30 minutes.
 
+On the RTL of ``b5c2f70`` the rounds converged more slowly. The first
+round's route of route-19 read -36.0 ps against +10.1 ps on its repair's
+estimates, and route-18 read -35.0 and -29.5 ps after two rounds, each
+route taking close to an hour. The flow therefore runs one round by
+default, and the leakage stage closes what its route leaves by Vt swaps,
+which keep every wire (section 11).
+
 11 Vt strategy and leakage recovery
 ===================================
 
@@ -560,11 +571,21 @@ hand-off must meet the specification's limits (Monowai-RCW reconstruction
 writer, section 1), counted over the placed standard cells without fill,
 decap and tap cells.
 
-The leakage recovery stage swaps Vt on the last ECO round's database, or
+The leakage stage swaps Vt on the last ECO round's database, or
 on the fill stage's with ``ECO=0``, using the parasitics that ``flow/extract.tcl``
 wrote for it, and judges every swap at SS, TT and FF. The three Vt flavours
 of a cell share their size, pins and obstructions, which the stage checks
-first, so no wire moves. It swaps every LVT and SLVT cell whose outputs
+first, so no wire moves and the extraction stays valid.
+
+The stage first repairs setup. Every data-path cell of a setup check with
+less than 10 ps of slack at any corner in ``func`` moves one Vt faster
+(RVT to LVT, LVT to SLVT), a step a pass, until no such check is left or
+no cell on those paths can move. Swaps that leave a hold, slew or
+capacitance check worse than before, in ``func`` or ``shift``, go back.
+The repaired timing is the baseline of the recovery, which leaves the
+repaired cells alone.
+
+The recovery then swaps every LVT and SLVT cell whose outputs
 have 10 ps of setup slack to RVT, in batches from the highest slack down,
 then tries the refused ones again in small batches, and then swaps the
 SLVT cells left to LVT. Swaps of a batch are undone, those nearest the

@@ -31,13 +31,13 @@ rounds, each on the previous round's extracted routes, and then runs the
 leakage recovery, the final stage and the views. The sign-off run
 (``signoff run --record``) and the project's own scripts read its final
 database. The sign-off run ended in SIGNOFF FAIL with the rtl check open,
-so the block is not signed off (section 12). Each figure names its run.
+so release 1.0 is not signed off. Each figure names its run.
 The figures are those of release 1.0's RTL. The current RTL
 (``b5c2f70``) keeps every port and the pin order. Its views come from
-route-19 (``cc2101a`` with one ECO round), whose sign-off run passed every
-check but setup at SS in ``func``, 36.0 ps short (section 12). Where
-route-19 measured a figure of this document, it is given beside
-route-16's.
+route-20c (``eb5fc88``, one ECO round and the leak stage's setup repair by
+Vt on route-19's build), whose sign-off run ended in SIGNOFF PASS
+(section 12). Where route-19 or route-20c measured a figure of this
+document, it is given beside route-16's.
 
 2 Hand-off views
 ================
@@ -391,11 +391,10 @@ set at the SoC.
 The limitations of the views and of the layout behind them are the
 following.
 
-* The design is not signed off. On route-19 (``cc2101a``, RTL of
-  ``b5c2f70``, one ECO round) setup at SS in ``func`` misses by 36.0 ps on
-  106 endpoints, and every other check of the sign-off passes. Timing
-  models written from this layout carry that miss at SS. Setup is met at
-  TT and FF, and hold is at least +10.0 ps at every corner in both modes.
+* The design is signed off on route-20c (``eb5fc88``, RTL of
+  ``b5c2f70``). Setup at SS in ``func`` is +10.0 ps and hold at least
+  +6.6 ps (FF) at every corner in both modes. Release 1.1 is not made, so
+  the released views (release 1.0) are those of the older RTL.
 * No pin is over the slew or capacitance limit (worst slew 319.8 ps at SS
   against 320 ps), and the clock slew is 45.1 ps at TT.
 * The SRAM macros have a typical view only, so every figure of a path
