@@ -393,8 +393,8 @@ following.
 
 * The design is signed off on route-20c (``eb5fc88``, RTL of
   ``b5c2f70``). Setup at SS in ``func`` is +10.0 ps and hold at least
-  +6.6 ps (FF) at every corner in both modes. Release 1.1 is not made, so
-  the released views (release 1.0) are those of the older RTL.
+  +6.6 ps (FF) at every corner in both modes. Release 1.1 (``42510cc``)
+  is made from route-20c, and its release run ended in SIGNOFF PASS.
 * No pin is over the slew or capacitance limit (worst slew 319.8 ps at SS
   against 320 ps), and the clock slew is 45.1 ps at TT.
 * The SRAM macros have a typical view only, so every figure of a path

@@ -17,7 +17,8 @@ The RTL is complete at full size, with every unit, all nine macros and
 `PHASES` = 8. The block is **signed off** on route-20c: its sign-off run
 ended in `SIGNOFF PASS rcw: 27 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record`, and the project's scripts
-passed on its final database.
+passed on its final database. Release 1.1 (`42510cc`) is made from it
+(section Release run).
 
 The figures of this README come from route-20c, unless a row names
 another run. route-20c is `make signoff` at `eb5fc88` in a copy of
@@ -48,7 +49,6 @@ route-20c).
 
 Open:
 
-- Release 1.1 is not made (section Release run).
 - The ECO route ended with 610 of the router's own markers, 154 of them
   shorts, most in the 24 um channel between `u_vscale.g_bank[3]` and
   `u_retile.rt_bank_0`, while the routing, drc and lvs checks find none on
@@ -148,11 +148,19 @@ off): 28 passed; failed: rtl` (runs/runs.rst, route-17r). Every other
 check passed, the lock and record checks among them.
 
 Since `e411ab1` the RTL differs from release 1.0's, so the release's
-database no longer matches the checkout. Release 1.1 is to be made from
-route-20c, the first `make signoff` of the new RTL that ended in SIGNOFF
-PASS, with its release run. `make signoff` is the release command: its
-defaults are one ECO round, the leak stage's setup repair, six make jobs
-for the stages, 14 threads and `--record`.
+database no longer matches the checkout.
+
+**Release 1.1 is commit `42510cc`** (tag `release-1.1`), built by
+route-20c, and it is **signed off**. Its release run, `signoff run
+signoff/rcw.toml --release -j 14` from the checkout of `42510cc` on
+route-20c's build folder, took 29 min 47 s and ended in `SIGNOFF PASS rcw:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the
+lock and record checks among the passed. route-20c's build keeps route-19's
+stages up to the first ECO round's route, which ran from an empty build
+folder at `b5c2f70` and `cc2101a` with the same flow files (runs/runs.rst,
+route-20c). `make signoff` is the release command: its defaults are one
+ECO round, the leak stage's setup repair, six make jobs for the stages,
+14 threads and `--record`.
 
 The drc check draws 118 of the die's 589 windows for each seed. On
 route-16's database it passed with the default seed and with seeds 2 and
