@@ -27,7 +27,10 @@ folder on a clean clone of `b5c2f70` (the RTL of today), continued at
 `cc2101a` through its first ECO round's route. The flow files of every
 stage up to that route have the same content at `eb5fc88`, so every stamp
 held and make ran the leak stage and everything after it (runs/runs.rst,
-route-20c).
+route-20c). route-20, `make signoff` from an empty build folder on a
+clean clone of `b8eae0f`, built a leak-stage database, final DEF and final
+netlist byte for byte equal to route-20c's. Its sign-off run had not ended
+at this commit.
 
 - Setup at SS in `func` is +10.0 ps, hold at least +6.6 ps (FF), at every
   corner in both modes. The leak stage closed the first ECO round's
