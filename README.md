@@ -29,8 +29,9 @@ stage up to that route have the same content at `eb5fc88`, so every stamp
 held and make ran the leak stage and everything after it (runs/runs.rst,
 route-20c). route-20, `make signoff` from an empty build folder on a
 clean clone of `b8eae0f`, built a leak-stage database, final DEF and final
-netlist byte for byte equal to route-20c's. Its sign-off run had not ended
-at this commit.
+netlist byte for byte equal to route-20c's. Its sign-off run, started
+from the checkout of `b8eae0f` with the old pending row of setup, failed
+on that row alone (nothing fails under it) and passed every other check.
 
 - Setup at SS in `func` is +10.0 ps, hold at least +6.6 ps (FF), at every
   corner in both modes. The leak stage closed the first ECO round's
