@@ -54,8 +54,12 @@ The latency that each master covers was measured on the testbench
 (``scripts/latency_limits.sh``) with two pictures of one size in one tile
 column, the output grid centred on the input, uniform random samples that
 code every block raw, a beat offered in every cycle and both slaves always
-ready. One master's BVALID comes a fixed latency after the last W beat of
-each burst and the other's 16 cycles after it. A latency is covered when
+ready. Picture n (0 or 1) has its planes at 0xC5_0000_0230, 0xC5_0040_04F0
+and 0xC5_0080_0010 plus n x 0x100_0000, its reference slots from
+0x3A_0000_0000 plus n x 0x100_0000, and line strides of the output width
+plus 48 bytes, rounded up to a multiple of 16 (1,904, 976 and 976 bytes on
+1,856x128). One master's BVALID comes a fixed latency after the last W beat
+of each burst and the other's 16 cycles after it. A latency is covered when
 every CTU keeps the time of the specification, section 8.1. Fourteen
 picture sizes were measured, from 128x128 to 1,920x192 at ratio 1.0 and
 from 256x256 to 6,144x64 at ratio 4.0. The least covered latency of each
@@ -70,6 +74,9 @@ Ratio       Master     Latency covered   First latency missed   Pictures
 4.0         display    1,516 cycles      1,517 cycles           1,024x128
 4.0         reference  1,516 cycles      1,517 cycles           1,024x128
 ==========  =========  ================  =====================  ===========
+
+The first latency missed of the display master at ratio 1.0 depends on the
+plane addresses and is given for the layout above.
 
 The figures are those of run record latency-20, on ``b8eae0f``. Other
 sizes give the same least figures: 1,920x192 for the display master at
